@@ -1,0 +1,169 @@
+====================
+Design review
+====================
+
+The architecture plan was reviewed against the requirements by reviewers who
+had no part in it, working concrete cases through it. DR-01 to DR-11 are their
+findings. DR-12 to DR-16 were found later, in the specification and the first
+RTL, and got the same treatment. Rules are numbered as in doc/plan.rst, and the
+runs are testbench runs (``+test=NAME``, case files in tests/cases/) unless
+stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - serious
+     - Exact edges of signed 12.4 vertices need 17 + 17 + 33 bits each, 268
+       bits for four, and the edge macro word has 256. An edge from
+       (700, -1000) to (300, 1900) px already has A = -46,400.
+     - Primitives with an edge of 2,048 px or more in x or y are culled and
+       counted, so A and B fit 16 bits. C is clamped to plus or minus
+       (2\ :sup:`30` - 1), which never changes a sample inside the strip
+       (rules 12 and 16). Four edges take 252 bits.
+     - Edges of 2,047 and 2,048 px in x and y, and a quad on strip 510 whose C
+       clamps (``+test=edges``).
+   * - DR-02
+     - serious
+     - A triangle repeats V2 as V3, so one edge has A = B = C = 0. With the
+       top-left bias that edge fails every sample, and no triangle is drawn.
+     - A zero-length edge is written as (0, 0, 0), which every sample passes
+       (rule 15).
+     - Triangles and a quad with samples exactly on their edges
+       (``+test=edges``).
+   * - DR-03
+     - serious
+     - Setup of strip N+1 overlaps rasterization of strip N, but the index
+       table, line bits and masks were single, so strip N took colours from
+       strip N+1 soon after N+1 was accepted.
+     - Every per-strip table is double-buffered with the edge bank and
+       changes sides with it.
+     - Back-to-back strips with disjoint primitive sets (``+test=strips``).
+   * - DR-04
+     - serious
+     - A new frame overwrote a complete waiting one. A fabric that starts each
+       frame just before the strip-0 request then never has a complete frame
+       at a swap, and the display freezes.
+     - A waiting frame is never overwritten. The parser stalls at the next
+       FRAME header until a bank is free, and ``s_axis_tready`` falls.
+     - A frame whose load straddles the strip-0 request, then the next frame,
+       both shown in order (``+test=frames``).
+   * - DR-05
+     - serious
+     - The swap checked only that the rasterizer was idle. A strip accepted
+       before the swap but not yet rasterized would mix new colours with old
+       edges, and the display geometry would change under strips in the ring.
+     - Each strip carries its frame bank and that frame's configuration from
+       acceptance to the end of its raster stage, and each ring slot keeps its
+       own width and sideband until read out.
+     - Strips queued behind ``pix_ready`` low, then a strip 0 that swaps to a
+       frame with another width (``+test=strips``).
+   * - DR-06
+     - serious
+     - A core reset alone left ``tready`` high for a few ``clk_fab`` edges
+       while the parser was in reset, so beats went into logic in reset. After
+       release the parser could read a payload beat as a header, and a fab
+       reset alone left the parser in mid-packet.
+     - The FIFO belongs to the fab reset, which also reaches the read side and
+       the parser through a ``clk_core`` synchronizer. A core reset alone
+       leaves the FIFO filling. After any reset the parser discards through
+       the next ``tlast``.
+     - Each reset alone and both together, in mid-packet and mid-strip, at the
+       minimum length, swept over every ``clk_fab`` cycle of a beat's FIFO
+       crossing, with a request or beat in the first cycle after release
+       (``+test=reset_core``, ``+test=reset_fab``, ``+test=reset_both``).
+   * - DR-07
+     - serious
+     - With the scanout read winning ring conflicts, a transparent strip
+       written at one word per cycle while ``pix_ready`` alternates grew the
+       write queue until words were lost.
+     - The compositor write always wins its bank, and a scanout read that
+       meets it is issued in the next cycle. The prefetch FIFO hides the lost
+       cycle.
+     - Empty strips under several ``pix_ready`` patterns, every word checked
+       (``+test=transparent``).
+   * - DR-08
+     - serious
+     - About 12,000 flops (10,800 on ``clk_core``) do not fit 16 chains of at
+       most 700, and the scan pins were to be fixed only after synthesis.
+     - 24 chains of at most 600 flops, two of them on ``clk_fab``, and
+       ``scan_in[23:0]`` and ``scan_out[23:0]`` in the RTL from the start.
+     - Chain count, length and domain in the CI floorplan and scan check
+       (scripts/check_floorplan.py), and the scan shift simulation through
+       every chain.
+   * - DR-09
+     - minor
+     - Ring macros flush with the east edge leave no room for the pixel
+       registers between them and the pins, and M7 is vertical, so only M6 can
+       cross the macros east-west.
+     - The ring column stands 15 um in from the east edge, that strip holds the
+       skid buffer and strip-request registers, and the pixel bus crosses the
+       column on M6. Gaps of 3 um between macros are blocked.
+     - CI floorplan check, and port timing of ``pix_*`` and ``strip_*`` at
+       sign-off.
+   * - DR-10
+     - minor
+     - The plan said that an early SRAM clock costs the SRAM read paths. It
+       costs the flop-to-SRAM setup paths, and the read paths gain.
+     - Text corrected (Clocking in doc/plan.rst). The clock tree targets macro
+       input hold and the flop-to-SRAM setup paths.
+     - Sign-off timing in both modes at SS and FF, with the SRAM clock offset
+       given in the run record.
+   * - DR-11
+     - minor
+     - A pose presented in the same cycle as a strip request was missed by a
+       plain register.
+     - The pose of the acceptance cycle is the one the strip uses
+       (doc/interface.rst, Pose and strip request).
+     - Pose in the acceptance cycle and pose one cycle later
+       (``+test=strips``).
+   * - DR-12
+     - serious
+     - At a frame swap the parser could get the old front bank while the
+       rasterizer still read its attributes for the last strip of that frame.
+     - A bank is free to the parser only when it is EMPTY and no strip in
+       setup, pending or rasterizing uses it.
+     - Last strip of a frame still rasterizing when strip 0 of the next frame
+       is accepted, with a third frame waiting at the parser
+       (``+test=frames``).
+   * - DR-13
+     - serious
+     - A primitive whose vertices all round to one point has four zero-length
+       edges, which pass every sample, and it filled whole 64-pixel columns.
+     - Setup culls every primitive whose doubled area is zero or negative,
+       which includes a point and a line (rule 12).
+     - Single-point primitives (four equal vertices, which is also the
+       single-point triangle) and a line (``+test=culling``).
+   * - DR-14
+     - serious
+     - After a reset the parser's discard swallowed the configuration, and the
+       parser then accepted a frame without one.
+     - CONFIG packets are processed while the parser waits for a header, and a
+       FRAME that arrives before a complete CONFIG since the reset is
+       discarded.
+     - Frames sent without a configuration after each reset
+       (``+test=reset_core``, ``+test=reset_fab``, ``+test=reset_both``).
+   * - DR-15
+     - serious
+     - A strip request that arrived while the block was busy had no defined
+       outcome.
+     - A ``strip_ready`` output was added. A request is accepted, and its pose
+       taken, only in a cycle with ``strip_req`` and ``strip_ready`` both high.
+     - Back-to-back requests held high across busy periods
+       (``+test=strips``).
+   * - DR-16
+     - serious
+     - A partly visible primitive vanished when an off-screen vertex went past
+       x = 2,048 px, the end of the signed 12.4 range.
+     - The render fabric splits primitives so that each spans less than 512 px
+       in x and y on screen at the expected poses. A partly visible primitive
+       then keeps every vertex within range on a 1,536 px display. The block
+       still culls and counts any primitive that breaks the rule.
+     - A vertex beyond 2,048 px, and one with w below 256, culled and counted
+       in ``pix_culled`` (``+test=culling``).

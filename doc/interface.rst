@@ -1,0 +1,275 @@
+===========================
+Tarakihi-OLC interface
+===========================
+
+This is what is seen at the ports of ``tarakihi_olc``, cycle by cycle. Field
+formats, packets and the arithmetic are in doc/plan.rst. Figures marked "current
+RTL" are read from the RTL and can move when it changes. The testbench checks
+the limits, not those figures.
+
+Ports
+=====
+
+Every output comes straight from a flop. Every input feeds only flops, through
+at most a gate or a mux select. Budgets are the external delays in functional
+mode, counted from the mean clock arrival at the port registers. In ``shift``
+every port has 3 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 5 7 9 35 22
+
+   * - port
+     - dir
+     - width
+     - clock
+     - registered where
+     - budget
+   * - ``s_axis_tdata``, ``s_axis_tlast``
+     - in
+     - 128, 1
+     - ``clk_fab``
+     - FIFO entry, written on ``tvalid`` and ``tready``
+     - input 1.1 ns
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk_fab``
+     - FIFO write pointer and entry enables
+     - input 1.1 ns
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk_fab``
+     - FIFO write side
+     - output 1.2 ns, 10 fF
+   * - ``pose_valid``, ``pose_*``
+     - in
+     - 1, 5 x 16
+     - ``clk_core``
+     - pose register, enabled by ``pose_valid``
+     - input 550 ps
+   * - ``strip_req``
+     - in
+     - 1
+     - ``clk_core``
+     - acceptance flop and ``strip_ready`` next state
+     - input 450 ps
+   * - ``strip_index``
+     - in
+     - 9
+     - ``clk_core``
+     - index register, enabled on acceptance
+     - input 450 ps
+   * - ``strip_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - strip control
+     - output 500 ps, 5 fF
+   * - ``pix_data``, ``pix_valid``, ``pix_first``, ``pix_last``,
+       ``pix_strip``, ``pix_overflow``, ``pix_culled``
+     - out
+     - 256, 1, 1, 1, 9, 1, 9
+     - ``clk_core``
+     - output register of the two-entry skid buffer
+     - output 400 ps, 4 fF
+   * - ``pix_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - skid buffer load enables and valid next state
+     - input 400 ps
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan flop selects, clock gate test enables
+     - input 500 ps
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``
+     - in, out
+     - 22
+     - ``clk_core``
+     - first and last flop of each chain
+     - 500 ps
+   * - ``scan_in[23:22]``, ``scan_out[23:22]``
+     - in, out
+     - 2
+     - ``clk_fab``
+     - first and last flop of each chain
+     - 500 ps
+   * - ``rst_core_n``, ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - first stage of each two-flop reset synchronizer
+     - at most 1 ns to the synchronizers
+   * - ``clk_core``, ``clk_fab``
+     - in
+     - 1
+     -
+     - clock tree roots
+     -
+
+Ingress stream
+==============
+
+A beat is taken at a rising ``clk_fab`` edge where ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. Data and ``tlast`` go straight into one of the
+8 FIFO entries. The block takes whatever is on the pins at a transfer edge, so
+it does not depend on the source holding ``tvalid`` until ``tready``, although
+AXI4-Stream asks the source to do so.
+
+``s_axis_tready`` is registered, so it looks one beat ahead. It is high in a
+cycle when the FIFO still has a free entry after the beat taken at the edge
+that started the cycle. The write side sees the parser's reads through a
+two-flop synchronizer, so ``tready`` can stay low for up to three ``clk_fab``
+cycles after the parser has made room.
+
+On the core side a beat reaches the parser after the write pointer has passed
+its two-flop synchronizer and the FIFO output register. The parser takes one
+beat per ``clk_core`` cycle, which is faster than ``clk_fab`` can deliver, so
+``tready`` stays high in a continuous stream unless the parser stalls or a reset
+holds it low. A frame is WAITING at most 64 ``clk_core`` cycles after its last
+beat was taken, when the parser is not stalled (current RTL: one cycle after
+the parser takes that beat).
+
+The parser stalls only at a FRAME header that needs a bank (``config_valid``
+set, N at most 256) when no bank is free. The header stays at the FIFO head, the
+FIFO fills, and ``tready`` falls. Everything behind the header waits with it,
+a CONFIG included. The parser takes the header at the first edge after a bank
+becomes free.
+
+Pose and strip request
+======================
+
+``pose_valid`` loads all five pose fields into the pose register at the edge,
+in any cycle outside a core reset, whatever ``strip_ready`` is.
+
+A strip is accepted at a ``clk_core`` edge where ``strip_req`` and
+``strip_ready`` are both high, and ``strip_index`` is taken at that edge.
+``strip_ready`` is low in the next cycle, so a request held high is never
+accepted twice in a row. It rises again when the core is out of reset, setup is
+idle, no strip is pending and the raster stage holds at most one strip. A
+request while ``strip_ready`` is low has no effect.
+
+The strip is built in the cycle after its acceptance, from the pose register as
+it stands after the acceptance edge. That register holds the pose presented in
+the acceptance cycle if ``pose_valid`` was high then, or else the newest one
+before. A pose presented in the cycle after the acceptance goes to later strips
+only. A strip-0 swap is decided in the same cycle after the acceptance, from the
+bank states then.
+
+Pixel stream
+============
+
+A word is transferred at a ``clk_core`` edge where ``pix_valid`` and
+``pix_ready`` are both high. Outside a core reset, ``pix_valid`` never falls
+without a transfer, and ``pix_data`` and the sideband hold while ``pix_valid``
+is high and ``pix_ready`` low. ``pix_valid`` does not wait for ``pix_ready``.
+
+A strip of W spans is 2W words. ``pix_first`` is high on word 0 and
+``pix_last`` on word 2W-1. ``pix_strip``, ``pix_overflow`` and ``pix_culled``
+keep one value over all words of the strip. Strips leave in acceptance order.
+A strip starts only after all its words are in the ring, and the block sends up
+to one word per cycle. ``pix_valid`` can fall between two words after a
+transfer, also inside a strip, so the receiver must not expect a gapless strip.
+
+While ``pix_ready`` stays low, strips queue. The rasterizer waits for a free
+ring slot, the next strip waits as pending, and ``strip_ready`` stays low. At
+most three accepted strips can be unsent at a time.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - ``pose_valid`` in the acceptance cycle
+     - the strip uses that pose, which also becomes the newest pose
+   * - ``pose_valid`` in the cycle after an acceptance
+     - later strips only
+   * - ``strip_req`` while ``strip_ready`` is low
+     - ignored
+   * - strip 0 accepted with a frame WAITING while strips of the FRONT frame
+       are in flight
+     - the waiting frame becomes FRONT for this strip. Strips in flight keep
+       their bank and configuration. The old bank is free to the parser after
+       the last of them has finished rasterizing.
+   * - strip 0 accepted with two frames WAITING (possible after a reset)
+     - the older one becomes FRONT, the other stays WAITING for the next strip 0
+   * - strip 0 accepted within 64 cycles of a frame's last beat
+     - order free, the strip may or may not take that frame
+   * - strip other than 0 with a frame WAITING
+     - no swap
+   * - FRAME header while no bank is free (a frame waits, the other bank is
+       FRONT or held by strips in flight)
+     - the parser stalls at the header, the FIFO fills, ``s_axis_tready`` falls,
+       and loading resumes once a bank is free
+   * - CONFIG after a frame has started
+     - changes only the pending configuration. Frames and strips in flight
+       keep their copy.
+   * - parser writes and strip reads on one frame bank
+     - cannot happen, because the parser writes only its LOADING bank, and a LOADING
+       bank is never FRONT or held by a strip
+   * - setup writes and raster reads of the edge memory
+     - cannot meet, because edge banks alternate and ``strip_ready`` keeps a third
+       strip out while two are in the raster stage
+   * - compositor write and scanout read on one ring bank in one cycle
+     - the write wins and the read is issued in the next cycle. No word is lost
+       or reordered.
+   * - raster of strip N+2 and read-out of strip N in one ring slot
+     - cannot meet, because the rasterizer starts a strip only when its slot has been
+       read out completely
+   * - back-to-back requests
+     - the next strip is accepted as soon as ``strip_ready`` rises, and its
+       setup runs while the previous strip rasterizes. Every per-strip table
+       is double-buffered with the edge bank.
+   * - more than 64 primitives reach one strip
+     - the first 64 in frame order are drawn, the rest are dropped and
+       ``pix_overflow`` is high on every word of that strip
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - behaviour at the ports
+   * - ``rst_core_n`` falls in mid-traffic
+     - within 4 ``clk_core`` cycles ``strip_ready`` and ``pix_valid`` are low
+       (current RTL: the synchronizer takes three edges and the port flops
+       clear at the fourth). A strip in the middle of the pixel stream is cut
+       off without ``pix_last``, and every accepted strip not yet sent is lost.
+       ``s_axis`` goes on filling the FIFO. Poses and requests are ignored
+       until the reset has released inside the block.
+   * - ``rst_fab_n`` falls in mid-traffic
+     - within 4 ``clk_fab`` cycles ``s_axis_tready`` is low, and a beat
+       presented then is not taken. The FIFO contents are lost, a frame being
+       loaded is dropped and ``config_valid`` is cleared. Strips, the pixel
+       stream, the pose and complete frames are not affected.
+   * - both fall together
+     - both of the above
+   * - ``rst_core_n`` rises
+     - ``strip_ready`` rises within 8 ``clk_core`` cycles (current RTL: at the
+       fourth or fifth edge, depending on where the pin lands). A request in the
+       first cycle after the release is not accepted. ``pose_valid`` is taken
+       from the first edge at which ``strip_ready`` could rise.
+   * - ``rst_fab_n`` rises
+     - ``s_axis_tready`` rises within 8 ``clk_fab`` cycles, once the fab side
+       is out of reset and the release of the core copy has come back through
+       its synchronizer. A beat in the first cycle after the release is not
+       taken.
+   * - first packet after any reset
+     - discarded through its ``tlast``, because the parser cannot tell a header
+       from a payload beat at the FIFO head. A FRAME that arrives before a
+       complete CONFIG is then discarded too.
+
+The minimum reset lengths are 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles.
+The resets can be asserted and released in any order and at any time relative
+to each other and to the traffic.

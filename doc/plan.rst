@@ -1,0 +1,899 @@
+===========================
+Tarakihi-OLC specification
+===========================
+
+Function and data flow
+======================
+
+Tarakihi-OLC redraws the road-anchored overlays of the head-up display (lane
+markings, turn arrows) one strip of two display lines at a time, so that they
+follow the newest vehicle pose instead of the pose the frame was rendered for.
+It is one flat ASAP7 block, ``tarakihi_olc``, with nine single-port SRAM macros,
+running at 1.0 GHz.
+
+The render fabric sends frames over a 128-bit AXI4-Stream. A frame is a list of
+up to 256 convex quads and triangles in road-plane coordinates, each with one
+colour, and it uses the homography and display geometry of the last CONFIG
+packet before it. Display timing then asks for strips. For every accepted strip the
+block:
+
+1. composes the newest pose with the frame homography into one 3x3 matrix,
+2. projects the four vertices of every primitive to signed 12.4 screen
+   positions, one vertex every four cycles,
+3. culls, clips to the strip and builds integer edge functions and 64-pixel
+   column masks for up to 64 surviving primitives, in frame order,
+4. rasterizes the strip one 8-pixel span per cycle, with eight samples per
+   pixel, and composites every covering primitive into a premultiplied RGBA8
+   accumulator, one primitive per span per cycle,
+5. writes the finished words to a two-slot strip ring, from which they leave on
+   a 256-bit valid/ready pixel stream towards the warp stage.
+
+Steps 1 to 3 form the setup stage and steps 4 and 5 the raster stage. Setup of
+one strip overlaps rasterization of the one before. The reference model
+(``model/olc_model.py``) computes every pixel word bit-exactly from the rules
+below, and the testbench compares the RTL against it word by word.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - domain
+   * - ``clk_core``
+     - 1.0 GHz
+     - 100 MHz
+     - everything except the FIFO write side
+   * - ``clk_fab``
+     - 400 MHz
+     - 100 MHz
+     - ingress port and FIFO write side
+
+The clocks are asynchronous to each other. Only the ingress FIFO crosses between
+them (Gray pointers through two-flop synchronizers), plus the fab reset as
+described next.
+
+Each domain has an active-low asynchronous reset pin. ``rst_core_n`` passes a
+two-flop synchronizer and an output flop in ``clk_core``. ``rst_fab_n`` passes
+the same kind of synchronizer in ``clk_fab`` (FIFO write side) and a second one
+in ``clk_core`` (FIFO read side and parser). Every other flop resets synchronously from these outputs, and
+datapath flops that are always written before they are read have no reset.
+``s_axis_tready`` stays low while the fab side is in reset and until the core
+copy of the fab reset has released and that release has come back into
+``clk_fab`` through another two-flop synchronizer.
+
+The minimum reset lengths are 16 ``clk_core`` cycles for ``rst_core_n`` and 8
+``clk_fab`` cycles for ``rst_fab_n``. A synchronizer asserts its output within
+three edges of the pin, and the 8 ``clk_fab`` cycles (20 ns) are long enough for
+the ``clk_core`` copy to see the pulse with a wide margin. The rest is room for
+a pipelined reset distribution. Shorter pulses are not supported.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - state
+     - ``rst_core_n`` alone
+     - ``rst_fab_n`` alone
+   * - FIFO
+     - keeps its contents and keeps accepting until full
+     - emptied, ``s_axis_tready`` low
+   * - parser
+     - reset, then discards through the next ``tlast``
+     - reset, then discards through the next ``tlast``
+   * - configuration
+     - ``config_valid`` cleared
+     - ``config_valid`` cleared
+   * - frame banks
+     - all EMPTY
+     - a LOADING bank returns to EMPTY, WAITING and FRONT banks kept
+   * - pose
+     - reset value
+     - kept
+   * - strips in flight, ring, pixel output
+     - cleared, ``pix_valid`` low, ``strip_ready`` low
+     - kept, strips keep running
+   * - SRAM contents
+     - kept (no longer referenced)
+     - kept
+
+The parser always discards through the next ``tlast`` after a reset because it
+cannot know whether the FIFO head is a header. The fabric therefore starts each
+session with a one-beat flush packet (see doc/integration.rst). After the pin
+releases, ``strip_ready`` and the parser start within 8 ``clk_core`` cycles and
+``s_axis_tready`` rises within 8 ``clk_fab`` cycles. doc/interface.rst gives the
+exact cycles.
+
+There are two sign-off modes. In ``func`` the clocks run at their functional
+rates. In ``shift``, ``scan_en`` is held at 1 and both clocks run at 100 MHz.
+Timing is signed off at SS (0.63 V, 100 C) for setup, FF for hold and TT for
+power and IR drop, with 5% OCV, 30 ps setup uncertainty on ``clk_core``, 75 ps
+on ``clk_fab`` and 10 ps hold uncertainty. The fakeram timing views are
+typical-only, so their arcs carry a 10% derate and every figure that rests on
+them is an estimate.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - format
+   * - ``clk_core``, ``clk_fab``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``rst_core_n``, ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - active low
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - fab
+     - packet beat (see Packets)
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 1
+     - fab
+     - AXI4-Stream, ``tlast`` on the last beat of every packet
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - fab
+     - AXI4-Stream
+   * - ``pose_valid``
+     - in
+     - 1
+     - core
+     - the five pose fields are valid in this cycle
+   * - ``pose_yaw_cos``, ``pose_yaw_sin``
+     - in
+     - 16
+     - core
+     - signed Q2.14 (16384 is 1.0), c and s
+   * - ``pose_offset_x``, ``pose_offset_y``
+     - in
+     - 16
+     - core
+     - signed Q8.8 road-plane metres (vertex units), ox and oy
+   * - ``pose_pitch``
+     - in
+     - 16
+     - core
+     - signed, vertical screen shift in 1/16 px
+   * - ``strip_req``
+     - in
+     - 1
+     - core
+     - request, accepted in a cycle with ``strip_ready`` high
+   * - ``strip_index``
+     - in
+     - 9
+     - core
+     - strip s (0 to 511), display lines 2s and 2s+1
+   * - ``strip_ready``
+     - out
+     - 1
+     - core
+     - a request is accepted in this cycle if ``strip_req`` is high
+   * - ``pix_data``
+     - out
+     - 256
+     - core
+     - eight RGBA8 pixels, pixel p at bits 32p+31 to 32p as {A, B, G, R}
+   * - ``pix_valid``, ``pix_ready``
+     - out, in
+     - 1
+     - core
+     - valid/ready handshake
+   * - ``pix_first``, ``pix_last``
+     - out
+     - 1
+     - core
+     - first and last word of a strip
+   * - ``pix_strip``
+     - out
+     - 9
+     - core
+     - strip index of the current word
+   * - ``pix_overflow``
+     - out
+     - 1
+     - core
+     - more than 64 primitives reached the strip, the rest were dropped
+   * - ``pix_culled``
+     - out
+     - 9
+     - core
+     - primitives culled for this strip (0 to 256)
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24
+     - both
+     - one bit per scan chain (chains 22 and 23 on ``clk_fab``)
+
+``pix_strip``, ``pix_overflow`` and ``pix_culled`` are sideband and hold one
+value over all words of a strip. In the RTL ``scan_out`` is tied to 0, and scan
+insertion connects the chains, so the pin list never changes.
+
+Packets
+=======
+
+Every packet starts with a header beat, and ``tlast`` marks its last beat. The
+type is ``header[3:0]``: 1 is CONFIG, 2 is FRAME, every other value is unknown.
+Bits not listed below are ignored.
+
+.. list-table:: CONFIG, exactly three beats
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0
+     - 3:0
+     - type = 1
+   * - 0
+     - 23:16
+     - ``width_spans``, display width in 8-pixel spans (1 to 192)
+   * - 0
+     - 40:32
+     - ``strips_per_frame`` (1 to 511, 0 is invalid)
+   * - 1
+     - 23:0, 47:24, 71:48, 95:72, 119:96
+     - h00, h01, h02, h10, h11 (signed 24-bit)
+   * - 2
+     - 23:0, 47:24, 71:48, 95:72
+     - h12, h20, h21, h22 (signed 24-bit)
+
+A CONFIG updates the pending configuration and sets ``config_valid`` only when
+its third beat carries ``tlast`` and both header fields are in range. A CONFIG
+with ``tlast`` on beat 0 or 1 has no effect. One with no ``tlast`` on beat 2, or
+with a field out of range, has no effect either, and in the first case the
+parser discards through the next ``tlast``.
+
+.. list-table:: FRAME, 1 + 2N beats
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0
+     - 3:0
+     - type = 2
+   * - 0
+     - 24:16
+     - N, primitives in the frame (0 to 256)
+   * - 2i+1
+     - 127:0
+     - vertex beat of primitive i: V0x 15:0, V0y 31:16, V1x 47:32, V1y 63:48,
+       V2x 79:64, V2y 95:80, V3x 111:96, V3y 127:112, each signed Q8.8
+   * - 2i+2
+     - 7:0, 15:8, 23:16, 31:24
+     - attribute beat of primitive i: R, G, B, A (straight colour, alpha)
+   * - 2i+2
+     - 63:32
+     - stored with the colour, not used
+   * - 2i+2
+     - 127:64
+     - ignored
+
+A triangle repeats V2 as V3. ``tlast`` must be on beat 2N (on the header when N
+is 0). The frame takes a copy of the pending configuration at its header, so a
+later CONFIG changes only the frames that follow it.
+
+.. list-table:: Malformed and refused packets
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - unknown type
+     - discarded through ``tlast``
+   * - FRAME while ``config_valid`` is 0 (no complete CONFIG since the last
+       reset reached the parser)
+     - discarded through ``tlast``
+   * - FRAME with N above 256
+     - discarded through ``tlast`` at once, without waiting for a bank
+   * - FRAME with ``tlast`` before beat 2N
+     - dropped, its bank returns to EMPTY, the parser expects a header next
+   * - FRAME without ``tlast`` on beat 2N
+     - dropped, its bank returns to EMPTY, the parser discards through the
+       next ``tlast``
+   * - FRAME with no free bank
+     - not an error, the parser stalls at the header (see Frame banks)
+
+A FRAME header with a valid N waits for a free bank before anything else about
+it is checked, also when its ``tlast`` comes early.
+
+Memories and word formats
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - word
+     - written by
+     - read by
+   * - vertices
+     - ``fakeram_256x128``
+     - 2, one per frame bank
+     - 128 bits, address = primitive index
+     - parser
+     - transform
+   * - attributes
+     - ``fakeram_256x64``
+     - 2, one per frame bank
+     - 64 bits, address = primitive index
+     - parser
+     - rasterizer
+   * - edge coefficients
+     - ``fakeram7_64x256``
+     - 2, alternating by strip
+     - 256 bits, address = active index
+     - setup
+     - rasterizer
+   * - strip ring
+     - ``fakeram7_256x256``
+     - 3, word-interleaved
+     - 256 bits, one pixel word
+     - compositor
+     - scanout
+
+Every macro sits behind a wrapper that registers its inputs and its output, so a
+read issued in cycle t returns data in cycle t+2. The vertex word is the vertex
+beat as received. The attribute word is bits 63:0 of the attribute beat.
+
+The edge word holds four edges. Edge i runs from Vi to V((i+1) mod 4) and takes
+bits 63i+62 to 63i:
+
+.. list-table:: Edge field (63 bits, offsets within the field)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - A, signed 16
+   * - 31:16
+     - B, signed 16
+   * - 62:32
+     - C, signed 31
+
+Bits 255:252 of the edge word are zero. Beside each edge bank, setup keeps in
+flops the 24 column masks of 64 bits, the two line masks of 64 bits, the table
+from active index to frame index (64 entries of 8 bits) and the active count.
+These change sides with the edge bank.
+
+The ring holds two slots of 384 words. Word w of slot q (w from 0 to 2W-1 for a
+strip of W spans) is in bank w mod 3 at address 128q + floor(w/3). Three
+consecutive words always sit in three different banks, so the compositor and the
+scanout rarely meet on one bank.
+
+Arithmetic
+==========
+
+All arithmetic is on integers. ``>>`` is an arithmetic shift (floor division by
+a power of two) and sat(v, n) saturates v to n-bit signed. The rules are
+numbered for reference from the review and the testbench.
+
+Matrix composition
+------------------
+
+1. The frame homography H has entries h\ :sub:`ij` in signed 24-bit. It maps a
+   road-plane point (X, Y) in Q8.8, taken as the column (X, Y, 256), to
+   (u, v, w), and the screen position in pixels is (u/w, v/w).
+
+2. For each row i, with (h0, h1, h2) = (h\ :sub:`i0`, h\ :sub:`i1`,
+   h\ :sub:`i2`)::
+
+     m[i][0] = sat((h0*c + h1*s) >> 14, 24)
+     m[i][1] = sat((h1*c - h0*s) >> 14, 24)
+     m[i][2] = sat(h2 + ((h0*ox + h1*oy) >> 8), 24)
+
+   This is H applied after the road-plane motion X' = cX - sY + ox,
+   Y' = sX + cY + oy, with c and s taken as fractions of 16384.
+
+3. Pitch then shifts screen y by pitch/16 px, using the finished row 2::
+
+     m[1][j] = sat(m[1][j] + ((pitch * m[2][j]) >> 4), 24)    for j = 0, 1, 2
+
+   The reset pose (c = 16384, s = ox = oy = pitch = 0) leaves H unchanged.
+
+Projection
+----------
+
+4. For a vertex (X, Y)::
+
+     u = m00*X + m01*Y + (m02 << 8)
+     v = m10*X + m11*Y + (m12 << 8)
+     w = m20*X + m21*Y + (m22 << 8)
+
+5. A vertex with w < 256 (``W_MIN``) has no screen position. This removes every
+   point at or behind the eye and keeps w at 9 bits or more.
+
+6. w is normalized to 24 bits. With k = bitlength(w) - 24, wn = w >> k (or
+   w << -k when k is negative), so 2\ :sup:`23` <= wn < 2\ :sup:`24`.
+
+7. The seed comes from a 128-entry table indexed by wn bits 22:16::
+
+     SEED[i] = floor(2^47 / (2^23 + i*2^16 + 2^15))
+
+   Each entry is the reciprocal of the centre of its interval, scaled so that
+   r is close to 2\ :sup:`47`/wn. Every entry fits 24 bits unsigned. The seed
+   is good to about 8 bits.
+
+8. Two Newton-Raphson steps refine r, each doubling the good bits, until the
+   24-bit word limits it::
+
+     p = wn * r
+     d = sat((p >> 23) - 2^24, 24)
+     q = r * d
+     r = min(max(r - (q >> 24), 0), 2^24 - 1)
+
+9. With sh = k + 12, a = u >> sh and b = v >> sh (left shifts when sh is
+   negative). If a or b does not fit signed 24-bit, the vertex has no screen
+   position.
+
+10. The screen position, rounded half up, is::
+
+      x16 = (a*r + 2^30) >> 31
+      y16 = (b*r + 2^30) >> 31
+
+    Since r is about 2\ :sup:`47+k`/w, x16 is about 16u/w, which is the screen
+    x in 1/16 px. A result outside signed 16-bit leaves the vertex without a
+    screen position. Screen y grows downwards.
+
+Multiplier widths. Composition and projection need the products h times c,
+s, ox or oy (24s x 16s), pitch times m (16s x 24s), m times X or Y (24s x 16s),
+wn times r (24u x 24u), r times d (24u x 24s) and a or b times r (24s x 24u).
+Every operand is at most 24-bit signed or 24-bit unsigned, so it fits a 25-bit
+signed operand after sign or zero extension. One 25x25 signed multiplier
+therefore serves every product, with the extension chosen per operand, as
+described in "Merging signed, unsigned and mixed-sign products into one wider
+multiplier" (section on the single shared multiplier one bit wider). Its inputs
+and outputs are registered, as in "EG4 DSP module guide: hard multipliers with
+registered inputs and outputs" (sections on the input and output registers),
+and the partial products are registered once more in between to close at
+1 GHz. A vertex needs twelve products (two each for u, v and w, two
+per Newton-Raphson step, one each for x16 and y16), so four multipliers give
+one vertex every four cycles.
+
+Setup, per primitive and strip s
+--------------------------------
+
+11. The four projected vertices are taken relative to the strip origin, pixel
+    (0, 2s): (x\ :sub:`i`, y\ :sub:`i`) = (x16, y16 - 32s). A triangle repeats
+    V2 as V3.
+
+12. The primitive is culled, and counted in ``pix_culled``, when any of these
+    holds, checked in this order:
+
+    * a vertex has no screen position (rules 5, 9, 10),
+    * an edge has \|x\ :sub:`j` - x\ :sub:`i`\| >= 32768 or
+      \|y\ :sub:`j` - y\ :sub:`i`\| >= 32768 (2,048 px),
+    * its doubled area, the sum of the four raw C values of rule 13, is zero
+      or negative.
+
+    The area test removes back-facing primitives and every degenerate one, a
+    line or a single point included. A single point would otherwise have four
+    zero-length edges (rule 15) and fill whole 64-pixel columns. The count
+    includes culled primitives that lie nowhere near the strip.
+
+13. For edge i, from (x\ :sub:`i`, y\ :sub:`i`) to (x\ :sub:`j`,
+    y\ :sub:`j`) with j = (i+1) mod 4::
+
+      A = yi - yj
+      B = xj - xi
+      C = xi*yj - xj*yi
+
+    so that E(x, y) = A x + B y + C = A (x - xi) + B (y - yi) is zero on the
+    edge and positive inside a primitive with positive area.
+
+14. Line mask bit l (l = 0, 1) is set when max(y) >= 16l and min(y) < 16l + 16.
+    Column mask bit c (c = 0 to 23) is set when c < ceil(``width_spans``/8),
+    max(x) >= 1024c and min(x) < 1024c + 1024. A primitive with no line bit or
+    no column bit set is off the strip. It is neither drawn nor counted.
+
+15. An edge with A = B = 0 (a zero-length edge, for example the repeated vertex
+    of a triangle) is written as (0, 0, 0), which every sample passes.
+
+16. Every other edge applies the top-left rule through a bias. The bias is 0
+    when A > 0, or when A = 0 and B > 0 (left and top edges), and 1 otherwise.
+    The edge is written as (A, B, clamp(C - bias)), where clamp limits to
+    plus or minus (2\ :sup:`30` - 1). A sample exactly on an edge is then
+    inside only for a top or left edge, so a sample on the common edge of two
+    primitives counts once.
+
+17. Primitives that are neither culled nor off the strip take active indices 0
+    to 63 in frame order. A primitive that finds all 64 taken is dropped and
+    sets the strip's ``pix_overflow``. It is not counted as culled.
+
+18. A strip whose index is ``strips_per_frame`` or more, or that was accepted
+    with no front frame, has no primitives. Its culled count and overflow are 0.
+
+Widths in setup. The 2,048-pixel cull leaves \|A\| and \|B\| at most 32767, so
+both fit signed 16 bits. Screen x is signed 16 bits and the relative y fits
+signed 17 bits (y16 - 32s with s up to 511), so each half of C is a 16x17
+product and the raw C fits 33 bits.
+
+The C clamp never changes a test. Inside a strip every sample lies at
+1 <= x <= 24,575 and 1 <= y <= 31 (at most 1,536 px wide, two lines), so
+\|Ax + By\| <= 32,767 x 24,606 = 806,264,802, which is less than
+2\ :sup:`30` - 1 = 1,073,741,823. If C - bias is above the limit, both the true
+and the clamped E are at least 1,073,741,823 - 806,264,802 > 0. If it is below
+minus the limit, both are negative. Either way every sample gives the same
+result, and C fits signed 31 bits.
+
+The rasterizer may clamp an edge value E0 taken at a reference point to plus
+or minus L, as long as L exceeds the largest \|A dx + B dy\| from that point
+to the samples it serves. E0 itself fits 32 bits exactly (at most
+32,767 x 24,448 + 32,767 x 16 + 2\ :sup:`30` < 2\ :sup:`31`). Taken at the
+span origin, with dx up to 127 and dy up to 31, the offset is at most
+32,767 x 158 = 5,177,186 < 2\ :sup:`23`, so E0 clamped to 25 bits (plus or
+minus (2\ :sup:`24` - 1)) keeps the sign of every sample by the argument above,
+and the sample sums fit 26 bits. The RTL goes one step further. It takes E0 at
+the corner (16p, 16l) of each pixel, where dx and dy are at most 15 and the
+offset is at most 32,767 x 30 = 983,010 < 2\ :sup:`20`, and clamps E0 to 22
+bits. Each sample test is then the sign of a 23-bit sum.
+
+Raster and compositing
+----------------------
+
+19. Sample k of pixel column p on line l is at x = 16p + 8 + SX[k],
+    y = 16l + 8 + SY[k], relative to the strip origin:
+
+    .. list-table::
+       :header-rows: 1
+
+       * - k
+         - 0
+         - 1
+         - 2
+         - 3
+         - 4
+         - 5
+         - 6
+         - 7
+       * - SX
+         - 1
+         - -1
+         - 5
+         - -3
+         - -5
+         - -7
+         - 3
+         - 7
+       * - SY
+         - -3
+         - 3
+         - 1
+         - -5
+         - 5
+         - -1
+         - 7
+         - -7
+
+20. The coverage of a primitive at a pixel is the number of samples (0 to 8)
+    at which all four edges give E >= 0.
+
+21. The effective alpha and the blend of each channel are::
+
+      a    = (alpha * coverage + 16) >> 5                  (0 to 64)
+      acc' = (acc * (64 - a) + src * a + 32) >> 6
+
+    with src = (R, G, B, 255). The accumulator starts at 0 for every pixel of
+    every strip, so the result is premultiplied RGBA8 over transparent black.
+
+22. For line l and span sp (pixels 8sp to 8sp+7, column c = sp div 8), the
+    active primitives with column bit c and line bit l set are composited in
+    active-index order. The span's word is the eight accumulators, pixel p at
+    bits 32p+31 to 32p as {A, B, G, R}. A strip of W spans sends 2W words:
+    line 0 spans 0 to W-1, then line 1 spans 0 to W-1.
+
+23. A span takes max(1, n) raster cycles, where n is the number of its active
+    primitives.
+
+For example, an opaque primitive (alpha 255) that covers all eight samples
+gives a = (2040 + 16) >> 5 = 64, and the pixel becomes the colour with alpha
+255. The same primitive at half coverage gives a = 32 and, over an empty pixel,
+R' = (R x 32 + 32) >> 6.
+
+Frame banks and strips
+======================
+
+Each frame bank (a vertex macro and an attribute macro) is EMPTY, LOADING,
+WAITING or FRONT. At most one bank is FRONT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - when
+   * - EMPTY and free
+     - LOADING
+     - a FRAME header with ``config_valid`` and N <= 256, lowest free bank
+       first
+   * - LOADING
+     - WAITING
+     - the frame ended correctly
+   * - LOADING
+     - EMPTY
+     - the frame was malformed, or a fab reset reached the parser
+   * - WAITING
+     - FRONT
+     - strip 0 is accepted (with two banks waiting, the older one)
+   * - FRONT
+     - EMPTY
+     - another bank becomes FRONT
+   * - any
+     - EMPTY
+     - core reset
+
+A bank is free to the parser only when it is EMPTY and no strip in flight uses
+it. When a FRAME header finds no free bank, the parser stalls with the header at
+the FIFO head, the FIFO fills and ``s_axis_tready`` falls until a bank is
+freed. A complete waiting frame is never overwritten. A frame is WAITING at most
+64 ``clk_core`` cycles after its last beat was accepted, when the parser is not
+stalled.
+
+A strip is accepted in a cycle with ``strip_req`` and ``strip_ready`` high. If
+its index is 0 and a bank is WAITING, that bank becomes FRONT in the same
+acceptance. The strip takes with it the FRONT bank (or none), that frame's
+configuration (``width_spans``, ``strips_per_frame``, H), the pose and its
+index. With no front bank it is 192 spans wide and transparent. The old FRONT
+bank stays with the strips in flight that use it, and becomes free when the
+last of them finishes rasterizing.
+
+The pose used is the one presented with ``pose_valid`` in the acceptance cycle,
+or else the newest one presented before. A strip moves through three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - holds
+     - moves on when
+   * - setup
+     - writes edge bank e and its tables
+     - all writes done
+   * - pending
+     - edge bank e
+     - the rasterizer is idle and the strip's ring slot has been read out
+   * - raster
+     - reads edge bank e and its frame's attribute bank, writes ring slot q
+     - last edge and attribute reads returned (frame and edge bank released)
+
+Edge banks and ring slots alternate from strip to strip. ``strip_ready`` is high
+when the core is out of reset, setup is idle, nothing is pending and the raster
+stage holds at most one strip (a strip stays in the raster stage until its last
+reads have returned, which can overlap the start of the next one). It is a
+registered output and falls in the cycle after an acceptance. At most two
+strips therefore hold frame banks and edge banks at a time, and one more,
+already rasterized, can wait in the other ring slot, so up to three accepted
+strips can be still unsent. A strip holds its frame bank until
+its raster stage ends, also when its index is at or beyond
+``strips_per_frame`` and it draws nothing. Strips leave on the pixel stream in
+acceptance order.
+
+Throughput
+==========
+
+The bench strip is 1,536 px wide, transforms 128 primitives, keeps 64 active and
+has eight primitives on every span. From its acceptance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - compose the matrix (21 products on four multipliers, plus latency)
+     - about 20
+   * - transform 512 vertices at four cycles each
+     - 2,048
+   * - drain setup after the last vertex
+     - about 20
+   * - rasterize 2 x 192 = 384 spans, eight deep
+     - 3,072
+   * - drain the compositor into the ring
+     - about 20
+   * - total
+     - about 5,200
+
+The budget is 8,000 cycles from acceptance (the pose latch) to the last ring
+write, which leaves about 2,800 cycles for the SRAM and multiplier pipeline
+latencies. The testbench run ``+test=workload`` reports it as
+``FIGURE strip_cycles``, counted from the acceptance to the strip's first pixel
+word. That count is slightly high, because a strip is read out only after its
+last ring write, and it is held to the ``bench_strip_cycles`` limit of 8,000.
+Because setup of the next strip overlaps rasterization, back-to-back bench
+strips follow about every 3,100 cycles. The run ``+test=rate`` compares two
+strips that differ only in depth and must show exactly one cycle per
+composited primitive (``FIGURE compositor_cycles_per_primitive``), which proves
+the one-cycle compositor loop sustained.
+The budget is not a bound for every input: 256 primitives with 64 on every span
+take about 4,100 + 24,600 cycles.
+
+Span width
+==========
+
+``SPAN_PX`` (package constant, 8) sets the pixels rasterized per cycle. The
+sample tests grow as 32 x ``SPAN_PX`` (256), the blend lanes as 4 x ``SPAN_PX``
+(32) and there is one 8-sample popcount per pixel. Raster cycles scale as
+1/``SPAN_PX``. At 8 one span is exactly one 256-bit ring word, and 64-pixel
+columns hold eight spans. Widths from 6 to 16 were considered, but any width
+other than 8 needs a packer between the compositor
+and the ring, and a width that does not divide 64 leaves a short last span in
+every column. At 8 the span logic is about 22,000 of the 50,000 cells.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells (estimate)
+   * - ingress FIFO, parser, configuration
+     - 6,000
+   * - transform
+     - 11,000
+   * - setup, masks, index tables (both copies)
+     - 8,000
+   * - sample tests, coverage
+     - 14,000
+   * - compositor
+     - 8,500
+   * - ring, scanout
+     - 2,500
+   * - total
+     - about 50,000
+
+About 12,000 of these are flops (10,800 on ``clk_core``, 1,200 on
+``clk_fab``). As scan flops (``SDFHx1``, 0.36 um\ :sup:`2`) they take about
+4,400 um\ :sup:`2`, and the other 38,000 cells at an average of about
+0.077 um\ :sup:`2` take about 2,900 um\ :sup:`2`, so the standard cells need
+about 7,300 um\ :sup:`2`. SLVT cells stay at or below 35% of the total.
+
+Floorplan
+=========
+
+.. list-table:: Macros (sizes from their LEF views)
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um\ :sup:`2`)
+   * - ``fakeram7_256x256``
+     - 33.25 x 84
+     - 3
+     - 8,379
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 2
+     - 2,809
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 2
+     - 1,404
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 3,112
+   * - total
+     -
+     - 9
+     - 15,704
+
+At 56% utilization (standard cells and macros over the core) the core needs
+(7,300 + 15,704) / 0.56 = 41,080 um\ :sup:`2`, which at 1.4:1 is about
+240 x 171 um. The west and east columns each stack two 84 um macros with a
+3 um gap, plus a row above and below, so the height is raised to 171.54 um and
+rounded up to 636 rows (171.72 um). The width then follows from the area, about
+239.5 um on the site grid, and a 2.16 um margin surrounds the core. The long
+side runs east-west. Macros take two thirds of the core, and the cells fill only
+about 29% of the area between them, so routing channels rather than cell area
+decide the floorplan.
+
+Data flows from west to east:
+
+* The ingress FIFO, parser and pose registers sit in a 15 um strip along the
+  west edge, next to their pins.
+* The two vertex macros stand at the north-west and south-west corners of the
+  core, 15 um in from the west edge, mirrored so that their pins face east into
+  the transform.
+* On the north and south edges an attribute macro and an edge-coefficient macro
+  stand back to back, 3 um apart. The attribute pins face west into the
+  transform channel and the edge pins face east into the raster channel. The
+  room left along the north edge is split evenly between these two channels
+  (about 26 um each, at least 15 um).
+* The sample tests and the compositor fill the raster channel and the centre.
+* Two ring macros stand in a column 15 um in from the east edge, pins facing
+  west. The third sits on the north edge 20 um west of that column, also with
+  its pins facing west, so that its back faces the column's pins across the
+  20 um channel. The scanout sits in that channel.
+* The 15 um strip between the column and the east edge holds the pixel skid
+  buffer and the strip-request registers, next to their pins.
+
+The fakeram views obstruct M1 to M4 and have their pins on M4 along one short
+edge. The 20 um channel is there because the roughly 520 signal nets of the
+upper column macro must come around the third ring macro and run north through
+the channel. M3, M5 and M7 give about 64 vertical tracks per um there, and with
+half of them left after power straps and pin access the nets need about 16 um.
+The 278 pixel-stream outputs cross the ring column on M6, which is the only
+horizontal signal layer over a macro (M7 and M5 are vertical, M8 and M9 carry
+power). They use about one M6 track in ten over the 171 um height. The 3 um gaps
+between stacked or back-to-back macros are too narrow for useful placement and
+are blocked. Every macro keeps a 2 um halo, and row pieces shorter than 14 um
+(out of reach of a tap cell) are removed. A partial placement blockage 6 um deep
+(at most 40% density) in front of each macro's pin edge keeps room for the
+buffers and hold cells of the macro inputs.
+
+Pins sit on M4 on the west and east edges only. The west edge takes the
+clocks, resets, ``s_axis_*``, ``pose_*``, ``scan_en`` and ``scan_in`` (241
+pins). The east edge takes ``pix_*``, ``strip_*`` and ``scan_out`` (314 pins),
+which use about one M4 track in eleven.
+The floorplan script places each macro by query from these rules, and CI checks
+the placed design against them.
+
+Clocking
+========
+
+Both clock trees start from pins on the west edge. The ``clk_fab`` tree is small
+and stays in the ingress area. The ``clk_core`` tree covers the block.
+
+The macros' clock pins are tapped from the register tree about 40 ps ahead of
+its mean arrival. Every macro input comes straight from a wrapper flop, so
+those paths are short and the macros' 50 ps input hold would need many delay
+cells at FF. With the macro clock 40 ps early the hold requirement seen by the
+launching flop drops to about 10 ps. The flop-to-SRAM setup paths pay the
+40 ps, and they have room because they hold no logic. The SRAM read paths
+(218 ps access in the typical view) gain the same 40 ps.
+
+Clock gating uses the kit's ``ICGx1`` cell behind a wrapper, with its test
+enable tied to ``scan_en``. Explicit gates cover large register groups that
+load rarely (configuration, table banks, per-strip descriptors), and synthesis
+infers gates from the other enables.
+
+Power grid
+==========
+
+Standard-cell rows have M1 rails with M2 followpins. M5 (vertical) and M6
+(horizontal) straps at a 5.4 um pitch connect them up to an M8 and M9 mesh at a
+21.6 um pitch, which forms the block's VDD and VSS pins. The macros have
+horizontal M4 power stripes, and M5 straps at half the core pitch run across
+them to connect. Signals use M1 to M7 only.
+
+Static IR drop stays within 3% of the supply on each rail. The SRAM power
+estimates for the analysis are 5 mW per ``fakeram7_256x256``, 3 mW per
+``fakeram_256x128`` or ``fakeram7_64x256`` and 2 mW per ``fakeram_256x64``,
+31 mW for the nine macros. The logic power comes from the activity of the
+sustained workload run.
+
+Scan
+====
+
+Scan is full scan with mux-D scan flops. The kit's ``SDFH`` cells have only a
+QN output, so every chain inverts at each stage, and a chain of odd length
+returns its input inverted. Each chain stays in one clock domain, so no lockup
+latch is needed. With about 12,000 flops we use 24 chains of at most 600 flops.
+Chains 0 to 21 are on ``clk_core`` (about 490 flops each) and chains 22 and 23
+on ``clk_fab`` (about 600 each). ``scan_en`` also opens every clock gate. A
+chain shifts in 6 us at 100 MHz.
