@@ -48,13 +48,13 @@ module sample_array (
     .gclk(gclk)
   );
 
-  // Tag and colour travel beside the datapath; a beat without a primitive gets zero alpha
+  // Tag and colour travel beside the datapath; a beat without a primitive gets a zero colour
   logic [4:1][2:0]  flags_q;
   logic [4:1][31:0] colour_q;
 
   always_ff @(posedge gclk) begin
     flags_q[1] <= {beat_first, beat_last, beat_strip_last};
-    colour_q[1] <= {beat_prim ? colour[31:24] : 8'd0, colour[23:0]};
+    colour_q[1] <= beat_prim ? colour : 32'd0;
     flags_q[2] <= flags_q[1];
     colour_q[2] <= colour_q[1];
     flags_q[3] <= flags_q[2];

@@ -613,9 +613,12 @@ module tb_tarakihi_olc;
     end
     watchdog_cycles = 1024 * longint'(cmd_mem[0][151:128]);
 
-    // Power-on reset: both pins low from time zero
+    // Power-on reset: both pins low from time zero. The design's own assertions are
+    // switched off until it has acted, because flops start in any state.
+    $assertoff;
     @(negedge clk_core);
     apply_reset(1'b1, 1'b1, 0, 0);
+    $asserton;
     received_words = 0;
     posted_words = 0;
     started = 1'b1;
