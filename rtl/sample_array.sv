@@ -48,12 +48,12 @@ module sample_array (
     .gclk(gclk)
   );
 
-  // Tag and colour travel beside the datapath; a beat without a primitive gets a zero colour
-  logic [4:1][2:0]  flags_q;
+  // Tag and colour travel beside the datapath; a beat without a primitive gets zero colour and coverage
+  logic [4:1][3:0]  flags_q;
   logic [4:1][31:0] colour_q;
 
   always_ff @(posedge gclk) begin
-    flags_q[1] <= {beat_first, beat_last, beat_strip_last};
+    flags_q[1] <= {beat_prim, beat_first, beat_last, beat_strip_last};
     colour_q[1] <= beat_prim ? colour : 32'd0;
     flags_q[2] <= flags_q[1];
     colour_q[2] <= colour_q[1];
@@ -233,8 +233,8 @@ module sample_array (
   logic [31:0]     colour_out_q;
 
   always_ff @(posedge gclk) begin
-    coverage_q <= coverage_d;
-    flags_out_q <= flags_q[4];
+    coverage_q <= flags_q[4][3] ? coverage_d : '0;
+    flags_out_q <= flags_q[4][2:0];
     colour_out_q <= colour_q[4];
   end
 
