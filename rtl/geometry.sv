@@ -71,7 +71,8 @@ module geometry #(
   logic         write_bank;
   logic [5:0]   write_index;
   logic [251:0] write_edges;
-  logic [23:0]  write_cols;
+  logic [4:0]   write_first;
+  logic [4:0]   write_last;
   logic [1:0]   write_lines;
   logic [7:0]   write_frame_index;
   logic         table_clear;
@@ -92,7 +93,8 @@ module geometry #(
     .write_bank(write_bank),
     .write_index(write_index),
     .write_edges(write_edges),
-    .write_cols(write_cols),
+    .write_first(write_first),
+    .write_last(write_last),
     .write_lines(write_lines),
     .write_frame_index(write_frame_index),
     .table_clear(table_clear),
@@ -122,7 +124,8 @@ module geometry #(
     .write(edge_write),
     .write_bank(write_bank),
     .write_index(write_index),
-    .write_cols(write_cols),
+    .write_first(write_first),
+    .write_last(write_last),
     .write_lines(write_lines),
     .write_frame_index(write_frame_index),
     .tbl_bank(tbl_bank),

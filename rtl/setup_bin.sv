@@ -21,7 +21,8 @@ module setup_bin
   output logic               write_bank,
   output logic [5:0]         write_index,
   output logic [251:0]       write_edges,
-  output logic [23:0]        write_cols,
+  output logic [4:0]         write_first,
+  output logic [4:0]         write_last,
   output logic [1:0]         write_lines,
   output logic [7:0]         write_frame_index,
   output logic               table_clear,
@@ -41,7 +42,8 @@ module setup_bin
     if (start) begin
       count_q <= count;
       origin_y <= {strip, 5'd0};
-      columns <= 6'((9'(width_spans) + 9'd7) >> 3);
+      // At most 24 columns, so widths past 192 spans clip
+      columns <= width_spans > 8'd184 ? 6'd24 : 6'((9'(width_spans) + 9'd7) >> 3);
       write_bank <= edge_bank;
     end
   end
@@ -260,22 +262,27 @@ module setup_bin
   end
 
   // Bins, from the bounding box once the last vertex is in
-  logic [1:0]  lines_hold;
-  logic [23:0] cols_hold;
-  logic        invalid_hold;
+  logic [1:0]        lines_hold;
+  logic [4:0]        first_hold;
+  logic [4:0]        last_hold;
+  logic              column_hit_hold;
+  logic              invalid_hold;
   logic signed [5:0] col_low;
   logic signed [5:0] col_high;
+  logic signed [5:0] col_end;
 
   assign col_low = 6'(min_x >>> 10);
   assign col_high = 6'(max_x >>> 10);
+  assign col_end = $signed(columns);
 
+  // The run of columns is clipped to the strip, and we keep only its two ends
   always_ff @(posedge clk) begin
     if (event1 && event1_vertex == 2'd3) begin
       lines_hold[0] <= max_y >= 17'sd0 && min_y < 17'sd16;
       lines_hold[1] <= max_y >= 17'sd16 && min_y < 17'sd32;
-      for (int c = 0; c < 24; c++) begin
-        cols_hold[c] <= col_high >= 6'(c) && col_low <= 6'(c) && 6'(c) < columns;
-      end
+      first_hold <= col_low < 6'sd0 ? 5'd0 : col_low[4:0];
+      last_hold <= col_high < col_end ? col_high[4:0] : 5'(columns - 6'd1);
+      column_hit_hold <= col_high >= 6'sd0 && col_low < col_end && columns != 6'd0;
       invalid_hold <= invalid;
     end
   end
@@ -292,11 +299,12 @@ module setup_bin
   assign decide = product_valid[5] && product_edge[5] == 2'd3;
   assign area_positive = !area[35] && area != '0;
   assign prim_culled = invalid_hold || slot_long[0] || slot_long[1] || slot_long[2] || slot_long[3] || !area_positive;
-  assign prim_on = !prim_culled && lines_hold != 2'b00 && cols_hold != '0;
+  assign prim_on = !prim_culled && lines_hold != 2'b00 && column_hit_hold;
 
   assign edge_write = decide && prim_on && !active[6];
   assign write_index = active[5:0];
-  assign write_cols = cols_hold;
+  assign write_first = first_hold;
+  assign write_last = last_hold;
   assign write_lines = lines_hold;
   assign write_frame_index = prim[7:0];
 
@@ -333,5 +341,9 @@ module setup_bin
 
   // One multiplier issue per cycle
   product_conflict : assert property (@(posedge clk) disable iff (rst) !(issue_first && issue_second));
+
+  // The tables read a column as set only inside a written run that ends below 24
+  column_run : assert property (@(posedge clk) disable iff (rst)
+    edge_write |-> write_first <= write_last && write_last < 5'd24);
 
 endmodule
