@@ -168,9 +168,9 @@ A word is transferred at a ``clk_core`` edge where ``pix_valid`` and
 without a transfer, and ``pix_data`` and the sideband hold while ``pix_valid``
 is high and ``pix_ready`` low. ``pix_valid`` does not wait for ``pix_ready``.
 
-A strip of W spans is 2W words. ``pix_first`` is high on word 0 and
-``pix_last`` on word 2W-1. ``pix_strip``, ``pix_overflow`` and ``pix_culled``
-keep one value over all words of the strip. Strips leave in acceptance order.
+A strip of a display W words wide (``width_words`` of its CONFIG) is 2W words.
+``pix_first`` is high on word 0 and ``pix_last`` on word 2W-1. ``pix_strip``,
+``pix_overflow`` and ``pix_culled`` keep one value over all words of the strip. Strips leave in acceptance order.
 A strip starts only after all its words are in the ring, and the block sends up
 to one word per cycle. ``pix_valid`` can fall between two words after a
 transfer, also inside a strip, so the receiver must not expect a gapless strip.
@@ -218,7 +218,7 @@ Where requests meet
    * - setup writes and raster reads of the edge memory
      - cannot meet, because edge banks alternate and ``strip_ready`` keeps a third
        strip out while two are in the raster stage
-   * - compositor write and scanout read on one ring bank in one cycle
+   * - raster write and scanout read on one ring bank in one cycle
      - the write wins and the read is issued in the next cycle. No word is lost
        or reordered.
    * - raster of strip N+2 and read-out of strip N in one ring slot

@@ -22,11 +22,12 @@ block:
    positions, one vertex every four cycles,
 3. culls, clips to the strip and builds integer edge functions and 64-pixel
    column masks for up to 64 surviving primitives, in frame order,
-4. rasterizes the strip one 8-pixel span per cycle, with eight samples per
-   pixel, and composites every covering primitive into a premultiplied RGBA8
-   accumulator, one primitive per span per cycle,
-5. writes the finished words to a two-slot strip ring, from which they leave on
-   a 256-bit valid/ready pixel stream towards the warp stage.
+4. rasterizes the strip one span of up to six pixels per cycle, with eight
+   samples per pixel, and composites every covering primitive into a
+   premultiplied RGBA8 accumulator, one primitive per span per cycle,
+5. packs the finished pixels into words of eight and writes them to a two-slot
+   strip ring, from which they leave on a 256-bit valid/ready pixel stream
+   towards the warp stage.
 
 Steps 1 to 3 form the setup stage and steps 4 and 5 the raster stage. Setup of
 one strip overlaps rasterization of the one before. The reference model
@@ -249,7 +250,7 @@ Bits not listed below are ignored.
      - type = 1
    * - 0
      - 23:16
-     - ``width_spans``, display width in 8-pixel spans (1 to 192)
+     - ``width_words``, display width in 8-pixel words (1 to 192)
    * - 0
      - 40:32
      - ``strips_per_frame`` (1 to 511, 0 is invalid)
@@ -353,7 +354,7 @@ Memories and word formats
      - ``fakeram7_256x256``
      - 3, word-interleaved
      - 256 bits, one pixel word
-     - compositor
+     - word packer
      - scanout
 
 Every macro sits behind a wrapper that registers its inputs and its output, so a
@@ -381,8 +382,8 @@ from active index to frame index (64 entries of 8 bits) and the active count.
 These change sides with the edge bank.
 
 The ring holds two slots of 384 words. Word w of slot q (w from 0 to 2W-1 for a
-strip of W spans) is in bank w mod 3 at address 128q + floor(w/3). Three
-consecutive words always sit in three different banks, so the compositor and the
+strip W words wide) is in bank w mod 3 at address 128q + floor(w/3). Three
+consecutive words always sit in three different banks, so the packer and the
 scanout rarely meet on one bank.
 
 Arithmetic
@@ -506,7 +507,7 @@ Setup, per primitive and strip s
     edge and positive inside a primitive with positive area.
 
 14. Line mask bit l (l = 0, 1) is set when max(y) >= 16l and min(y) < 16l + 16.
-    Column mask bit c (c = 0 to 23) is set when c < ceil(``width_spans``/8),
+    Column mask bit c (c = 0 to 23) is set when c < ceil(``width_words``/8),
     max(x) >= 1024c and min(x) < 1024c + 1024. A primitive with no line bit or
     no column bit set is off the strip. It is neither drawn nor counted.
 
@@ -544,8 +545,8 @@ The rasterizer may clamp an edge value E0 taken at a reference point to plus
 or minus L, as long as L exceeds the largest \|A dx + B dy\| from that point
 to the samples it serves. E0 itself fits 32 bits exactly (at most
 32,767 x 24,448 + 32,767 x 16 + 2\ :sup:`30` < 2\ :sup:`31`). Taken at the
-span origin, with dx up to 127 and dy up to 31, the offset is at most
-32,767 x 158 = 5,177,186 < 2\ :sup:`23`, so E0 clamped to 25 bits (plus or
+span origin, with dx up to 95 (six pixels) and dy up to 31, the offset is at
+most 32,767 x 126 = 4,128,642 < 2\ :sup:`23`, so E0 clamped to 25 bits (plus or
 minus (2\ :sup:`24` - 1)) keeps the sign of every sample by the argument above,
 and the sample sums fit 26 bits. The RTL goes one step further. It takes E0 at
 the corner (16p, 16l) of each pixel, where dx and dy are at most 15 and the
@@ -600,14 +601,19 @@ Raster and compositing
     with src = (R, G, B, 255). The accumulator starts at 0 for every pixel of
     every strip, so the result is premultiplied RGBA8 over transparent black.
 
-22. For line l and span sp (pixels 8sp to 8sp+7, column c = sp div 8), the
-    active primitives with column bit c and line bit l set are composited in
-    active-index order. The span's word is the eight accumulators, pixel p at
-    bits 32p+31 to 32p as {A, B, G, R}. A strip of W spans sends 2W words:
-    line 0 spans 0 to W-1, then line 1 spans 0 to W-1.
+22. For pixel x on line l (column c = x div 64), the active primitives with
+    column bit c and line bit l set are composited in active-index order.
+    Word w of a line holds pixels 8w to 8w+7, pixel p of the word at bits
+    32p+31 to 32p as {A, B, G, R}. A strip W words wide sends 2W words:
+    line 0 words 0 to W-1, then line 1 words 0 to W-1.
 
-23. A span takes max(1, n) raster cycles, where n is the number of its active
-    primitives.
+23. Column c of a line holds min(64, 8W - 64c) pixels, and it is cut from its
+    left edge into spans of ``SPAN_PX`` = 6 pixels, the last one narrower when
+    6 does not divide the column. A full column has 11 spans, the last 4
+    pixels wide, and the last span of a partial column is 2, 4 or 6 pixels
+    wide. Spans are rasterized line 0 left to right, then line 1. A span takes
+    max(1, n) raster cycles, where n is the number of active primitives with
+    its column bit and line bit set.
 
 For example, an opaque primitive (alpha 255) that covers all eight samples
 gives a = (2040 + 16) >> 5 = 64, and the pixel becomes the colour with alpha
@@ -656,8 +662,8 @@ stalled.
 A strip is accepted in a cycle with ``strip_req`` and ``strip_ready`` high. If
 its index is 0 and a bank is WAITING, that bank becomes FRONT in the same
 acceptance. The strip takes with it the FRONT bank (or none), that frame's
-configuration (``width_spans``, ``strips_per_frame``, H), the pose and its
-index. With no front bank it is 192 spans wide and transparent. The old FRONT
+configuration (``width_words``, ``strips_per_frame``, H), the pose and its
+index. With no front bank it is 192 words wide and transparent. The old FRONT
 bank stays with the strips in flight that use it, and becomes free when the
 last of them finishes rasterizing.
 
@@ -696,7 +702,8 @@ Throughput
 ==========
 
 The bench strip is 1,536 px wide, transforms 128 primitives, keeps 64 active and
-has eight primitives on every span. From its acceptance:
+has eight primitives on every span. Its two lines hold 24 full columns of 11
+spans each. From its acceptance:
 
 .. list-table::
    :header-rows: 1
@@ -709,38 +716,88 @@ has eight primitives on every span. From its acceptance:
      - 2,048
    * - drain setup after the last vertex
      - about 20
-   * - rasterize 2 x 192 = 384 spans, eight deep
-     - 3,072
-   * - drain the compositor into the ring
+   * - rasterize 2 x 24 x 11 = 528 spans, eight deep
+     - 4,224
+   * - drain the compositor and the packer into the ring
      - about 20
    * - total
-     - about 5,200
+     - about 6,300
 
 The budget is 8,000 cycles from acceptance (the pose latch) to the last ring
-write, which leaves about 2,800 cycles for the SRAM and multiplier pipeline
+write, which leaves about 1,700 cycles for the SRAM and multiplier pipeline
 latencies. The testbench run ``+test=workload`` reports it as
 ``FIGURE strip_cycles``, counted from the acceptance to the strip's first pixel
 word. That count is slightly high, because a strip is read out only after its
 last ring write, and it is held to the ``bench_strip_cycles`` limit of 8,000.
-Because setup of the next strip overlaps rasterization, back-to-back bench
-strips follow about every 3,100 cycles. The run ``+test=rate`` compares two
+Because setup of the next strip (about 2,100 cycles) overlaps rasterization,
+back-to-back bench strips follow at the raster rate, about every 4,300 cycles. The run ``+test=rate`` compares two
 strips that differ only in depth and must show exactly one cycle per
 composited primitive (``FIGURE compositor_cycles_per_primitive``), which proves
 the one-cycle compositor loop sustained.
 The budget is not a bound for every input: 256 primitives with 64 on every span
-take about 4,100 + 24,600 cycles.
+take about 4,100 + 33,800 cycles.
 
 Span width
 ==========
 
-``SPAN_PX`` (package constant, 8) sets the pixels rasterized per cycle. The
-sample tests grow as 32 x ``SPAN_PX`` (256), the blend lanes as 4 x ``SPAN_PX``
-(32) and there is one 8-sample popcount per pixel. Raster cycles scale as
-1/``SPAN_PX``. At 8 one span is exactly one 256-bit ring word, and 64-pixel
-columns hold eight spans. Widths from 6 to 16 were considered, but any width
-other than 8 needs a packer between the compositor
-and the ring, and a width that does not divide 64 leaves a short last span in
-every column. At 8 the span logic is about 22,000 of the 50,000 cells.
+``SPAN_PX`` (package constant) sets the pixels rasterized per cycle. The sample
+tests grow as 32 x ``SPAN_PX``, the blend lanes as 4 x ``SPAN_PX`` and there is
+one 8-sample popcount per pixel, while raster cycles scale roughly as
+1/``SPAN_PX``. We planned 8, where one span is exactly one ring word, but the
+first full synthesis at 8 counted 69,080 cells against a target of 50,000.
+Since the span logic is the part that scales, we moved to 6, the smallest width
+considered. At 6 there are 192 sample tests, 24 blend lanes and six popcounts,
+and the bench strip still fits its budget (the throughput table above).
+
+The raster back end, synthesized alone at the SS corner with a 1,000 ps clock,
+shrinks as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - submodule
+     - cells at 8
+     - cells at 6
+   * - ``sample_array``
+     - 25,975
+     - 21,903
+   * - ``compositor``
+     - 10,691
+     - 7,965
+   * - ``ring_packer``
+     - none
+     - 1,669
+   * - ``strip_ring``
+     - 5,228
+     - 5,360
+   * - ``scanout``
+     - 3,711
+     - 3,801
+   * - ``pix_skid``
+     - 2,246
+     - 2,008
+   * - ``rasterizer``
+     - 1,551
+     - 1,673
+   * - total
+     - 49,412
+     - 44,388
+
+The sample array loses less than a quarter because its per-edge work (origin
+products, pixel steps and the 32 sample offsets) does not depend on the width.
+Against the full block this saves about 5,000 cells, so 6 alone does not reach
+50,000.
+
+With spans of 6 the compositor no longer produces whole ring words, so a word
+packer (``ring_packer``) sits between it and the ring. It captures each
+finished span with its pixel count, appends it to the pixels it holds and
+writes a word as soon as eight pixels are in, keeping the rest for the next
+word. Pixels move in pairs, because every span and every column holds an even
+number of pixels. A span of at most six pixels completes at most one word, so
+the ring still sees at most one write per cycle. Because columns and the
+display end on word boundaries, the packer is empty at the end of every line.
+Pixels past the end of a narrow span get zero coverage in the sample array and
+are never written. The packer adds one cycle of latency before the ring.
 
 Size
 ====

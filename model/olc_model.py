@@ -7,8 +7,9 @@ from typing import NamedTuple, Optional
 import numpy as np
 
 # Block constants
-SPAN_PX = 8
-MAX_SPANS = 192
+SPAN_PX = 6
+WORD_PX = 8
+MAX_WIDTH_WORDS = 192
 COL_PX = 64
 COLS = 24
 MAX_ACTIVE = 64
@@ -72,7 +73,7 @@ def project(m, X, Y):
     return x16, y16
 
 
-def setup(verts, s, width_spans):
+def setup(verts, s, width_words):
     if any(v is None for v in verts):
         return ("culled",)
     rel = [(x, y - 32 * s) for (x, y) in verts]
@@ -93,7 +94,7 @@ def setup(verts, s, width_spans):
     xs = [p[0] for p in rel]
     ys = [p[1] for p in rel]
     line_bits = [int(max(ys) >= 16 * l and min(ys) < 16 * (l + 1)) for l in (0, 1)]
-    ncols = (width_spans + 7) // 8
+    ncols = (width_words + 7) // 8
     col_mask = [int(max(xs) >= 1024 * c and min(xs) < 1024 * (c + 1)) for c in range(24)]
     col_mask = [b if c < ncols else 0 for c, b in enumerate(col_mask)]
     if not any(line_bits) or not any(col_mask):
@@ -165,7 +166,7 @@ def edge_word(edges):
 # Strips
 
 class Config(NamedTuple):
-    width_spans: int
+    width_words: int
     strips_per_frame: int
     h: tuple
 
@@ -178,7 +179,7 @@ class Frame(NamedTuple):
 @dataclass
 class Strip:
     index: int
-    width_spans: int
+    width_words: int
     pose: tuple
     words: list
     active: int = 0
@@ -205,10 +206,21 @@ def _vertex_list(verts):
     return verts
 
 
-def strip_words(image, width_spans, index, overflow, culled):
-    """Pack a (2, 8*width_spans, 4) RGBA image into the strip's 256-bit words with sideband."""
+def line_spans(width_words):
+    """Spans of one line as (first pixel, pixels), each 64-pixel column cut from its left edge."""
+    spans = []
+    pixels = WORD_PX * width_words
+    for first_col_px in range(0, pixels, COL_PX):
+        col_px = min(COL_PX, pixels - first_col_px)
+        for offset in range(0, col_px, SPAN_PX):
+            spans.append((first_col_px + offset, min(SPAN_PX, col_px - offset)))
+    return spans
+
+
+def strip_words(image, width_words, index, overflow, culled):
+    """Pack a (2, 8*width_words, 4) RGBA image into the strip's 256-bit words with sideband."""
     raw = np.ascontiguousarray(image, dtype=np.uint8).tobytes()
-    total = 2 * width_spans
+    total = 2 * width_words
     words = []
     for w in range(total):
         words.append({
@@ -226,15 +238,15 @@ def render_strip(frame, config, pose, index):
     """Render one strip from a frame's primitives, its configuration, a pose and the strip index.
 
     frame is a sequence of (verts, rgba) primitives (a Frame or None is also taken) and config a
-    (width_spans, strips_per_frame, h) tuple, or None for a strip accepted with no front bank,
-    which is 192 spans wide and transparent. Returns a Strip.
+    (width_words, strips_per_frame, h) tuple, or None for a strip accepted with no front bank,
+    which is 192 words wide and transparent. Returns a Strip.
     """
     if isinstance(frame, Frame):
         config = frame.config if config is None else config
         frame = frame.prims
     pose = _normal_pose(pose)
     if config is None:
-        width, prims = MAX_SPANS, []
+        width, prims = MAX_WIDTH_WORDS, []
     else:
         width, strips_per_frame, h = config
         prims = list(frame or []) if index < strips_per_frame else []
@@ -258,9 +270,10 @@ def render_strip(frame, config, pose, index):
                     overflow = 1
 
     # Raster and composite in active-index order
-    pixels = SPAN_PX * width
+    pixels = WORD_PX * width
     image = np.zeros((2, pixels, 4), dtype=np.int64)
-    depth = np.zeros((2, width), dtype=np.int64)
+    span_columns = np.array([first // COL_PX for first, _ in line_spans(width)], dtype=np.int64)
+    depth = np.zeros((2, len(span_columns)), dtype=np.int64)
     for frame_index, (_, edges, line_bits, col_mask), rgba in active:
         # Masks come from the bounding box, so their set columns are contiguous
         columns = [c for c in range(COLS) if col_mask[c]]
@@ -269,12 +282,12 @@ def render_strip(frame, config, pose, index):
         for l in (0, 1):
             if not line_bits[l]:
                 continue
-            depth[l, first_px // SPAN_PX:end_px // SPAN_PX] += 1
+            depth[l, (span_columns >= columns[0]) & (span_columns <= columns[-1])] += 1
             cov = coverage_row(edges, first_px, end_px - first_px, l)
             image[l, first_px:end_px] = blend_row(image[l, first_px:end_px], rgba, cov)
 
     words = strip_words(image, width, index, overflow, culled)
-    return Strip(index=index, width_spans=width, pose=pose, words=words, active=len(active),
+    return Strip(index=index, width_words=width, pose=pose, words=words, active=len(active),
                  culled=culled, overflow=overflow,
                  frame_indices=[entry[0] for entry in active], depth=depth.tolist())
 
@@ -293,9 +306,9 @@ _CONFIG_HEADER_BITS = 0xF | (0xFF << 16) | (0x1FF << 32)
 _FRAME_HEADER_BITS = 0xF | (0x1FF << 16)
 
 
-def config_packet(width_spans, strips_per_frame, h, fill=0):
+def config_packet(width_words, strips_per_frame, h, fill=0):
     """CONFIG packet as (data, last) beats; fill sets every ignored bit from a 128-bit pattern."""
-    header = PKT_CONFIG | ((width_spans & 0xFF) << 16) | ((strips_per_frame & 0x1FF) << 32)
+    header = PKT_CONFIG | ((width_words & 0xFF) << 16) | ((strips_per_frame & 0x1FF) << 32)
     header |= fill & ~_CONFIG_HEADER_BITS & _M128
     first = [h[0][0], h[0][1], h[0][2], h[1][0], h[1][1]]
     second = [h[1][2], h[2][0], h[2][1], h[2][2]]
@@ -641,7 +654,7 @@ class OlcModel:
         header, beat1, beat2 = self.packet_beats
         width = (header >> 16) & 0xFF
         strips = (header >> 32) & 0x1FF
-        if not (1 <= width <= MAX_SPANS and strips >= 1):
+        if not (1 <= width <= MAX_WIDTH_WORDS and strips >= 1):
             self._log(("config_dropped", "fields"))
             return
         values = [to_signed(beat1 >> (24 * i), 24) for i in range(5)]

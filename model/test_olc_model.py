@@ -292,7 +292,33 @@ def test_word_packing_and_sideband():
     assert [w["first"] for w in words] == [1] + [0] * 17
     assert [w["last"] for w in words] == [0] * 17 + [1]
     assert all(w["culled"] == 1 and w["overflow"] == 0 and w["strip"] == 0 for w in words)
-    assert raster_cycles(strip) == 18
+    # the square touches both columns: 11 spans in column 0 and two (6 and 2 px) in column 1
+    assert strip.depth == [[1] * 13, [1] * 13]
+    assert raster_cycles(strip) == 26
+
+
+def test_span_layout():
+    assert olc.line_spans(1) == [(0, 6), (6, 2)]
+    assert olc.line_spans(2) == [(0, 6), (6, 6), (12, 4)]
+    assert olc.line_spans(8) == [(6 * j, 6) for j in range(10)] + [(60, 4)]
+    assert olc.line_spans(9)[11:] == [(64, 6), (70, 2)]
+    assert [n for _, n in olc.line_spans(23)[-2:]] == [6, 2]
+    assert len(olc.line_spans(192)) == 24 * 11
+    for width in range(1, 193):
+        covered = []
+        for first, pixels in olc.line_spans(width):
+            assert pixels in (2, 4, 6)
+            assert first // 64 == (first + pixels - 1) // 64
+            covered.extend(range(first, first + pixels))
+        assert covered == list(range(8 * width))
+
+
+def test_depth_follows_column_spans():
+    prim = (square(1024 + 16, 0, 2048 - 32, 12), (9, 9, 9, 255))
+    strip = render_strip([prim], (12, 1, H_SCREEN), POSE_RESET, 0)
+    # column 1 holds 32 px: five spans of 6 and one of 2, line 1 untouched
+    assert strip.depth == [[0] * 11 + [1] * 6, [0] * 17]
+    assert raster_cycles(strip) == 2 * 17
 
 
 def test_overflow_drops_late_primitives():
@@ -317,7 +343,7 @@ def test_bench_strip_cycles_and_speed():
     elapsed = time.perf_counter() - start
     assert (strip.active, strip.culled, strip.overflow) == (64, 64, 0)
     assert all(d == 8 for line in strip.depth for d in line)
-    assert raster_cycles(strip) == 3072
+    assert raster_cycles(strip) == 2 * 24 * 11 * 8 == 4224
     assert elapsed < 3.0
 
 
@@ -453,7 +479,7 @@ def test_malformed_packets():
     model.push_beats(config_packet(0, 2, H_SCREEN) + config_packet(193, 2, H_SCREEN))
     model.push_beats(config_packet(4, 0, H_SCREEN))
     model.push_beats(olc.without_tlast(config_packet(9, 2, H_SCREEN)) + config_packet(8, 2, H_SCREEN))
-    assert model.pending_config.width_spans == 4
+    assert model.pending_config.width_words == 4
     assert model.waiting_banks() == [] and model.parse_state == "header"
 
     model.push_beats(frame_packet(OTHER_PRIM))
@@ -505,5 +531,5 @@ def test_core_reset_keeps_queued_beats():
     assert model.stalled and len(model.fifo) == 6
     model.reset_core()
     assert not model.fifo and ("discard", "no config") not in model.events
-    assert model.config_valid and model.pending_config.width_spans == 4
+    assert model.config_valid and model.pending_config.width_words == 4
     assert model.bank_state == [olc.EMPTY, olc.EMPTY] and not model.in_flight

@@ -4,22 +4,26 @@
 // digits of the keep factor 64 - a and the rounded source term src * a + 32 in the two stages ahead of
 // the loop, leaving four digit rows and the source to add in the loop. On the first primitive of a span
 // the keep factor is forced to zero, which starts the span from an empty accumulator without a mux or
-// reset in the loop. The finished span word leaves in the following cycle.
-module compositor (
-  input  logic            clk,
-  input  logic            rst,
-  input  logic            test_en,
+// reset in the loop. The finished span leaves in the following cycle, with its pixel count.
+module compositor
+  import olc_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    test_en,
 
-  input  logic            in_valid,
-  input  logic            in_first,
-  input  logic            in_last,
-  input  logic            in_strip_last,
-  input  logic [31:0]     in_colour,
-  input  logic [7:0][3:0] in_coverage,
+  input  logic                    in_valid,
+  input  logic                    in_first,
+  input  logic                    in_last,
+  input  logic                    in_strip_last,
+  input  logic [SPAN_COUNT_W-1:0] in_pixels,
+  input  logic [31:0]             in_colour,
+  input  logic [SPAN_PX-1:0][3:0] in_coverage,
 
-  output logic            wr_valid,
-  output logic            wr_strip_last,
-  output logic [255:0]    wr_data
+  output logic                    span_valid,
+  output logic                    span_strip_last,
+  output logic [SPAN_COUNT_W-1:0] span_pixels,
+  output logic [32*SPAN_PX-1:0]   span_data
 );
 
   logic gclk;
@@ -35,17 +39,18 @@ module compositor (
   );
 
   // Effective alpha
-  logic [7:0][6:0] alpha_d;
+  logic [SPAN_PX-1:0][6:0] alpha_d;
 
-  for (genvar p = 0; p < 8; p++) begin : g_alpha
+  for (genvar p = 0; p < SPAN_PX; p++) begin : g_alpha
     assign alpha_d[p] = 7'((12'(in_colour[31:24]) * 12'(in_coverage[p]) + 12'd16) >> 5);
   end
 
-  logic [7:0][6:0] alpha_q;
-  logic [23:0]     colour_q;
-  logic            prep_first_q;
-  logic            prep_last_q;
-  logic            prep_strip_last_q;
+  logic [SPAN_PX-1:0][6:0] alpha_q;
+  logic [23:0]             colour_q;
+  logic                    prep_first_q;
+  logic                    prep_last_q;
+  logic                    prep_strip_last_q;
+  logic [SPAN_COUNT_W-1:0] prep_pixels_q;
 
   always_ff @(posedge gclk) begin
     alpha_q <= alpha_d;
@@ -53,15 +58,16 @@ module compositor (
     prep_first_q <= in_first;
     prep_last_q <= in_last;
     prep_strip_last_q <= in_strip_last;
+    prep_pixels_q <= in_pixels;
   end
 
   // Keep factor digits and source term
-  logic [7:0][3:0]       pick_one_d;
-  logic [7:0][2:0]       pick_two_d;
-  logic [7:0][2:0]       negate_d;
-  logic [7:0][3:0][14:0] source_d;
+  logic [SPAN_PX-1:0][3:0]       pick_one_d;
+  logic [SPAN_PX-1:0][2:0]       pick_two_d;
+  logic [SPAN_PX-1:0][2:0]       negate_d;
+  logic [SPAN_PX-1:0][3:0][14:0] source_d;
 
-  for (genvar p = 0; p < 8; p++) begin : g_prep
+  for (genvar p = 0; p < SPAN_PX; p++) begin : g_prep
     logic [14:0] fold;
 
     // Radix-4 digits of keep = 64 - a are the negated digits of a plus one in the top place, so no
@@ -110,15 +116,16 @@ module compositor (
   end
 
   // Digit selects are registered once per lane to keep their fan-out inside the loop small
-  logic [7:0][3:0][3:0]  pick_one_q;
-  logic [7:0][3:0][2:0]  pick_two_q;
-  logic [7:0][3:0][2:0]  negate_q;
-  logic [7:0][3:0][14:0] source_q;
-  logic                  blend_last_q;
-  logic                  blend_strip_last_q;
+  logic [SPAN_PX-1:0][3:0][3:0]  pick_one_q;
+  logic [SPAN_PX-1:0][3:0][2:0]  pick_two_q;
+  logic [SPAN_PX-1:0][3:0][2:0]  negate_q;
+  logic [SPAN_PX-1:0][3:0][14:0] source_q;
+  logic                          blend_last_q;
+  logic                          blend_strip_last_q;
+  logic [SPAN_COUNT_W-1:0]       blend_pixels_q;
 
   always_ff @(posedge gclk) begin
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < SPAN_PX; p++) begin
       for (int ch = 0; ch < 4; ch++) begin
         pick_one_q[p][ch] <= pick_one_d[p];
         pick_two_q[p][ch] <= pick_two_d[p];
@@ -128,13 +135,14 @@ module compositor (
     source_q <= source_d;
     blend_last_q <= prep_last_q;
     blend_strip_last_q <= prep_strip_last_q;
+    blend_pixels_q <= prep_pixels_q;
   end
 
   // Accumulator loop
-  logic [255:0] acc_q;
-  logic [255:0] acc_d;
+  logic [32*SPAN_PX-1:0] acc_q;
+  logic [32*SPAN_PX-1:0] acc_d;
 
-  for (genvar p = 0; p < 8; p++) begin : g_pixel
+  for (genvar p = 0; p < SPAN_PX; p++) begin : g_pixel
     for (genvar ch = 0; ch < 4; ch++) begin : g_lane
       blend_lane u_lane (
         .acc(acc_q[32*p + 8*ch +: 8]),
@@ -151,26 +159,32 @@ module compositor (
     acc_q <= acc_d;
   end
 
-  // Valid chain and span word out
-  logic wr_valid_q;
-  logic wr_strip_last_q;
+  // Valid chain and finished span out
+  logic                    out_valid_q;
+  logic                    out_strip_last_q;
+  logic [SPAN_COUNT_W-1:0] out_pixels_q;
+
+  always_ff @(posedge gclk) begin
+    out_pixels_q <= blend_pixels_q;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prep_valid_q <= 1'b0;
       blend_valid_q <= 1'b0;
-      wr_valid_q <= 1'b0;
-      wr_strip_last_q <= 1'b0;
+      out_valid_q <= 1'b0;
+      out_strip_last_q <= 1'b0;
     end else begin
       prep_valid_q <= in_valid;
       blend_valid_q <= prep_valid_q;
-      wr_valid_q <= blend_valid_q && blend_last_q;
-      wr_strip_last_q <= blend_valid_q && blend_last_q && blend_strip_last_q;
+      out_valid_q <= blend_valid_q && blend_last_q;
+      out_strip_last_q <= blend_valid_q && blend_last_q && blend_strip_last_q;
     end
   end
 
-  assign wr_valid = wr_valid_q;
-  assign wr_strip_last = wr_strip_last_q;
-  assign wr_data = acc_q;
+  assign span_valid = out_valid_q;
+  assign span_strip_last = out_strip_last_q;
+  assign span_pixels = out_pixels_q;
+  assign span_data = acc_q;
 
 endmodule

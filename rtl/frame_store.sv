@@ -15,7 +15,7 @@ module frame_store (
   input  logic                        frame_drop,
   input  logic                        frame_bank,
   input  logic [8:0]                  frame_count,
-  input  logic [7:0]                  config_width_spans,
+  input  logic [7:0]                  config_width_words,
   input  logic [8:0]                  config_strips,
   input  logic [2:0][2:0][23:0]       config_h,
   input  logic                        vtx_write,
@@ -32,7 +32,7 @@ module frame_store (
   output logic                        front_bank,
   output logic                        waiting_valid,
   output logic                        waiting_bank,
-  output logic [1:0][7:0]             bank_width_spans,
+  output logic [1:0][7:0]             bank_width_words,
   output logic [1:0][8:0]             bank_strips,
   output logic [1:0][8:0]             bank_count,
   output logic [1:0][2:0][2:0][23:0]  bank_h,
@@ -137,13 +137,13 @@ module frame_store (
     );
 
     always_ff @(posedge config_clk) begin
-      width_q <= config_width_spans;
+      width_q <= config_width_words;
       strips_q <= config_strips;
       count_q <= frame_count;
       h_q <= config_h;
     end
 
-    assign bank_width_spans[k] = width_q;
+    assign bank_width_words[k] = width_q;
     assign bank_strips[k] = strips_q;
     assign bank_count[k] = count_q;
     assign bank_h[k] = h_q;

@@ -1,12 +1,15 @@
 package olc_pkg;
 
   // Span and strip geometry
-  localparam int SPAN_PX = 8;
-  localparam int MAX_SPANS = 192;
+  localparam int SPAN_PX = 6;
+  localparam int SPAN_COUNT_W = $clog2(SPAN_PX + 1);
+  localparam int WORD_PX = 8;
+  localparam int MAX_WIDTH_WORDS = 192;
   localparam int COL_PX = 64;
   localparam int COLS = 24;
-  localparam int SPANS_PER_COL = COL_PX / SPAN_PX;
-  localparam int WORDS_PER_SLOT = 2 * MAX_SPANS;
+  localparam int SPANS_PER_COL = (COL_PX + SPAN_PX - 1) / SPAN_PX;
+  localparam int LAST_SPAN_PX = COL_PX - (SPANS_PER_COL - 1) * SPAN_PX;
+  localparam int WORDS_PER_SLOT = 2 * MAX_WIDTH_WORDS;
 
   // Primitive limits
   localparam int MAX_PRIMS = 256;
@@ -22,7 +25,7 @@ package olc_pkg;
   localparam logic [3:0] PKT_FRAME = 4'd2;
 
   // Defaults after reset
-  localparam logic [7:0] DEFAULT_WIDTH_SPANS = 8'd192;
+  localparam logic [7:0] DEFAULT_WIDTH_WORDS = 8'd192;
   localparam logic signed [15:0] POSE_COS_ONE = 16'sd16384;
 
   // Sample positions in 1/16 px from the pixel centre

@@ -24,7 +24,7 @@ module packet_parser
   output logic [8:0]            frame_count,
 
   // Pending configuration
-  output logic [7:0]            config_width_spans,
+  output logic [7:0]            config_width_words,
   output logic [8:0]            config_strips,
   output logic [2:0][2:0][23:0] config_h,
 
@@ -163,7 +163,7 @@ module packet_parser
     if (state_q == HEADER) begin
       stage_width_q <= in_data[23:16];
       stage_strips_q <= in_data[40:32];
-      stage_ok_q <= (in_data[23:16] != 8'd0) && (in_data[23:16] <= 8'(MAX_SPANS)) && (in_data[40:32] != 9'd0);
+      stage_ok_q <= (in_data[23:16] != 8'd0) && (in_data[23:16] <= 8'(MAX_WIDTH_WORDS)) && (in_data[40:32] != 9'd0);
     end
   end
 
@@ -189,7 +189,7 @@ module packet_parser
   );
 
   always_ff @(posedge pending_clk) begin
-    config_width_spans <= stage_width_q;
+    config_width_words <= stage_width_q;
     config_strips <= stage_strips_q;
     config_h[0][0] <= stage_h_q[0];
     config_h[0][1] <= stage_h_q[1];

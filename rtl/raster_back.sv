@@ -1,5 +1,7 @@
-// Raster back end: walker, sample tests, compositor, strip ring and pixel output
-module raster_back (
+// Raster back end: walker, sample tests, compositor, word packer, strip ring and pixel output
+module raster_back
+  import olc_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         test_en,
@@ -9,7 +11,7 @@ module raster_back (
   output logic         rs_ready,
   input  logic         rs_edge_bank,
   input  logic         rs_frame_bank,
-  input  logic [7:0]   rs_width_spans,
+  input  logic [7:0]   rs_width_words,
   input  logic [8:0]   rs_strip,
   input  logic [8:0]   rs_culled,
   input  logic         rs_overflow,
@@ -51,14 +53,15 @@ module raster_back (
   assign unused_attr = ^attr_data[63:32];
 
   // Walker
-  logic       slot_free;
-  logic       beat_valid;
-  logic       beat_prim;
-  logic       beat_first;
-  logic       beat_last;
-  logic       beat_strip_last;
-  logic       beat_line;
-  logic [7:0] beat_span;
+  logic                    slot_free;
+  logic                    beat_valid;
+  logic                    beat_prim;
+  logic                    beat_first;
+  logic                    beat_last;
+  logic                    beat_strip_last;
+  logic                    beat_line;
+  logic [10:0]             beat_first_px;
+  logic [SPAN_COUNT_W-1:0] beat_pixels;
 
   rasterizer u_rasterizer (
     .clk(clk),
@@ -68,7 +71,7 @@ module raster_back (
     .rs_ready(rs_ready),
     .rs_edge_bank(rs_edge_bank),
     .rs_frame_bank(rs_frame_bank),
-    .rs_width_spans(rs_width_spans),
+    .rs_width_words(rs_width_words),
     .rs_done(rs_done),
     .slot_free(slot_free),
     .tbl_bank(tbl_bank),
@@ -90,16 +93,18 @@ module raster_back (
     .beat_last(beat_last),
     .beat_strip_last(beat_strip_last),
     .beat_line(beat_line),
-    .beat_span(beat_span)
+    .beat_first_px(beat_first_px),
+    .beat_pixels(beat_pixels)
   );
 
   // Sample tests
-  logic            cov_valid;
-  logic            cov_first;
-  logic            cov_last;
-  logic            cov_strip_last;
-  logic [31:0]     cov_colour;
-  logic [7:0][3:0] coverage;
+  logic                    cov_valid;
+  logic                    cov_first;
+  logic                    cov_last;
+  logic                    cov_strip_last;
+  logic [SPAN_COUNT_W-1:0] cov_pixels;
+  logic [31:0]             cov_colour;
+  logic [SPAN_PX-1:0][3:0] coverage;
 
   sample_array u_samples (
     .clk(clk),
@@ -111,21 +116,24 @@ module raster_back (
     .beat_last(beat_last),
     .beat_strip_last(beat_strip_last),
     .beat_line(beat_line),
-    .beat_span(beat_span),
+    .beat_first_px(beat_first_px),
+    .beat_pixels(beat_pixels),
     .edge_data(edge_data),
     .colour(attr_data[31:0]),
     .cov_valid(cov_valid),
     .cov_first(cov_first),
     .cov_last(cov_last),
     .cov_strip_last(cov_strip_last),
+    .cov_pixels(cov_pixels),
     .cov_colour(cov_colour),
     .coverage(coverage)
   );
 
   // Blend
-  logic         wr_valid;
-  logic         wr_strip_last;
-  logic [255:0] wr_data;
+  logic                    span_valid;
+  logic                    span_strip_last;
+  logic [SPAN_COUNT_W-1:0] span_pixels;
+  logic [32*SPAN_PX-1:0]   span_data;
 
   compositor u_compositor (
     .clk(clk),
@@ -135,8 +143,27 @@ module raster_back (
     .in_first(cov_first),
     .in_last(cov_last),
     .in_strip_last(cov_strip_last),
+    .in_pixels(cov_pixels),
     .in_colour(cov_colour),
     .in_coverage(coverage),
+    .span_valid(span_valid),
+    .span_strip_last(span_strip_last),
+    .span_pixels(span_pixels),
+    .span_data(span_data)
+  );
+
+  // Ring words
+  logic         wr_valid;
+  logic         wr_strip_last;
+  logic [255:0] wr_data;
+
+  ring_packer u_packer (
+    .clk(clk),
+    .rst(rst),
+    .span_valid(span_valid),
+    .span_strip_last(span_strip_last),
+    .span_pixels(span_pixels),
+    .span_data(span_data),
     .wr_valid(wr_valid),
     .wr_strip_last(wr_strip_last),
     .wr_data(wr_data)
@@ -158,7 +185,7 @@ module raster_back (
     .rst(rst),
     .test_en(test_en),
     .alloc(rs_start),
-    .alloc_width_spans(rs_width_spans),
+    .alloc_width_words(rs_width_words),
     .alloc_strip(rs_strip),
     .alloc_overflow(rs_overflow),
     .alloc_culled(rs_culled),

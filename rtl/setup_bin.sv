@@ -11,7 +11,7 @@ module setup_bin
   input  logic               start,
   input  logic [8:0]         count,
   input  logic [8:0]         strip,
-  input  logic [7:0]         width_spans,
+  input  logic [7:0]         width_words,
   input  logic               edge_bank,
   input  logic               vert_valid,
   input  logic signed [15:0] vert_x,
@@ -41,7 +41,7 @@ module setup_bin
     if (start) begin
       count_q <= count;
       origin_y <= {strip, 5'd0};
-      columns <= 6'((9'(width_spans) + 9'd7) >> 3);
+      columns <= 6'((9'(width_words) + 9'd7) >> 3);
       write_bank <= edge_bank;
     end
   end

@@ -27,7 +27,7 @@ module strip_control
   input  logic                        front_bank,
   input  logic                        waiting_valid,
   input  logic                        waiting_bank,
-  input  logic [1:0][7:0]             bank_width_spans,
+  input  logic [1:0][7:0]             bank_width_words,
   input  logic [1:0][8:0]             bank_strips,
   input  logic [1:0][8:0]             bank_count,
   input  logic [1:0][2:0][2:0][23:0]  bank_h,
@@ -45,7 +45,7 @@ module strip_control
   output logic [8:0]                  xf_count,
   output logic                        xf_frame_bank,
   output logic [8:0]                  xf_strip,
-  output logic [7:0]                  xf_width_spans,
+  output logic [7:0]                  xf_width_words,
   output logic                        xf_edge_bank,
   input  logic                        xf_done,
   input  logic                        xf_overflow,
@@ -56,7 +56,7 @@ module strip_control
   input  logic                        rs_ready,
   output logic                        rs_edge_bank,
   output logic                        rs_frame_bank,
-  output logic [7:0]                  rs_width_spans,
+  output logic [7:0]                  rs_width_words,
   output logic [8:0]                  rs_strip,
   output logic [8:0]                  rs_culled,
   output logic                        rs_overflow,
@@ -127,7 +127,7 @@ module strip_control
   always_ff @(posedge setup_clk) begin
     xf_frame_bank <= use_frame_q && use_bank_q;
     xf_h <= use_frame_q ? bank_h[use_bank_q] : '0;
-    xf_width_spans <= use_frame_q ? bank_width_spans[use_bank_q] : DEFAULT_WIDTH_SPANS;
+    xf_width_words <= use_frame_q ? bank_width_words[use_bank_q] : DEFAULT_WIDTH_WORDS;
     xf_count <= count;
     xf_strip <= index_q;
     xf_edge_bank <= next_edge_bank_q;
@@ -206,7 +206,7 @@ module strip_control
   always_ff @(posedge pending_clk) begin
     rs_frame_bank <= xf_frame_bank;
     rs_edge_bank <= xf_edge_bank;
-    rs_width_spans <= xf_width_spans;
+    rs_width_words <= xf_width_words;
     rs_strip <= xf_strip;
     rs_culled <= xf_culled;
     rs_overflow <= xf_overflow;

@@ -9,7 +9,7 @@ module strip_ring (
   input  logic                test_en,
 
   input  logic                alloc,
-  input  logic [7:0]          alloc_width_spans,
+  input  logic [7:0]          alloc_width_words,
   input  logic [8:0]          alloc_strip,
   input  logic                alloc_overflow,
   input  logic [8:0]          alloc_culled,
@@ -51,7 +51,7 @@ module strip_ring (
   always_ff @(posedge desc_clk) begin
     for (int q = 0; q < 2; q++) begin
       if (alloc_slot_q == q[0]) begin
-        last_word_q[q] <= {alloc_width_spans, 1'b0} - 9'd1;
+        last_word_q[q] <= {alloc_width_words, 1'b0} - 9'd1;
         strip_q[q] <= alloc_strip;
         overflow_q[q] <= alloc_overflow;
         culled_q[q] <= alloc_culled;

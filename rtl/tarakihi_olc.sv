@@ -98,7 +98,7 @@ module tarakihi_olc (
   logic                  frame_drop;
   logic                  frame_bank;
   logic [8:0]            frame_count;
-  logic [7:0]            config_width_spans;
+  logic [7:0]            config_width_words;
   logic [8:0]            config_strips;
   logic [2:0][2:0][23:0] config_h;
   logic                  vtx_write;
@@ -121,7 +121,7 @@ module tarakihi_olc (
     .frame_drop(frame_drop),
     .frame_bank(frame_bank),
     .frame_count(frame_count),
-    .config_width_spans(config_width_spans),
+    .config_width_words(config_width_words),
     .config_strips(config_strips),
     .config_h(config_h),
     .vtx_write(vtx_write),
@@ -138,7 +138,7 @@ module tarakihi_olc (
   logic                             front_bank;
   logic                             waiting_valid;
   logic                             waiting_bank;
-  logic [1:0][7:0]                  bank_width_spans;
+  logic [1:0][7:0]                  bank_width_words;
   logic [1:0][8:0]                  bank_strips;
   logic [1:0][8:0]                  bank_count;
   logic [1:0][2:0][2:0][23:0]       bank_h;
@@ -161,7 +161,7 @@ module tarakihi_olc (
     .frame_drop(frame_drop),
     .frame_bank(frame_bank),
     .frame_count(frame_count),
-    .config_width_spans(config_width_spans),
+    .config_width_words(config_width_words),
     .config_strips(config_strips),
     .config_h(config_h),
     .vtx_write(vtx_write),
@@ -176,7 +176,7 @@ module tarakihi_olc (
     .front_bank(front_bank),
     .waiting_valid(waiting_valid),
     .waiting_bank(waiting_bank),
-    .bank_width_spans(bank_width_spans),
+    .bank_width_words(bank_width_words),
     .bank_strips(bank_strips),
     .bank_count(bank_count),
     .bank_h(bank_h),
@@ -224,7 +224,7 @@ module tarakihi_olc (
   logic [8:0]            xf_count;
   logic                  xf_frame_bank;
   logic [8:0]            xf_strip;
-  logic [7:0]            xf_width_spans;
+  logic [7:0]            xf_width_words;
   logic                  xf_edge_bank;
   logic                  xf_done;
   // The raster stage reads the active count from the tables, so it is not used here
@@ -237,7 +237,7 @@ module tarakihi_olc (
   logic                  rs_ready;
   logic                  rs_edge_bank;
   logic                  rs_frame_bank;
-  logic [7:0]            rs_width_spans;
+  logic [7:0]            rs_width_words;
   logic [8:0]            rs_strip;
   logic [8:0]            rs_culled;
   logic                  rs_overflow;
@@ -259,7 +259,7 @@ module tarakihi_olc (
     .front_bank(front_bank),
     .waiting_valid(waiting_valid),
     .waiting_bank(waiting_bank),
-    .bank_width_spans(bank_width_spans),
+    .bank_width_words(bank_width_words),
     .bank_strips(bank_strips),
     .bank_count(bank_count),
     .bank_h(bank_h),
@@ -275,7 +275,7 @@ module tarakihi_olc (
     .xf_count(xf_count),
     .xf_frame_bank(xf_frame_bank),
     .xf_strip(xf_strip),
-    .xf_width_spans(xf_width_spans),
+    .xf_width_words(xf_width_words),
     .xf_edge_bank(xf_edge_bank),
     .xf_done(xf_done),
     .xf_overflow(xf_overflow),
@@ -284,7 +284,7 @@ module tarakihi_olc (
     .rs_ready(rs_ready),
     .rs_edge_bank(rs_edge_bank),
     .rs_frame_bank(rs_frame_bank),
-    .rs_width_spans(rs_width_spans),
+    .rs_width_words(rs_width_words),
     .rs_strip(rs_strip),
     .rs_culled(rs_culled),
     .rs_overflow(rs_overflow),
@@ -318,7 +318,7 @@ module tarakihi_olc (
     .xf_count(xf_count),
     .xf_frame_bank(xf_frame_bank),
     .xf_strip(xf_strip),
-    .xf_width_spans(xf_width_spans),
+    .xf_width_words(xf_width_words),
     .xf_edge_bank(xf_edge_bank),
     .xf_done(xf_done),
     .xf_active(xf_active),
@@ -350,7 +350,7 @@ module tarakihi_olc (
     .rs_ready(rs_ready),
     .rs_edge_bank(rs_edge_bank),
     .rs_frame_bank(rs_frame_bank),
-    .rs_width_spans(rs_width_spans),
+    .rs_width_words(rs_width_words),
     .rs_strip(rs_strip),
     .rs_culled(rs_culled),
     .rs_overflow(rs_overflow),

@@ -255,7 +255,7 @@ def raw_edges(verts, strip):
     return edges
 
 
-def samples_on_edges(verts, strip, width_spans):
+def samples_on_edges(verts, strip, width_words):
     """Count, per edge, the samples of the strip that lie exactly on it."""
     counts = []
     for (A, B, C) in raw_edges(verts, strip):
@@ -264,7 +264,7 @@ def samples_on_edges(verts, strip, width_spans):
             continue
         n = 0
         for l in (0, 1):
-            for px in range(8 * width_spans):
+            for px in range(8 * width_words):
                 for k in range(8):
                     sx = 16 * px + 8 + olc.SX[k]
                     sy = 16 * l + 8 + olc.SY[k]
@@ -301,12 +301,12 @@ def random_quad(rng, x_low, x_high, y_low, y_high, size=(40, 400)):
     return tuple(verts)
 
 
-def screen_frame(rng, count, strips, width_spans, alpha_low=48):
+def screen_frame(rng, count, strips, width_words, alpha_low=48):
     """Random screen-space primitives spread over the given strips, for H_SCREEN."""
     prims = []
     for i in range(count):
         strip = strips[i % len(strips)]
-        verts = random_quad(rng, -200, 128 * width_spans + 200, 32 * strip - 60, 32 * strip + 90)
+        verts = random_quad(rng, -200, 128 * width_words + 200, 32 * strip - 60, 32 * strip + 90)
         prims.append((verts, colour(rng, alpha_low)))
     return prims
 
@@ -497,7 +497,7 @@ def case_strips():
     c.request(1)
     c.request(6)
     c.idle()
-    check(swapped.width_spans == 64 and swapped.active > 4, "geometry change not visible at the swap")
+    check(swapped.width_words == 64 and swapped.active > 4, "geometry change not visible at the swap")
 
     # Pose in the acceptance cycle wins, a pose one cycle later is kept for the next strip
     c.ready(READY_HIGH)
@@ -674,7 +674,7 @@ def case_reset_core():
     c.reset(core=True, core_cycles=40)
     c.drain(limit=1)
     blank = c.request(0)
-    check(blank.bank is None and blank.width_spans == 192, "core reset leaves a frame")
+    check(blank.bank is None and blank.width_words == 192, "core reset leaves a frame")
     c.flush()
     c.send(olc.frame_packet(small_frame(3)))
     c.settle()
@@ -752,7 +752,7 @@ def case_reset_fab():
 
     # A valid CONFIG as the first packet after the release is discarded
     kept = first_packet_dropped(c, lambda: c.reset(fab=True))
-    check(len(kept.prims) == 5 and kept.width_spans == 64, "premise: old frame stays front")
+    check(len(kept.prims) == 5 and kept.width_words == 64, "premise: old frame stays front")
     c.flush()
     show_frame(c, 18)
 
@@ -827,7 +827,7 @@ def case_malformed():
     c.send(olc.config_packet(48, 4, H_SCREEN))
     c.send(olc.frame_packet(frames[2]))
     strip, = show()
-    check(strip.width_spans == width and len(strip.prims) == 5,
+    check(strip.width_words == width and len(strip.prims) == 5,
           "configuration after a frame without tlast was not discarded")
 
     # Unknown types
@@ -852,7 +852,7 @@ def case_malformed():
         c.send(packet)
     c.send(olc.frame_packet(frames[4]))
     strip = show((0, 2))[0]
-    check(strip.width_spans == width, "a bad configuration was applied")
+    check(strip.width_words == width, "a bad configuration was applied")
 
     # New configuration with the limits of the fields, an empty frame, and full 256-primitive frame
     c.send(olc.config_packet(192, 511, H_SCREEN, fill=rng.getrandbits(128)))
