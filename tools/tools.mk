@@ -1,0 +1,23 @@
+# Tool commands for the flow; the Makefile and flow/ name none of them.
+
+SYNTH_TOOL   := gatesyn
+LAYOUT_TOOL  := laypnr
+EQUIV_TOOL   := eqcheck
+
+# Synthesis: tools/synth.tcl, reading the settings from the environment
+RUN_SYNTH     = $(SYNTH_TOOL) tools/synth.tcl
+
+# Summary lines of the synthesis log: cells, registers and the estimated slack
+SYNTH_SUMMARY = FLOW-040|FLOW-046|Error
+
+# Layout: one session a stage, each script in OpenROAD's Tcl
+RUN_LAYOUT    = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -no_init -exit
+
+# Warnings of read_sdc for a constraint that matches nothing or the wrong kind of object
+CONSTRAINT_WARNINGS = not found|does nothing|is left out
+
+# Placement seed, passed to global_placement
+PLACE_SEED_ARGS = -random_seed $(PLACE_SEED)
+
+# Equivalence of the placed netlist against the RTL
+RUN_EQUIV     = tools/eqcheck.sh
