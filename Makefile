@@ -1,0 +1,106 @@
+# Tarakihi-OLC implementation flow
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD_DIR ?= build/$(DESIGN)
+FLOW_DIR  := flow
+SDC_DIR   ?= /opt/signoff
+SDC_FILE  ?= constraints/$(DESIGN).sdc
+RTL_DIR   ?= rtl
+RTL_FILES ?= $(RTL_DIR)/olc_pkg.sv $(sort $(filter-out $(RTL_DIR)/olc_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
+LOG_DIR   := $(BUILD_DIR)/logs
+REPORT_DIR := $(BUILD_DIR)/reports
+
+export DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS
+export DONT_USE_CELLS LAYOUT_DONT_USE CLOCK_GATE_CELL SYNTH_SEED
+export PLACE_SITE CORE_UTIL CORE_ASPECT CORE_CELL_AREA CORE_MARGIN EDGE_STRIP RING_CHANNEL
+export STACK_GAP MACRO_HALO PIN_CHANNEL PIN_CHANNEL_DENSITY TAP_CELL TAP_DISTANCE ROW_MIN_WIDTH
+export MIN_CHANNEL PIN_LAYER_H PIN_LAYER_V GRID_PITCH_CORE GRID_PITCH_TOP
+export SIGNAL_LAYERS CLOCK_LAYERS
+export SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_MAX_LENGTH SCAN_OUT_BUFFER PLACE_DENSITY_MARGIN PLACE_SEED_ARGS MAX_FANOUT
+export EQUIV_STAGE EQUIV_BUDGET CONSTRAINT_WARNINGS
+export BUILD_DIR FLOW_DIR SDC_DIR SDC_FILE RTL_FILES SYNTH_DIR NETLIST REPORT_DIR
+
+COMMON        := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk
+FLOOR_SCRIPTS := $(COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/io_place.tcl
+
+.PHONY: all synth synth-units floorplan place flow-ci equivalence clean
+all: flow-ci
+
+# Synthesis
+# The list of sources is kept in a file that changes only with the list, so that
+# another RTL_FILES or SDC_FILE also starts synthesis again.
+SOURCE_LIST := $(SYNTH_DIR)/sources.txt
+$(shell mkdir -p $(SYNTH_DIR); echo "$(RTL_FILES) $(SDC_FILE)" | cmp -s - $(SOURCE_LIST) || echo "$(RTL_FILES) $(SDC_FILE)" > $(SOURCE_LIST))
+
+synth: $(NETLIST)
+$(NETLIST): $(RTL_FILES) $(SDC_FILE) $(SOURCE_LIST) tools/synth.tcl flow/settings.mk
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(RUN_SYNTH) > $(LOG_DIR)/1_synth.log 2>&1 || (tail -20 $(LOG_DIR)/1_synth.log; false)
+	@grep -E "$(SYNTH_SUMMARY)" $(LOG_DIR)/1_synth.log || true
+
+# Cells by unit, from a run that keeps the unit tops
+UNIT_MODULES ?= ingress_fifo packet_parser frame_store pose_latch strip_control geometry raster_back
+synth-units: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+	@mkdir -p $(BUILD_DIR)/synth_units/stages $(LOG_DIR)
+	SYNTH_DIR=$(BUILD_DIR)/synth_units SYNTH_KEEP_UNITS="$(UNIT_MODULES)" \
+	  $(RUN_SYNTH) > $(LOG_DIR)/1_synth_units.log 2>&1 || (tail -20 $(LOG_DIR)/1_synth_units.log; false)
+	@grep -E "^=== |cells$$" $(BUILD_DIR)/synth_units/cells.rpt
+
+# Floorplan, power grid and scan flops
+floorplan: $(BUILD_DIR)/2_3_scan_swap.odb
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(NETLIST) $(FLOOR_SCRIPTS)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(RUN_LAYOUT) $(FLOW_DIR)/floorplan.tcl > $(LOG_DIR)/2_1_floorplan.log 2>&1 || (tail -20 $(LOG_DIR)/2_1_floorplan.log; false)
+	@grep -E "^Floorplan" $(LOG_DIR)/2_1_floorplan.log
+
+$(BUILD_DIR)/2_2_pdn.odb: $(BUILD_DIR)/2_1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(COMMON)
+	$(RUN_LAYOUT) $(FLOW_DIR)/pdn.tcl > $(LOG_DIR)/2_2_pdn.log 2>&1 || (tail -20 $(LOG_DIR)/2_2_pdn.log; false)
+
+$(BUILD_DIR)/2_3_scan_swap.odb: $(BUILD_DIR)/2_2_pdn.odb $(FLOW_DIR)/scan_swap.tcl $(COMMON)
+	$(RUN_LAYOUT) $(FLOW_DIR)/scan_swap.tcl > $(LOG_DIR)/2_3_scan_swap.log 2>&1 || (tail -20 $(LOG_DIR)/2_3_scan_swap.log; false)
+	@grep -E "^Scan" $(LOG_DIR)/2_3_scan_swap.log
+
+# Global placement, scan stitching, placement again
+place: $(BUILD_DIR)/3_3_place.odb
+
+$(BUILD_DIR)/3_1_place_gp.odb: $(BUILD_DIR)/2_3_scan_swap.odb $(FLOW_DIR)/place_gp.tcl $(COMMON)
+	$(RUN_LAYOUT) $(FLOW_DIR)/place_gp.tcl > $(LOG_DIR)/3_1_place_gp.log 2>&1 || (tail -20 $(LOG_DIR)/3_1_place_gp.log; false)
+
+$(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_place_gp.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/io_place.tcl $(COMMON)
+	$(RUN_LAYOUT) $(FLOW_DIR)/scan_stitch.tcl > $(LOG_DIR)/3_2_scan_stitch.log 2>&1 || (tail -20 $(LOG_DIR)/3_2_scan_stitch.log; false)
+	@grep -E "^Scan" $(LOG_DIR)/3_2_scan_stitch.log
+
+$(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
+	$(RUN_LAYOUT) $(FLOW_DIR)/place.tcl > $(LOG_DIR)/3_3_place.log 2>&1 || (tail -20 $(LOG_DIR)/3_3_place.log; false)
+	@grep -E "^Place" $(LOG_DIR)/3_3_place.log
+
+# CI: the flow through global placement, then the checks on its result
+flow-ci: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/checks.tcl
+	CHECK_STAGE=3_3_place $(RUN_LAYOUT) $(FLOW_DIR)/checks.tcl > $(LOG_DIR)/3_4_checks.log 2>&1 || (tail -40 $(LOG_DIR)/3_4_checks.log; false)
+	@grep -E "^Check" $(LOG_DIR)/3_4_checks.log
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(BUILD_DIR)/3_3_place.odb tools/eqcheck.sh
+	$(RUN_EQUIV) > $(LOG_DIR)/equivalence.log 2>&1 || (tail -30 $(LOG_DIR)/equivalence.log; false)
+	@tail -5 $(LOG_DIR)/equivalence.log
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# Testbench targets
+-include tools/sim.mk

@@ -1,0 +1,67 @@
+# Libraries, corner and wire model for every stage
+
+set_thread_count $::env(THREADS)
+
+proc load_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  load_timing
+}
+
+proc load_timing {} {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# Earlier stage
+proc load_stage {name} {
+  read_db $::env(BUILD_DIR)/$name.odb
+  load_timing
+  read_sdc $::env(SDC_FILE)
+  load_corner
+}
+
+proc load_corner {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # The kit gives M8 and M9 no resistance, which stops any grid analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+
+  set_dont_use $::env(LAYOUT_DONT_USE)
+
+  # Signals stay on M1 to M7, because M8 and M9 carry the supply mesh alone.
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+
+# Placement density: the share of the free rows that the movable cells take, plus a margin
+proc place_density {} {
+  set block [ord::get_db_block]
+  set free 0.0
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    set free [expr {$free + double([$row getSiteCount]) * [$site getWidth] * [$site getHeight]}]
+  }
+  set movable 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} continue
+    if {[$inst isFixed]} {
+      set free [expr {$free - $area}]
+    } else {
+      set movable [expr {$movable + $area}]
+    }
+  }
+  set density [expr {min(0.95, $movable / $free + $::env(PLACE_DENSITY_MARGIN))}]
+  puts [format "Place: cells fill %.1f%% of the free rows, target density %.2f" [expr {100 * $movable / $free}] $density]
+  return $density
+}
+
+proc save_stage {name} {
+  write_db $::env(BUILD_DIR)/$name.odb
+  write_def $::env(BUILD_DIR)/$name.def
+}

@@ -1,0 +1,31 @@
+# Second global placement, repair and legal placement
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/reports.tcl
+load_stage 3_2_scan_stitch
+
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+
+global_placement -timing_driven -routability_driven -density [place_density] {*}$::env(PLACE_SEED_ARGS)
+
+# scan_en and other high fanout nets get their buffer trees here.
+estimate_parasitics -placement
+repair_design
+
+# The pin channels' partial blockages have steered global placement. They are
+# dropped now, because the legality check counts every tap and endcap inside
+# them as a fault.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 3_3_place
+write_verilog -remove_cells $::env(TAP_CELL) $::env(BUILD_DIR)/3_3_place.v
+
+estimate_parasitics -placement
+report_stage 3_3_place

@@ -1,0 +1,76 @@
+# Flow settings for tarakihi_olc, by stage
+
+DESIGN        ?= tarakihi_olc
+THREADS       ?= 8
+
+# Kit and corner
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR       := $(PLATFORM_DIR)/lef
+VT_TAGS       := L R SL
+MACROS        := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x256
+
+CELL_GROUPS_SS = AO_$(1)VT_SS_nldm_211120.lib.gz INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+                 OA_$(1)VT_SS_nldm_211120.lib.gz SEQ_$(1)VT_SS_nldm_220123.lib \
+                 SIMPLE_$(1)VT_SS_nldm_211120.lib.gz
+SLOW_CELL_LIBS := $(foreach vt,$(VT_TAGS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(call CELL_GROUPS_SS,$(vt))))
+MACRO_LIBS    := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+
+# Macro views go last, because the first library sets the time unit.
+SLOW_LIBS     := $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+
+TECH_LEF      := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS     := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS    := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# Synthesis
+# Flops may map only to DFFHQNx1-x3, whose SDFH twins hold the scan swap.
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* \
+                   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+SYNTH_SEED    ?= 1
+
+# Layout cells
+# Scan flops may be sized in layout, so only the synthesis list bars them.
+LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE_CELLS))
+
+# Floorplan
+PLACE_SITE       ?= asap7sc7p5t
+CORE_UTIL        ?= 0.56
+CORE_ASPECT      ?= 1.4
+# Planned cell area in um2 until RTL freeze. Empty takes the scan netlist's area.
+CORE_CELL_AREA   ?= 7300
+CORE_MARGIN      ?= 2.16
+EDGE_STRIP       ?= 15.0
+RING_CHANNEL     ?= 20.0
+STACK_GAP        ?= 3.0
+MACRO_HALO       ?= 2.0
+PIN_CHANNEL      ?= 6.0
+PIN_CHANNEL_DENSITY ?= 40
+TAP_CELL         ?= TAPCELL_ASAP7_75t_R
+TAP_DISTANCE     ?= 24
+ROW_MIN_WIDTH    ?= 14
+MIN_CHANNEL      ?= 15
+PIN_LAYER_H      ?= M4
+PIN_LAYER_V      ?= M5
+
+# Power grid
+GRID_PITCH_CORE  ?= 5.4
+GRID_PITCH_TOP   ?= 21.6
+
+# Scan
+SCAN_CHAINS_CORE ?= 22
+SCAN_CHAINS_FAB  ?= 2
+SCAN_MAX_LENGTH  ?= 600
+SCAN_OUT_BUFFER  ?= BUFx2_ASAP7_75t_R
+
+# Placement
+SIGNAL_LAYERS    ?= M2-M7
+CLOCK_LAYERS     ?= M4-M7
+PLACE_DENSITY_MARGIN ?= 0.10
+PLACE_SEED       ?= 1
+MAX_FANOUT       ?= 24
+
+# Equivalence
+EQUIV_STAGE      ?= 3_3_place
+EQUIV_BUDGET     ?= 900
