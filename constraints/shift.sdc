@@ -1,0 +1,109 @@
+# Tarakihi-OLC sign-off, scan shift mode
+
+# clk_core
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# clk_fab
+create_clock -name clk_fab -period 10000 [get_ports clk_fab]
+set_clock_uncertainty -setup 75 [get_clocks clk_fab]
+set_clock_uncertainty -hold 10 [get_clocks clk_fab]
+
+# Clocks are ideal until the tree is built. Sign-off reads this file with ::clock_tree_built set, so the port
+# budgets below count from the measured arrivals.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+# Every scan flop takes its scan input, and every clock gate is held open through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [get_ports s_axis_tready]
+set_load 5 [get_ports strip_ready]
+set_load 5 [get_ports {pix_data* pix_valid pix_first pix_last pix_strip* pix_overflow pix_culled*}]
+set_load 5 [get_ports scan_out*]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The fakeram views are typical only, so their arcs carry twice the standard derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# Port budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+
+# Ingress stream (clk_fab)
+set outside [at_mean_arrival clk_fab]
+set_input_delay {*}$outside -max 3000 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$outside -min 0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_output_delay {*}$outside -max 3000 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# Scan chains 22 and 23 (clk_fab)
+set_input_delay {*}$outside -max 3000 [get_ports {scan_in[22] scan_in[23]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[22] scan_in[23]}]
+set_output_delay {*}$outside -max 3000 [get_ports {scan_out[22] scan_out[23]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[22] scan_out[23]}]
+
+# Scan enable, both domains
+set_input_delay {*}$outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+
+# Scan chains 0 to 21 (clk_core)
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 0} {$chain < 22} {incr chain} {
+  lappend scan_core_in "scan_in\[$chain\]"
+  lappend scan_core_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 3000 [get_ports $scan_core_in]
+set_input_delay {*}$outside -min 0 [get_ports $scan_core_in]
+set_output_delay {*}$outside -max 3000 [get_ports $scan_core_out]
+set_output_delay {*}$outside -min 0 [get_ports $scan_core_out]
+
+# Pose (clk_core)
+set_input_delay {*}$outside -max 3000 [get_ports pose_*]
+set_input_delay {*}$outside -min 0 [get_ports pose_*]
+
+# Strip request (clk_core)
+set_input_delay {*}$outside -max 3000 [get_ports {strip_req strip_index*}]
+set_input_delay {*}$outside -min 0 [get_ports {strip_req strip_index*}]
+set_output_delay {*}$outside -max 3000 [get_ports strip_ready]
+set_output_delay {*}$outside -min 0 [get_ports strip_ready]
+
+# Pixel stream (clk_core)
+set_input_delay {*}$outside -max 3000 [get_ports pix_ready]
+set_input_delay {*}$outside -min 0 [get_ports pix_ready]
+set_output_delay {*}$outside -max 3000 [get_ports {pix_data* pix_valid pix_first pix_last pix_strip* pix_overflow pix_culled*}]
+set_output_delay {*}$outside -min 0 [get_ports {pix_data* pix_valid pix_first pix_last pix_strip* pix_overflow pix_culled*}]
+
+# Reset pins
+# rst_core_n and rst_fab_n are asynchronous and meet only the first stages of two-flop reset synchronizers
+# (rst_fab_n in both domains). Their delay keeps the functional bound of one clk_core period.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] 1000
+# The synchronizers take any arrival time, so no hold check applies to the pins.
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+
+# clk_fab to clk_core
+# The clocks stay asynchronous in shift. Chains never cross, so only the ingress FIFO pointers, its words and the
+# fab reset copy reach the other domain, and they keep their functional bound.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core] 1000
+# Hold is meaningless between asynchronous clocks, and the synchronizers take any arrival.
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
+
+# clk_core to clk_fab
+# The read Gray pointer and the core-side copy of the fab reset keep their functional bound.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab] 1000
+# Hold is meaningless between asynchronous clocks, and the synchronizers take any arrival.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]

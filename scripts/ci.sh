@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Landing checks, each run even when an earlier one fails
+set -u
+cd "$(dirname "$0")/.."
+
+placed=${PLACED_DEF:-build/tarakihi_olc/3_3_place.def}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name failed"
+  fi
+}
+
+step function signoff run signoff/tarakihi_olc.toml --only lock,design,bench,mutants --out build/ci/so_function
+
+step flow make flow-ci
+
+step equivalence make equivalence
+
+step early signoff run signoff/tarakihi_olc.toml --early "$placed" --out build/ci/so_early
+
+step model python3 -m pytest -q -p no:cacheprovider model
+
+step floorplan python3 scripts/check_floorplan.py "$placed"
+
+step floorplan-test env FLOORPLAN_DEF="$placed" python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
