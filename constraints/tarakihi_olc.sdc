@@ -67,17 +67,17 @@ set outside [at_mean_arrival clk_fab]
 set_input_delay {*}$outside -max 500 -add_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
 
-# Scan chains 22 and 23 (clk_fab)
-set_input_delay {*}$outside -max 500 [get_ports {scan_in[22] scan_in[23]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[22] scan_in[23]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[22] scan_out[23]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[22] scan_out[23]}]
+# Scan chains 30 and 31 (clk_fab)
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[30] scan_in[31]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[30] scan_in[31]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[30] scan_out[31]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[30] scan_out[31]}]
 
-# Scan chains 0 to 21 (clk_core)
+# Scan chains 0 to 29 (clk_core)
 set outside [at_mean_arrival clk_core]
 set scan_core_in {}
 set scan_core_out {}
-for {set chain 0} {$chain < 22} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   lappend scan_core_in "scan_in\[$chain\]"
   lappend scan_core_out "scan_out\[$chain\]"
 }

@@ -69,10 +69,21 @@ module scanout (
   assign push = tag_valid_q[RETURN-1];
   assign pop = out_valid && out_ready;
 
+  // Returning bank word; bank code 3 never occurs
+  logic [255:0] return_data;
+
+  always_comb begin
+    case (tag_bank_q[RETURN-1])
+      2'd0: return_data = rd_data[0];
+      2'd1: return_data = rd_data[1];
+      default: return_data = rd_data[2];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (push && tail_q == e[1:0]) begin
-        data_q[e] <= rd_data[tag_bank_q[RETURN-1]];
+        data_q[e] <= return_data;
         side_q[e] <= tag_side_q[RETURN-1];
       end
     end

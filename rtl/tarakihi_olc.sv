@@ -32,9 +32,9 @@ module tarakihi_olc (
 
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [23:0]  scan_in,
+  input  logic [31:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [23:0]  scan_out
+  output logic [31:0]  scan_out
 );
 
   // Scan chains are stitched after synthesis

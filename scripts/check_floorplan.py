@@ -11,9 +11,9 @@ from collections import defaultdict
 TARGET_UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 4.0
 STACK_GAP_UM = 3.0
-SCAN_CHAINS = 24
-# The SDCs time scan_in and scan_out 22 and 23 against clk_fab, and the rest against clk_core
-FAB_CHAINS = [22, 23]
+SCAN_CHAINS = 32
+# The SDCs time scan_in and scan_out 30 and 31 against clk_fab, and the rest against clk_core
+FAB_CHAINS = [30, 31]
 SCAN_MAX_LENGTH = 600
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_LAYERS = SIGNAL_LAYERS | {"M8", "M9"}

@@ -63,8 +63,8 @@ module tb_tarakihi_olc;
   logic         pix_overflow;
   logic [8:0]   pix_culled;
   logic         scan_en = 1'b0;
-  logic [23:0]  scan_in = '0;
-  logic [23:0]  scan_out;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
 
   tarakihi_olc dut (
     .clk_core(clk_core),
