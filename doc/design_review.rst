@@ -5,7 +5,9 @@ Design review
 The architecture plan was reviewed against the requirements by reviewers who
 had no part in it, working concrete cases through it. DR-01 to DR-11 are their
 findings. DR-12 to DR-16 were found later, in the specification and the first
-RTL, and got the same treatment. Rules are numbered as in doc/plan.rst, and the
+RTL, and got the same treatment. Every later change to the architecture gets a
+row as well, and DR-17 records the first, which came from the first synthesis.
+Rules are numbered as in the Tarakihi-OLC specification (Arithmetic), and the
 runs are testbench runs (``+test=NAME``, case files in tests/cases/) unless
 stated otherwise.
 
@@ -94,9 +96,10 @@ stated otherwise.
        most 700, and the scan pins were to be fixed only after synthesis.
      - 24 chains of at most 600 flops, two of them on ``clk_fab``, and
        ``scan_in[23:0]`` and ``scan_out[23:0]`` in the RTL from the start.
+       Replaced by DR-17.
      - Chain count, length and domain in the CI floorplan and scan check
-       (scripts/check_floorplan.py), and the scan shift simulation through
-       every chain.
+       (scripts/check_floorplan.py), and later the scan shift simulation
+       through every chain.
    * - DR-09
      - minor
      - Ring macros flush with the east edge leave no room for the pixel
@@ -111,7 +114,7 @@ stated otherwise.
      - minor
      - The plan said that an early SRAM clock costs the SRAM read paths. It
        costs the flop-to-SRAM setup paths, and the read paths gain.
-     - Text corrected (Clocking in doc/plan.rst). The clock tree targets macro
+     - Text corrected (specification, Clocking). The clock tree targets macro
        input hold and the flop-to-SRAM setup paths.
      - Sign-off timing in both modes at SS and FF, with the SRAM clock offset
        given in the run record.
@@ -120,7 +123,7 @@ stated otherwise.
      - A pose presented in the same cycle as a strip request was missed by a
        plain register.
      - The pose of the acceptance cycle is the one the strip uses
-       (doc/interface.rst, Pose and strip request).
+       (interface, Pose and strip request).
      - Pose in the acceptance cycle and pose one cycle later
        (``+test=strips``).
    * - DR-12
@@ -167,3 +170,18 @@ stated otherwise.
        still culls and counts any primitive that breaks the rule.
      - A vertex beyond 2,048 px, and one with w below 256, culled and counted
        in ``pix_culled`` (``+test=culling``).
+   * - DR-17
+     - serious
+     - 24 chains of at most 600 flops hold at most 14,400, and the first
+       synthesis has 17,451. The 22 ``clk_core`` chains hold 13,200 of the
+       16,397 ``clk_core`` flops, and the first stitch made chains of 746.
+     - 32 chains of at most 600 flops, each in one clock domain. Chains 0 to
+       29 are on ``clk_core`` (about 547 flops each) and chains 30 and 31 on
+       ``clk_fab`` (527 each). Chain k runs from ``scan_in[k]`` to
+       ``scan_out[k]``, and every stage inverts because ``SDFH`` has only QN.
+       The pin list changed before RTL freeze, when ``scan_in`` and
+       ``scan_out`` grew from 24 to 32 bits.
+     - The CI floorplan and scan check (scripts/check_floorplan.py) on chain
+       count, chain length, one domain per chain and the pairing of
+       ``scan_in[k]`` with ``scan_out[k]``, and later the scan shift
+       simulation through every chain.

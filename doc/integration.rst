@@ -6,8 +6,8 @@ Tarakihi-OLC is delivered as one hard block, ``tarakihi_olc``, for the display
 processor's top level. It sits between the render fabric (ingress, west edge),
 the sensor-fusion block (pose, west edge), display timing (strip requests, east
 edge) and the warp stage, which abuts it on the east. Field formats and the
-arithmetic are in doc/plan.rst, and cycle-level port behaviour in
-doc/interface.rst.
+arithmetic are in the Tarakihi-OLC specification, and cycle-level port
+behaviour in the Tarakihi-OLC interface.
 
 Hand-off views
 ==============
@@ -40,9 +40,17 @@ figures that pass through an SRAM are estimates.
 Outline and pins
 ================
 
-The core is about 239.5 x 171.7 um with a 2.16 um margin, so the die is about
-243.8 x 176.0 um. No pin sits on the north or south edge. Signals use M1 to M7,
-and M8 and M9 carry the block's power mesh.
+The outline is frozen at RTL freeze. The core is sized for 56% utilization,
+counting the standard cells of the scan-inserted netlist and the
+15,704 um\ :sup:`2` of macros over the core area, at 1.4:1 with the long side
+east-west and a height of at least 171.54 um. A 2.16 um margin surrounds it.
+The first placement used a core of 239.5 x 171.7 um, sized from the estimated
+cell area. The synthesized cells take about 60% more area than estimated, so
+the frozen block will be larger. No pin sits on the north or south edge.
+Signals use M1 to M7, and M8 and M9 carry the block's power mesh.
+
+The pin list changed once, before RTL freeze, when ``scan_in`` and
+``scan_out`` grew from 24 to 32 bits.
 
 .. list-table:: Port budgets (functional mode)
    :header-rows: 1
@@ -93,8 +101,34 @@ synchronizers, so the top level can treat the two clocks as unrelated.
 ``rst_core_n`` and ``rst_fab_n`` are active low and asynchronous, and each may
 be asserted and released at any time, alone or together. They must stay low for
 at least 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles, with the clocks
-running. A core reset drops any strip in the pixel stream without ``pix_last``, so the warp
-stage must restart its strip framing at the next ``pix_first``.
+running. A core reset drops any strip in the pixel stream without ``pix_last``,
+so the warp stage must restart its strip framing at the next ``pix_first``.
+
+Scan
+====
+
+The block has 32 full-scan chains, and chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. Each chain stays in one clock domain and holds at most 600
+flops, so it shifts in at most 6 us with both clocks at 100 MHz and ``scan_en``
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 29
+     - ``clk_core``
+     - about 547
+   * - 30 and 31
+     - ``clk_fab``
+     - 527
+
+The kit's scan flop has only an inverting output, so every stage of a chain
+inverts, and a chain of odd length returns its input inverted. The test
+program takes the exact lengths from the scan chain report of the final
+netlist.
 
 Power
 =====
@@ -110,8 +144,8 @@ given by the sustained workload run.
 Render fabric rules
 ===================
 
-The fabric sends packets as in doc/plan.rst (Packets). These rules keep the
-block in its designed range:
+The fabric sends packets as in the specification (Packets). These rules keep
+the block in its designed range:
 
 * After a reset of either domain, the first packet is discarded through its
   ``tlast``. The fabric starts with a one-beat flush packet (type 0 with

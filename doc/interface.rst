@@ -3,9 +3,12 @@ Tarakihi-OLC interface
 ===========================
 
 This is what is seen at the ports of ``tarakihi_olc``, cycle by cycle. Field
-formats, packets and the arithmetic are in doc/plan.rst. Figures marked "current
-RTL" are read from the RTL and can move when it changes. The testbench checks
-the limits, not those figures.
+formats, packets and the arithmetic are in the Tarakihi-OLC specification.
+Exact cycle counts are those of the RTL as built and can move when it changes.
+Where a limit is given beside them, the limit is what the block guarantees and
+what the testbench relies on. An edge count starts at the first edge that
+samples the new level of an asynchronous pin, and a synchronizer that goes
+metastable can add one edge.
 
 Ports
 =====
@@ -78,7 +81,7 @@ every port has 3 ns.
      - in
      - 1
      - ``clk_core``
-     - skid buffer load enables and valid next state
+     - output register load enable and the next state of the valid flops
      - input 400 ps
    * - ``scan_en``
      - in
@@ -86,13 +89,13 @@ every port has 3 ns.
      - both
      - scan flop selects, clock gate test enables
      - input 500 ps
-   * - ``scan_in[21:0]``, ``scan_out[21:0]``
+   * - ``scan_in[29:0]``, ``scan_out[29:0]``
      - in, out
-     - 22
+     - 30
      - ``clk_core``
      - first and last flop of each chain
      - 500 ps
-   * - ``scan_in[23:22]``, ``scan_out[23:22]``
+   * - ``scan_in[31:30]``, ``scan_out[31:30]``
      - in, out
      - 2
      - ``clk_fab``
@@ -127,18 +130,22 @@ two-flop synchronizer, so ``tready`` can stay low for up to three ``clk_fab``
 cycles after the parser has made room.
 
 On the core side a beat reaches the parser after the write pointer has passed
-its two-flop synchronizer and the FIFO output register. The parser takes one
-beat per ``clk_core`` cycle, which is faster than ``clk_fab`` can deliver, so
-``tready`` stays high in a continuous stream unless the parser stalls or a reset
-holds it low. A frame is WAITING at most 64 ``clk_core`` cycles after its last
-beat was taken, when the parser is not stalled (current RTL: one cycle after
-the parser takes that beat).
+its two-flop synchronizer and the FIFO output register. The FIFO holds 8
+entries and the output register, so up to 9 beats can wait in it, for example
+while the core alone is in reset. The parser takes one beat per ``clk_core``
+cycle, which is faster than ``clk_fab`` can deliver, so ``tready`` stays high
+in a continuous stream unless the parser stalls or a reset holds it low. A
+frame is WAITING at most 64 ``clk_core`` cycles after its last beat was taken,
+when the parser is not stalled. As built, it is WAITING in the cycle after the
+parser takes that beat.
 
 The parser stalls only at a FRAME header that needs a bank (``config_valid``
 set, N at most 256) when no bank is free. The header stays at the FIFO head, the
 FIFO fills, and ``tready`` falls. Everything behind the header waits with it,
-a CONFIG included. The parser takes the header at the first edge after a bank
-becomes free.
+a CONFIG included. A bank is released when the last strip that uses it ends
+its raster stage (its ``rs_done``, 4 cycles after its last raster beat, see
+Pipeline timing in the specification). The parser takes the stalled header two
+cycles after that ``rs_done``.
 
 Pose and strip request
 ======================
@@ -148,17 +155,19 @@ in any cycle outside a core reset, whatever ``strip_ready`` is.
 
 A strip is accepted at a ``clk_core`` edge where ``strip_req`` and
 ``strip_ready`` are both high, and ``strip_index`` is taken at that edge.
-``strip_ready`` is low in the next cycle, so a request held high is never
-accepted twice in a row. It rises again when the core is out of reset, setup is
-idle, no strip is pending and the raster stage holds at most one strip. A
-request while ``strip_ready`` is low has no effect.
+``strip_ready`` comes from a flop and is low in the cycle after an acceptance,
+so a request held high is never accepted twice in a row. It rises again when
+the core is out of reset, setup is idle, no strip is pending and the raster
+stage holds at most one strip. A request while ``strip_ready`` is low has no
+effect.
 
-The strip is built in the cycle after its acceptance, from the pose register as
-it stands after the acceptance edge. That register holds the pose presented in
+With the acceptance in cycle t, the banks swap (strip 0 only) and the pose is
+captured at the edge that ends cycle t+1. The setup descriptor loads at the
+edge that ends t+2, and setup starts in t+3. The captured pose is the pose
+register as it stands during t+1. That register holds the pose presented in
 the acceptance cycle if ``pose_valid`` was high then, or else the newest one
-before. A pose presented in the cycle after the acceptance goes to later strips
-only. A strip-0 swap is decided in the same cycle after the acceptance, from the
-bank states then.
+before. A pose presented in t+1 goes to later strips only. The strip-0 swap is
+decided from the bank states during t+1.
 
 Pixel stream
 ============
@@ -170,9 +179,11 @@ is high and ``pix_ready`` low. ``pix_valid`` does not wait for ``pix_ready``.
 
 A strip of a display W words wide (``width_words`` of its CONFIG) is 2W words.
 ``pix_first`` is high on word 0 and ``pix_last`` on word 2W-1. ``pix_strip``,
-``pix_overflow`` and ``pix_culled`` keep one value over all words of the strip. Strips leave in acceptance order.
-A strip starts only after all its words are in the ring, and the block sends up
-to one word per cycle. ``pix_valid`` can fall between two words after a
+``pix_overflow`` and ``pix_culled`` keep one value over all words of the strip.
+Strips leave in acceptance order. A strip starts only after all its words are
+in the ring, and the block sends up to one word per cycle. Words leave the ring
+through a four-entry prefetch FIFO and the two-entry skid buffer, whose output
+register drives the ports. ``pix_valid`` can fall between two words after a
 transfer, also inside a strip, so the receiver must not expect a gapless strip.
 
 While ``pix_ready`` stays low, strips queue. The rasterizer waits for a free
@@ -242,34 +253,37 @@ Resets
    * - event
      - behaviour at the ports
    * - ``rst_core_n`` falls in mid-traffic
-     - within 4 ``clk_core`` cycles ``strip_ready`` and ``pix_valid`` are low
-       (current RTL: the synchronizer takes three edges and the port flops
-       clear at the fourth). A strip in the middle of the pixel stream is cut
-       off without ``pix_last``, and every accepted strip not yet sent is lost.
-       ``s_axis`` goes on filling the FIFO. Poses and requests are ignored
-       until the reset has released inside the block.
+     - ``strip_ready`` and ``pix_valid`` are low from the 4th ``clk_core``
+       edge (the synchronizer and its output flop take three edges, and the
+       port flops clear at the fourth). A strip in the middle of the pixel
+       stream is cut off without ``pix_last``, and every accepted strip not yet
+       sent is lost. ``s_axis`` goes on filling the FIFO, up to 9 beats. Poses
+       and requests are ignored until the reset has released inside the block.
    * - ``rst_fab_n`` falls in mid-traffic
-     - within 4 ``clk_fab`` cycles ``s_axis_tready`` is low, and a beat
+     - ``s_axis_tready`` is low from the 4th ``clk_fab`` edge, and a beat
        presented then is not taken. The FIFO contents are lost, a frame being
        loaded is dropped and ``config_valid`` is cleared. Strips, the pixel
        stream, the pose and complete frames are not affected.
    * - both fall together
      - both of the above
    * - ``rst_core_n`` rises
-     - ``strip_ready`` rises within 8 ``clk_core`` cycles (current RTL: at the
-       fourth or fifth edge, depending on where the pin lands). A request in the
-       first cycle after the release is not accepted. ``pose_valid`` is taken
-       from the first edge at which ``strip_ready`` could rise.
+     - ``strip_ready`` is high after the 4th ``clk_core`` edge, so the first
+       strip can be accepted at the 5th. A request in the first cycle after the
+       release is not accepted. ``pose_valid`` is taken from the 4th edge on.
+       The parser can take its first beat at the 5th edge.
    * - ``rst_fab_n`` rises
-     - ``s_axis_tready`` rises within 8 ``clk_fab`` cycles, once the fab side
-       is out of reset and the release of the core copy has come back through
-       its synchronizer. A beat in the first cycle after the release is not
-       taken.
+     - the first beat is taken at the 5th to 7th ``clk_fab`` edge, once the
+       fab side is out of reset and the release of the core copy has come back
+       through its synchronizer. On the core side the parser can take its first
+       beat at the 5th ``clk_core`` edge.
    * - first packet after any reset
      - discarded through its ``tlast``, because the parser cannot tell a header
-       from a payload beat at the FIFO head. A FRAME that arrives before a
-       complete CONFIG is then discarded too.
+       from a payload beat at the FIFO head. The fabric therefore sends a
+       one-beat flush packet first. A FRAME that arrives before a complete
+       CONFIG is then discarded too.
 
-The minimum reset lengths are 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles.
-The resets can be asserted and released in any order and at any time relative
-to each other and to the traffic.
+The block guarantees that the port flops clear within 4 cycles of the pin
+falling, and that ``strip_ready``, the parser and the first beat follow within
+8 cycles of its release. The resets can be asserted and released in any order
+and at any time relative to each other and to the traffic, as long as each
+lasts its minimum length (16 ``clk_core`` cycles, 8 ``clk_fab`` cycles).

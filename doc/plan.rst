@@ -60,17 +60,20 @@ described next.
 Each domain has an active-low asynchronous reset pin. ``rst_core_n`` passes a
 two-flop synchronizer and an output flop in ``clk_core``. ``rst_fab_n`` passes
 the same kind of synchronizer in ``clk_fab`` (FIFO write side) and a second one
-in ``clk_core`` (FIFO read side and parser). Every other flop resets synchronously from these outputs, and
-datapath flops that are always written before they are read have no reset.
-``s_axis_tready`` stays low while the fab side is in reset and until the core
-copy of the fab reset has released and that release has come back into
-``clk_fab`` through another two-flop synchronizer.
+in ``clk_core`` (FIFO read side and parser). Every other flop resets
+synchronously from these outputs, and datapath flops that are always written
+before they are read have no reset. ``s_axis_tready`` stays low while the fab
+side is in reset and until the core copy of the fab reset has released and that
+release has come back into ``clk_fab`` through another two-flop synchronizer.
 
 The minimum reset lengths are 16 ``clk_core`` cycles for ``rst_core_n`` and 8
-``clk_fab`` cycles for ``rst_fab_n``. A synchronizer asserts its output within
-three edges of the pin, and the 8 ``clk_fab`` cycles (20 ns) are long enough for
-the ``clk_core`` copy to see the pulse with a wide margin. The rest is room for
-a pipelined reset distribution. Shorter pulses are not supported.
+``clk_fab`` cycles (20 ns) for ``rst_fab_n``. Shorter pulses are not supported.
+The fab pulse must last until the ``clk_fab`` side has cleared the FIFO write
+pointer and the ``clk_core`` copy has taken its read side into reset. At worst
+the write pointer clears at the fifth ``clk_fab`` edge after the pin falls
+(12.5 ns, with one edge lost to metastability), and the read side must still be
+held for one more ``clk_core`` cycle to see it, so the real limit is 13.5 ns.
+The margin above both limits is room for a pipelined reset distribution.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -79,7 +82,8 @@ a pipelined reset distribution. Shorter pulses are not supported.
      - ``rst_core_n`` alone
      - ``rst_fab_n`` alone
    * - FIFO
-     - keeps its contents and keeps accepting until full
+     - keeps its contents and keeps accepting until full (8 entries and the
+       output register)
      - emptied, ``s_axis_tready`` low
    * - parser
      - reset, then discards through the next ``tlast``
@@ -102,10 +106,10 @@ a pipelined reset distribution. Shorter pulses are not supported.
 
 The parser always discards through the next ``tlast`` after a reset because it
 cannot know whether the FIFO head is a header. The fabric therefore starts each
-session with a one-beat flush packet (see doc/integration.rst). After the pin
-releases, ``strip_ready`` and the parser start within 8 ``clk_core`` cycles and
-``s_axis_tready`` rises within 8 ``clk_fab`` cycles. doc/interface.rst gives the
-exact cycles.
+session with a one-beat flush packet (integration notes, Render fabric rules).
+After the pin releases, ``strip_ready`` and the parser start within 8
+``clk_core`` cycles and the first beat is taken within 8 ``clk_fab`` cycles.
+The interface document (Resets) gives the exact edges.
 
 There are two sign-off modes. In ``func`` the clocks run at their functional
 rates. In ``shift``, ``scan_en`` is held at 1 and both clocks run at 100 MHz.
@@ -224,13 +228,16 @@ Ports
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24
+     - 32
      - both
-     - one bit per scan chain (chains 22 and 23 on ``clk_fab``)
+     - chain k from ``scan_in[k]`` to ``scan_out[k]`` (chains 30 and 31 on
+       ``clk_fab``)
 
 ``pix_strip``, ``pix_overflow`` and ``pix_culled`` are sideband and hold one
 value over all words of a strip. In the RTL ``scan_out`` is tied to 0, and scan
-insertion connects the chains, so the pin list never changes.
+insertion connects the chains behind the declared ports. The pin list changed
+once, before RTL freeze, when the scan ports grew from 24 to 32 bits (see
+Scan).
 
 Packets
 =======
@@ -357,9 +364,11 @@ Memories and word formats
      - word packer
      - scanout
 
-Every macro sits behind a wrapper that registers its inputs and its output, so a
-read issued in cycle t returns data in cycle t+2. The vertex word is the vertex
-beat as received. The attribute word is bits 63:0 of the attribute beat.
+Every macro sits behind a wrapper that registers its inputs and its output. A
+request in cycle t passes the input register, the macro's own read register and
+the output register, so its read data is there in cycle t+3. The vertex word is
+the vertex beat as received. The attribute word is bits 63:0 of the attribute
+beat.
 
 The edge word holds four edges. Edge i runs from Vi to V((i+1) mod 4) and takes
 bits 63i+62 to 63i:
@@ -376,10 +385,12 @@ bits 63i+62 to 63i:
    * - 62:32
      - C, signed 31
 
-Bits 255:252 of the edge word are zero. Beside each edge bank, setup keeps in
-flops the 24 column masks of 64 bits, the two line masks of 64 bits, the table
-from active index to frame index (64 entries of 8 bits) and the active count.
-These change sides with the edge bank.
+Bits 255:252 of the edge word are zero. Beside each edge bank, setup keeps a
+table in flops with one entry per active index and the active count. An entry
+holds the primitive's first and last column (5 bits each), its two line bits
+and its frame index (8 bits). A primitive's columns always form one run, so the
+64-bit mask of a column is formed from these entries when the rasterizer reads
+it. The table changes sides with the edge bank.
 
 The ring holds two slots of 384 words. Word w of slot q (w from 0 to 2W-1 for a
 strip W words wide) is in bank w mod 3 at address 128q + floor(w/3). Three
@@ -698,6 +709,51 @@ its raster stage ends, also when its index is at or beyond
 ``strips_per_frame`` and it draws nothing. Strips leave on the pixel stream in
 acceptance order.
 
+Pipeline timing
+===============
+
+Cycles below are counted from the acceptance cycle t of a strip, or from the
+named internal pulse. The multiplier pipeline may still be deepened to close
+timing, so every figure that depends on it is given as "about".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - event
+     - cycle
+   * - ``strip_ready`` low
+     - t+1
+   * - frame bank swap (strip 0) and pose capture
+     - edge at the end of t+1
+   * - setup descriptor loaded
+     - edge at the end of t+2
+   * - ``xf_start`` high
+     - t+3
+   * - matrix composed on the four multipliers
+     - about 12 cycles after ``xf_start``
+   * - first vertex word read
+     - 5 cycles after ``xf_start``, then one every 16 cycles in primitive
+       order
+   * - one vertex, start to screen position
+     - about 28 cycles, a new vertex every 4 cycles
+   * - ``xf_done`` for N primitives
+     - about 16N + 45 cycles after ``xf_start`` (3 cycles for N = 0)
+   * - first raster beat
+     - 4 cycles after ``rs_start``
+   * - raster beats of a strip
+     - exactly the sum over its spans of max(1, n) (rule 23), back to back
+   * - ``rs_done``
+     - 4 cycles after the last beat
+   * - last ring write
+     - 12 cycles after the last beat
+
+``rs_done`` marks the return of the strip's last edge and attribute reads, so
+it releases the strip's edge bank and its hold on the frame bank. The ring slot
+keeps the strip's width, index, overflow and culled count until its last word
+has been read. The scanout reads the ring into a prefetch FIFO of four entries,
+which feeds the two-entry skid buffer in front of the ``pix_*`` ports.
+
 Throughput
 ==========
 
@@ -710,32 +766,35 @@ spans each. From its acceptance:
 
    * - step
      - cycles
-   * - compose the matrix (21 products on four multipliers, plus latency)
-     - about 20
-   * - transform 512 vertices at four cycles each
-     - 2,048
-   * - drain setup after the last vertex
-     - about 20
+   * - acceptance to ``xf_start``
+     - 3
+   * - compose, transform 512 vertices and set up (16 x 128 + 45)
+     - about 2,093
+   * - raster start to the first beat
+     - 4
    * - rasterize 2 x 24 x 11 = 528 spans, eight deep
      - 4,224
-   * - drain the compositor and the packer into the ring
-     - about 20
-   * - total
-     - about 6,300
+   * - last beat to the last ring write
+     - 12
+   * - pending hand-off, ring read and first pixel word (the remainder)
+     - about 7
+   * - total, measured (``FIGURE strip_cycles``)
+     - 6,343
 
 The budget is 8,000 cycles from acceptance (the pose latch) to the last ring
-write, which leaves about 1,700 cycles for the SRAM and multiplier pipeline
-latencies. The testbench run ``+test=workload`` reports it as
-``FIGURE strip_cycles``, counted from the acceptance to the strip's first pixel
-word. That count is slightly high, because a strip is read out only after its
-last ring write, and it is held to the ``bench_strip_cycles`` limit of 8,000.
+write. The testbench run ``+test=workload`` reports ``FIGURE strip_cycles``,
+counted from the acceptance to the transfer of the strip's first pixel word.
+That count is slightly high, because a strip is read out only after its last
+ring write, and it is held to the ``bench_strip_cycles`` limit of 8,000. At
+``SPAN_PX`` = 8 the same strip took 5,188 cycles.
+
 Because setup of the next strip (about 2,100 cycles) overlaps rasterization,
-back-to-back bench strips follow at the raster rate, about every 4,300 cycles. The run ``+test=rate`` compares two
-strips that differ only in depth and must show exactly one cycle per
-composited primitive (``FIGURE compositor_cycles_per_primitive``), which proves
-the one-cycle compositor loop sustained.
-The budget is not a bound for every input: 256 primitives with 64 on every span
-take about 4,100 + 33,800 cycles.
+back-to-back bench strips follow at the raster rate, about every 4,300 cycles.
+The run ``+test=rate`` compares two strips that differ only in depth and must
+show exactly one cycle per extra composited primitive
+(``FIGURE compositor_cycles_per_primitive``, 1.00 as built), which shows that
+the one-cycle compositor loop is sustained. The budget is not a bound for every
+input. 256 primitives with 64 on every span take about 4,100 + 33,800 cycles.
 
 Span width
 ==========
@@ -785,8 +844,8 @@ shrinks as follows:
 
 The sample array loses less than a quarter because its per-edge work (origin
 products, pixel steps and the 32 sample offsets) does not depend on the width.
-Against the full block this saves about 5,000 cells, so 6 alone does not reach
-50,000.
+In the full block the step from 8 to 6 saved 3,951 cells (see Size), so 6
+alone does not reach 50,000.
 
 With spans of 6 the compositor no longer produces whole ring words, so a word
 packer (``ring_packer``) sits between it and the ring. It captures each
@@ -802,31 +861,76 @@ are never written. The packer adds one cycle of latency before the ring.
 Size
 ====
 
+We estimated about 50,000 cells, of them about 12,000 flops, and a
+standard-cell area of about 7,300 um\ :sup:`2` with every flop as a scan flop
+(``SDFHx1``, 0.36 um\ :sup:`2`). The synthesized block is larger:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - measured
+   * - cells
+     - about 50,000
+     - 63,546
+   * - flops
+     - about 12,000
+     - 17,451
+   * - flops on ``clk_core``
+     - 10,800
+     - 16,397
+   * - flops on ``clk_fab``
+     - 1,200
+     - 1,054
+   * - standard-cell area with scan flops (um\ :sup:`2`)
+     - about 7,300
+     - 11,761
+
+The count came down in two steps after the first full synthesis. Each entry of
+the per-strip tables now holds its primitive's first and last column instead
+of 24 column-mask bits, and the mask is formed when the rasterizer reads the
+entry. Then ``SPAN_PX`` went from 8 to 6 (see Span width).
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - cells
+     - flops
+   * - first full synthesis, ``SPAN_PX`` = 8
+     - 69,080
+     - 18,709
+   * - column runs in the tables, ``SPAN_PX`` = 8
+     - 67,497
+     - 17,494
+   * - column runs in the tables, ``SPAN_PX`` = 6
+     - 63,546
+     - 17,451
+
+By part, from a synthesis that keeps the unit tops (64,320 cells in all):
+
 .. list-table::
    :header-rows: 1
 
    * - part
-     - cells (estimate)
-   * - ingress FIFO, parser, configuration
+     - estimate
+     - measured
+   * - ingress FIFO, parser, frame store, pose, strip control
      - 6,000
-   * - transform
-     - 11,000
-   * - setup, masks, index tables (both copies)
-     - 8,000
-   * - sample tests, coverage
-     - 14,000
-   * - compositor
-     - 8,500
-   * - ring, scanout
-     - 2,500
-   * - total
-     - about 50,000
+     - 6,914
+   * - transform, setup, masks and index tables (``geometry``)
+     - 19,000
+     - 23,698
+   * - sample tests, compositor, ring, scanout (``raster_back``)
+     - 25,000
+     - 33,658
 
-About 12,000 of these are flops (10,800 on ``clk_core``, 1,200 on
-``clk_fab``). As scan flops (``SDFHx1``, 0.36 um\ :sup:`2`) they take about
-4,400 um\ :sup:`2`, and the other 38,000 cells at an average of about
-0.077 um\ :sup:`2` take about 2,900 um\ :sup:`2`, so the standard cells need
-about 7,300 um\ :sup:`2`. SLVT cells stay at or below 35% of the total.
+The block stays above the planned 50,000 cells because the per-strip tables,
+the registers of the SRAM wrappers (every macro input and output is
+registered) and the sample pipeline hold more flops than we estimated. No
+function was cut or padded to move the count. SLVT cells stay at or below 35%
+of the total.
 
 Floorplan
 =========
@@ -859,15 +963,22 @@ Floorplan
      - 9
      - 15,704
 
-At 56% utilization (standard cells and macros over the core) the core needs
-(7,300 + 15,704) / 0.56 = 41,080 um\ :sup:`2`, which at 1.4:1 is about
-240 x 171 um. The west and east columns each stack two 84 um macros with a
-3 um gap, plus a row above and below, so the height is raised to 171.54 um and
-rounded up to 636 rows (171.72 um). The width then follows from the area, about
-239.5 um on the site grid, and a 2.16 um margin surrounds the core. The long
-side runs east-west. Macros take two thirds of the core, and the cells fill only
-about 29% of the area between them, so routing channels rather than cell area
-decide the floorplan.
+The core is sized for 56% utilization, counting the standard cells of the
+scan-inserted netlist and the 15,704 um\ :sup:`2` of macros over the core
+area, at 1.4:1 with the long side running east-west. The height is never less
+than 171.54 um, because the west and east columns each stack two 84 um macros
+with a 3 um gap and need a row above and below. When the rule gives less, the
+height is raised to whole rows above that value and the width follows from the
+area. A 2.16 um margin surrounds the core. The outline is frozen at RTL freeze,
+from the netlist of the frozen RTL.
+
+For example, the planned 7,300 um\ :sup:`2` of cells give
+(7,300 + 15,704) / 0.56 = 41,080 um\ :sup:`2`, about 240 x 171 um, so the
+height rule binds and the core becomes 636 rows (171.72 um) by 239.5 um. The
+first placement used that core and reached 68% utilization with the measured
+cells. With the area measured so far (11,761 um\ :sup:`2`) the macros take
+about a third of the core and the cells fill about 35% of the area between
+them, so routing channels rather than cell area decide the floorplan.
 
 Data flows from west to east:
 
@@ -896,19 +1007,18 @@ the channel. M3, M5 and M7 give about 64 vertical tracks per um there, and with
 half of them left after power straps and pin access the nets need about 16 um.
 The 278 pixel-stream outputs cross the ring column on M6, which is the only
 horizontal signal layer over a macro (M7 and M5 are vertical, M8 and M9 carry
-power). They use about one M6 track in ten over the 171 um height. The 3 um gaps
-between stacked or back-to-back macros are too narrow for useful placement and
-are blocked. Every macro keeps a 2 um halo, and row pieces shorter than 14 um
-(out of reach of a tap cell) are removed. A partial placement blockage 6 um deep
-(at most 40% density) in front of each macro's pin edge keeps room for the
-buffers and hold cells of the macro inputs.
+power). Over the smallest height of 171.54 um they use about one M6 track in
+ten. The 3 um gaps between stacked or back-to-back macros are too narrow for
+useful placement and are blocked. Every macro keeps a 2 um halo, and row pieces
+shorter than 14 um (out of reach of a tap cell) are removed. A partial
+placement blockage 6 um deep (at most 40% density) in front of each macro's pin
+edge keeps room for the buffers and hold cells of the macro inputs.
 
-Pins sit on M4 on the west and east edges only. The west edge takes the
-clocks, resets, ``s_axis_*``, ``pose_*``, ``scan_en`` and ``scan_in`` (241
-pins). The east edge takes ``pix_*``, ``strip_*`` and ``scan_out`` (314 pins),
-which use about one M4 track in eleven.
-The floorplan script places each macro by query from these rules, and CI checks
-the placed design against them.
+Pins sit on M4 on the west and east edges only. The west edge takes the clocks,
+resets, ``s_axis_*``, ``pose_*``, ``scan_en`` and ``scan_in`` (249 pins). The
+east edge takes ``pix_*``, ``strip_*`` and ``scan_out`` (322 pins), which use
+at most one M4 track in eleven. The floorplan script places each macro by query
+from these rules, and CI checks the placed design against them.
 
 Clocking
 ========
@@ -950,7 +1060,29 @@ Scan
 Scan is full scan with mux-D scan flops. The kit's ``SDFH`` cells have only a
 QN output, so every chain inverts at each stage, and a chain of odd length
 returns its input inverted. Each chain stays in one clock domain, so no lockup
-latch is needed. With about 12,000 flops we use 24 chains of at most 600 flops.
-Chains 0 to 21 are on ``clk_core`` (about 490 flops each) and chains 22 and 23
-on ``clk_fab`` (about 600 each). ``scan_en`` also opens every clock gate. A
-chain shifts in 6 us at 100 MHz.
+latch is needed, and no chain holds more than 600 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - per chain
+   * - 0 to 29
+     - ``clk_core``
+     - 16,397
+     - about 547
+   * - 30 and 31
+     - ``clk_fab``
+     - 1,054
+     - 527
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` also opens
+every clock gate. A chain of 600 flops shifts in 6 us at 100 MHz.
+
+We first planned 24 chains (22 on ``clk_core``) for about 12,000 flops. The
+first synthesis had 17,451, and 22 chains of 600 hold only 13,200 of the 16,397
+``clk_core`` flops (the first stitch made chains of 746). The scan ports
+therefore grew from 24 to 32 bits before RTL freeze (DR-17 in the design
+review).
