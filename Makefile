@@ -31,7 +31,7 @@ export BUILD_DIR FLOW_DIR SDC_DIR SDC_FILE RTL_FILES SYNTH_DIR NETLIST REPORT_DI
 COMMON        := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk
 FLOOR_SCRIPTS := $(COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/io_place.tcl
 
-.PHONY: all synth synth-units floorplan place flow-ci equivalence clean
+.PHONY: all synth synth-units floorplan place flow-ci equivalence picture clean
 all: flow-ci
 
 # Synthesis
@@ -93,6 +93,16 @@ flow-ci: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/checks.tcl
 equivalence: $(BUILD_DIR)/3_3_place.odb tools/eqcheck.sh
 	$(RUN_EQUIV) > $(LOG_DIR)/equivalence.log 2>&1 || (tail -30 $(LOG_DIR)/equivalence.log; false)
 	@tail -5 $(LOG_DIR)/equivalence.log
+
+# Picture of the placed block, drawn by OpenROAD from the DEF
+RUN_PICTURE   ?= openroad -threads $(THREADS) -no_splash -exit
+PICTURE       ?= doc/layout.png
+PICTURE_WIDTH ?= 800
+export PICTURE PICTURE_WIDTH
+
+picture: $(PICTURE)
+$(PICTURE): $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(RUN_PICTURE) $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || (tail -20 $(LOG_DIR)/picture.log; false)
 
 clean:
 	rm -rf $(BUILD_DIR)

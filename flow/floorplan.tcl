@@ -36,9 +36,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 puts [format "Floorplan: netlist cell area %.0f um2 with scan flops, macro area %.0f um2" $cell_area $macro_area]
+
+# The outline follows CORE_CELL_AREA, not the netlist of the day, so that it
+# stays put between runs. A drift of the netlist is only reported.
 if {$::env(CORE_CELL_AREA) ne ""} {
+  set drift [expr {100.0 * ($cell_area - $::env(CORE_CELL_AREA)) / $::env(CORE_CELL_AREA)}]
+  puts [format "Floorplan: CORE_CELL_AREA %.0f um2, the netlist differs by %+.1f%%" $::env(CORE_CELL_AREA) $drift]
   set cell_area $::env(CORE_CELL_AREA)
-  puts [format "Floorplan: core sized for a cell area of %.0f um2 (CORE_CELL_AREA)" $cell_area]
 }
 
 # Core size
@@ -46,6 +50,8 @@ if {$::env(CORE_CELL_AREA) ne ""} {
 set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTIL)}]
 set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
 set core_height [expr {$core_area / $core_width}]
+puts [format "Floorplan: core area (%.0f + %.0f) / %.2f = %.0f um2, at %.2f:1 %.1f x %.1f um" \
+  $cell_area $macro_area $::env(CORE_UTIL) $core_area $::env(CORE_ASPECT) $core_width $core_height]
 set stack_height 0.0
 foreach name {fakeram_256x128 fakeram7_256x256} {
   set height [expr {[[$db findMaster $name] getHeight] / double($dbu)}]

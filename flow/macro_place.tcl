@@ -112,8 +112,11 @@ foreach inst [concat $vertex $attribute $edge $ring] {
 }
 
 # Gaps between stacked macros and back-to-back pairs
+# A gap of a few um takes no useful cells and is blocked. Where the core is
+# taller than a stack, its macros sit at the corners, and the gap between them
+# is wider than MIN_CHANNEL and stays open as a channel of rows.
 proc block_between {a b} {
-  global block
+  global block dbu
   set box_a [$a getBBox]
   set box_b [$b getBBox]
   set x0 [expr {max([$box_a xMin], [$box_b xMin])}]
@@ -127,7 +130,13 @@ proc block_between {a b} {
     set y0 [expr {min([$box_a yMax], [$box_b yMax])}]
     set y1 [expr {max([$box_a yMin], [$box_b yMin])}]
   }
+  set gap [expr {min($x1 - $x0, $y1 - $y0) / double($dbu)}]
+  if {$gap > $::env(MIN_CHANNEL)} {
+    puts [format "Floorplan: %.1f um between %s and %s left open" $gap [$a getName] [$b getName]]
+    return
+  }
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  puts [format "Floorplan: %.1f um between %s and %s blocked" $gap [$a getName] [$b getName]]
 }
 block_between [lindex $vertex 0] [lindex $vertex 1]
 block_between [lindex $ring 0] [lindex $ring 1]

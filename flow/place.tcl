@@ -21,6 +21,14 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 detailed_placement
+
+# Setup repair at the SS corner, with ideal clocks
+# The repair also pads a few scan inputs for hold. The rest of hold waits for
+# the clock tree.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
 optimize_mirroring
 check_placement -verbose
 

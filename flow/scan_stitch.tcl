@@ -1,4 +1,4 @@
-# Scan chains by location: 22 on clk_core, 2 on clk_fab, each running west to east
+# Scan chains by location, each running west to east
 source $::env(FLOW_DIR)/load.tcl
 load_stage 3_1_place_gp
 
@@ -62,7 +62,7 @@ foreach {domain count} [list clk_core $::env(SCAN_CHAINS_CORE) clk_fab $::env(SC
   set total [llength $flops($domain)]
   set length [expr {int(ceil(double($total) / $count))}]
   if {$length > $::env(SCAN_MAX_LENGTH)} {
-    puts "Scan: warning, $total flops on $domain need chains of $length, over the limit of $::env(SCAN_MAX_LENGTH)"
+    error "Scan: $total flops on $domain need chains of $length, over the limit of $::env(SCAN_MAX_LENGTH)"
   }
   set by_y [lsort -command {apply {{a b} {expr {[inst_y $a] - [inst_y $b]}}}} $flops($domain)]
   for {set band 0} {$band < $count} {incr band} {
@@ -136,6 +136,8 @@ foreach entry $stitched {
 
   # The RTL ties each scan output low through a buffer or a tie cell. Its
   # driver is cut off, and a buffer from the chain's last QN takes its place.
+  # The buffer starts on the last flop, so that the pins below are placed
+  # against the chain's end and not the die origin.
   set port_net [$scan_output getNet]
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -146,6 +148,8 @@ foreach entry $stitched {
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[lindex $members end] getLocation]
+  $buffer setPlacementStatus PLACED
 
   puts $report [format "%-12s %-12s %-9s %6d  %s" [$scan_input getName] [$scan_output getName] \
     $domain [llength $members] [[lindex $members end] getName]]

@@ -92,5 +92,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Cell area of the scan netlist, the figure behind CORE_CELL_AREA
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getName] eq $::env(TAP_CELL)} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "Scan: standard cell area %.0f um2, and %.0f um2 of taps" $cell_area $tap_area]
+
 global_connect
 save_stage 2_3_scan_swap

@@ -4,6 +4,7 @@ DESIGN        ?= tarakihi_olc
 THREADS       ?= 8
 
 # Kit and corner
+FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       := $(PLATFORM_DIR)/lef
@@ -38,8 +39,11 @@ LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE_CELLS))
 PLACE_SITE       ?= asap7sc7p5t
 CORE_UTIL        ?= 0.56
 CORE_ASPECT      ?= 1.4
-# Planned cell area in um2 until RTL freeze. Empty takes the scan netlist's area.
-CORE_CELL_AREA   ?= 7300
+# Standard cell area of the scan netlist in um2, taps left out, measured at
+# 2_3_scan_swap on 63,386 cells with 17,451 SDFH flops. With 15,705 um2 of
+# macros, (11,748 + 15,705) / 0.56 = 49,023 um2, or 262.0 x 187.1 um at 1.4:1.
+# Empty takes the netlist's area, which moves the outline with every change.
+CORE_CELL_AREA   ?= 11748
 CORE_MARGIN      ?= 2.16
 EDGE_STRIP       ?= 15.0
 RING_CHANNEL     ?= 20.0

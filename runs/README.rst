@@ -15,4 +15,7 @@ Run    Commit    Stage reached   Setup WNS (ps)     TNS (ps)   Hold  Overflow  D
                                                                                                 ``SPAN_PX`` = 6
 001    9f684d8   placement       -68.0              -1,027.7   n/a   n/a       n/a  10,203    grid feed, scan enables,
                                                                                                 32 scan chains
+002    23c26d9   placement       +26.3              0          n/a   n/a       n/a  10,203    core 262.0 x 187.4 um from
+                                                                                                the scan netlist, setup
+                                                                                                repair at placement
 =====  ========  ==============  =================  =========  ====  ========  ===  ========  =============================

@@ -12,12 +12,14 @@ step() {
   local name=$1
   shift
   echo "=== $name: $*"
+  local start=$SECONDS
   if "$@"; then
     passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "=== $name failed"
+    echo "=== $name failed in $((SECONDS - start)) s"
   fi
 }
 

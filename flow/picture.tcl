@@ -1,0 +1,14 @@
+# Picture of the placed block
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(BUILD_DIR)/3_3_place.def
+
+# The power grid would cover everything else, so it is left out.
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  -display_option {{Misc/Detailed view} true} \
+  $::env(PICTURE)
