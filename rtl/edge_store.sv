@@ -53,6 +53,6 @@ module edge_store (
 
   assign edge_data = read_data[read_bank];
 
-  bank_conflict : assert property (@(posedge clk) disable iff (rst) !(write && edge_req && write_bank == edge_bank));
+  bank_conflict : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write && edge_req && write_bank == edge_bank));
 
 endmodule

@@ -26,7 +26,8 @@ module pix_skid (
 
   logic         out_valid_q;
   logic         spare_valid_q;
-  logic [W-1:0] out_q;
+  logic [255:0] out_data_q;
+  logic [20:0]  out_side_q;
   logic [W-1:0] spare_q;
   logic [W-1:0] in_word;
   logic         take;
@@ -52,16 +53,32 @@ module pix_skid (
   end
 
   // The spare register loads on every accepted word and only counts when the output stalls
+  logic [W-1:0] next_word;
+  logic         load;
+
+  assign next_word = spare_valid_q ? spare_q : in_word;
+  assign load = advance && (spare_valid_q || in_valid);
+
   always_ff @(posedge clk) begin
     if (take) begin
       spare_q <= in_word;
     end
-    if (advance && (spare_valid_q || in_valid)) begin
-      out_q <= spare_valid_q ? spare_q : in_word;
+    if (load) begin
+      out_data_q <= next_word[W-1:21];
+    end
+  end
+
+  // Sideband is reset so that no control output is unknown before the first word
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_side_q <= '0;
+    end else if (load) begin
+      out_side_q <= next_word[20:0];
     end
   end
 
   assign pix_valid = out_valid_q;
-  assign {pix_data, pix_first, pix_last, pix_strip, pix_overflow, pix_culled} = out_q;
+  assign pix_data = out_data_q;
+  assign {pix_first, pix_last, pix_strip, pix_overflow, pix_culled} = out_side_q;
 
 endmodule

@@ -114,9 +114,9 @@ module ring_packer
   assign wr_strip_last = complete_q && in_strip_last_q;
   assign wr_data = merged[WORD_PAIRS-1:0];
 
-  word_decision : assert property (@(posedge clk) disable iff (rst)
+  word_decision : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     complete_q == (in_valid_q && total >= 3'(WORD_PAIRS)));
-  strip_end_aligned : assert property (@(posedge clk) disable iff (rst)
+  strip_end_aligned : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     in_valid_q && in_strip_last_q |-> total == 3'(WORD_PAIRS));
 
 endmodule

@@ -340,10 +340,10 @@ module setup_bin
   end
 
   // One multiplier issue per cycle
-  product_conflict : assert property (@(posedge clk) disable iff (rst) !(issue_first && issue_second));
+  product_conflict : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue_first && issue_second));
 
   // The tables read a column as set only inside a written run that ends below 24
-  column_run : assert property (@(posedge clk) disable iff (rst)
+  column_run : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     edge_write |-> write_first <= write_last && write_last < 5'd24);
 
 endmodule

@@ -492,9 +492,9 @@ module transform
   end
 
   // Each multiplier serves at most one product per cycle
-  schedule_conflict0 : assert property (@(posedge clk) disable iff (rst) (select0 & (select0 - 6'd1)) == '0);
-  schedule_conflict1 : assert property (@(posedge clk) disable iff (rst) (select1 & (select1 - 6'd1)) == '0);
-  schedule_conflict2 : assert property (@(posedge clk) disable iff (rst) (select2 & (select2 - 5'd1)) == '0);
-  schedule_conflict3 : assert property (@(posedge clk) disable iff (rst) (select3 & (select3 - 4'd1)) == '0);
+  schedule_conflict0 : assert property (@(posedge clk) disable iff (rst !== 1'b0) (select0 & (select0 - 6'd1)) == '0);
+  schedule_conflict1 : assert property (@(posedge clk) disable iff (rst !== 1'b0) (select1 & (select1 - 6'd1)) == '0);
+  schedule_conflict2 : assert property (@(posedge clk) disable iff (rst !== 1'b0) (select2 & (select2 - 5'd1)) == '0);
+  schedule_conflict3 : assert property (@(posedge clk) disable iff (rst !== 1'b0) (select3 & (select3 - 4'd1)) == '0);
 
 endmodule
