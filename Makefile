@@ -26,12 +26,15 @@ export MIN_CHANNEL PIN_LAYER_H PIN_LAYER_V GRID_PITCH_CORE GRID_PITCH_TOP
 export SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_MAX_LENGTH SCAN_OUT_BUFFER PLACE_DENSITY_MARGIN PLACE_SEED_ARGS MAX_FANOUT
 export EQUIV_STAGE EQUIV_BUDGET CONSTRAINT_WARNINGS
+export TYPICAL_LIBS FAST_LIBS CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN
+export SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_TAP_BUFFER SRAM_TAP_DELAY SRAM_TAP_TOLERANCE SRAM_TAP_TRIES
+export SRAM_TAP_REACH SRAM_TAP_COST GRT_ITERATIONS ROUTE_SEED FILL_CELLS
 export BUILD_DIR FLOW_DIR SDC_DIR SDC_FILE RTL_FILES SYNTH_DIR NETLIST REPORT_DIR
 
 COMMON        := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk
 FLOOR_SCRIPTS := $(COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/io_place.tcl
 
-.PHONY: all synth synth-units floorplan place flow-ci equivalence picture clean
+.PHONY: all synth synth-units floorplan place cts route final gds flow-ci equivalence picture signoff clean
 all: flow-ci
 
 # Synthesis
@@ -84,6 +87,39 @@ $(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/place.t
 	$(RUN_LAYOUT) $(FLOW_DIR)/place.tcl > $(LOG_DIR)/3_3_place.log 2>&1 || (tail -20 $(LOG_DIR)/3_3_place.log; false)
 	@grep -E "^Place" $(LOG_DIR)/3_3_place.log
 
+# Clock tree, SRAM clock taps, repair at both corners
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
+	$(RUN_LAYOUT) $(FLOW_DIR)/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || (tail -20 $(LOG_DIR)/4_cts.log; false)
+	@grep -E "^(Clock|Hold):" $(LOG_DIR)/4_cts.log | grep -v "tapped\|fed from" | grep "4_cts"
+
+# Global route with repair, then detailed route and fill
+route: $(BUILD_DIR)/5_2_route.odb
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
+	$(RUN_LAYOUT) $(FLOW_DIR)/global_route.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_grt.log; false)
+	@grep -E "^(Route|Hold):" $(LOG_DIR)/5_1_grt.log | grep "5_1_grt "
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(COMMON)
+	$(RUN_LAYOUT) $(FLOW_DIR)/route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_route.log; false)
+	@grep -E "$(ROUTE_SUMMARY)" $(LOG_DIR)/5_2_route.log | tail -3
+
+# Final database, netlist and parasitics; the GDS from the final DEF
+final: $(BUILD_DIR)/final.def
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v &: $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
+	$(RUN_LAYOUT) $(FLOW_DIR)/final.tcl > $(LOG_DIR)/6_final.log 2>&1 || (tail -20 $(LOG_DIR)/6_final.log; false)
+	@grep -E "^(Final|Hold):" $(LOG_DIR)/6_final.log
+
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/gds.py
+	klayout -zz -r $(FLOW_DIR)/gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ -rd top=$(DESIGN) \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd empty='$(GDS_ALLOW_EMPTY)' > $(LOG_DIR)/6_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_gds.log; false)
+	@grep -E "^GDS:" $(LOG_DIR)/6_gds.log
+
 # CI: the flow through global placement, then the checks on its result
 flow-ci: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/checks.tcl
 	CHECK_STAGE=3_3_place $(RUN_LAYOUT) $(FLOW_DIR)/checks.tcl > $(LOG_DIR)/3_4_checks.log 2>&1 || (tail -40 $(LOG_DIR)/3_4_checks.log; false)
@@ -94,15 +130,25 @@ equivalence: $(BUILD_DIR)/3_3_place.odb tools/eqcheck.sh
 	$(RUN_EQUIV) > $(LOG_DIR)/equivalence.log 2>&1 || (tail -30 $(LOG_DIR)/equivalence.log; false)
 	@tail -5 $(LOG_DIR)/equivalence.log
 
-# Picture of the placed block, drawn by OpenROAD from the DEF
+# Picture of the routed block, drawn by OpenROAD from the final DEF
 RUN_PICTURE   ?= openroad -threads $(THREADS) -no_splash -exit
 PICTURE       ?= doc/layout.png
 PICTURE_WIDTH ?= 800
-export PICTURE PICTURE_WIDTH
+PICTURE_DEF   ?= $(BUILD_DIR)/final.def
+export PICTURE PICTURE_WIDTH PICTURE_DEF
 
 picture: $(PICTURE)
-$(PICTURE): $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/picture.tcl
+$(PICTURE): $(PICTURE_DEF) $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(RUN_PICTURE) $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || (tail -20 $(LOG_DIR)/picture.log; false)
+
+# Sign-off of the final layout, then the project's floorplan and scan checks on
+# the final DEF. Both run, and either failing fails the target.
+signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(NETLIST)
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def 2>&1 | tee $(LOG_DIR)/check_floorplan.log || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -114,3 +160,4 @@ ci:
 
 # Testbench targets
 -include tools/sim.mk
+-include tools/scan.mk
