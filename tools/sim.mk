@@ -8,7 +8,7 @@ TB_DUT      ?= rtl/tarakihi_olc.sv
 
 ICG_MODEL   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_RTL      := rtl/olc_pkg.sv $(filter-out rtl/olc_pkg.sv rtl/tarakihi_olc.sv,$(wildcard rtl/*.sv)) $(TB_DUT)
-TB_FILES    := $(TB_RTL) $(wildcard sim/fakeram*.sv) $(ICG_MODEL) $(wildcard tb/*.sv)
+TB_FILES    := $(TB_RTL) $(wildcard sim/fakeram*.sv) $(ICG_MODEL) tb/$(TB_TOP).sv
 
 # One run per entry; extra plusargs after a colon
 TB_RUNS     := workload rate edges strips frames transparent \
