@@ -558,20 +558,29 @@ module tb_tarakihi_olc;
     end
   endtask
 
-  task automatic check_before(input logic [23:0] arg);
+  // A margin above one needs slot_a's first word to have left already
+  task automatic check_before(input logic [23:0] arg, input logic [127:0] data);
     int slot_a;
     int slot_b;
+    longint margin;
     slot_a = int'(arg[11:8]);
     slot_b = int'(arg[15:12]);
-    if (first_cycle[slot_a] >= 0 && accept_cycle[slot_b] >= first_cycle[slot_a])
-      fail($sformatf("strip of slot %0d accepted at cycle %0d, not before the first word of slot %0d (cycle %0d)",
-                     slot_b, accept_cycle[slot_b], slot_a, first_cycle[slot_a]));
+    margin = (data[31:0] == 0) ? 1 : longint'(data[31:0]);
+    if (margin > 1 && first_cycle[slot_a] < 0)
+      fail($sformatf("margin check before the first word of slot %0d", slot_a));
+    else if (first_cycle[slot_a] >= 0 && first_cycle[slot_a] - accept_cycle[slot_b] < margin)
+      fail($sformatf("strip of slot %0d accepted at cycle %0d, not %0d cycles before the first word of slot %0d (cycle %0d)",
+                     slot_b, accept_cycle[slot_b], margin, slot_a, first_cycle[slot_a]));
   endtask
 
-  task automatic check_stalled(input int count);
+  // With data[16] set, the beats still queued must number exactly data[15:0]
+  task automatic check_stalled(input int count, input logic [127:0] data);
     align_core();
     next_core(count);
-    if (!sender_busy()) fail($sformatf("every beat was taken within %0d cycles although no bank was free", count));
+    if (!sender_busy())
+      fail($sformatf("every beat was taken within %0d cycles although no bank was free", count));
+    else if (data[16] && beat_queue.size() != int'(data[15:0]))
+      fail($sformatf("%0d beats left queued at the stalled parser, expected %0d", beat_queue.size(), data[15:0]));
   endtask
 
   task automatic finish_case();
@@ -650,8 +659,8 @@ module tb_tarakihi_olc;
           while (!trigger_seen) next_fab(1);
         end
         OP_FIGURE: report_figure(arg, data);
-        OP_BEFORE: check_before(arg);
-        OP_STALLED: check_stalled(int'(arg));
+        OP_BEFORE: check_before(arg, data);
+        OP_STALLED: check_stalled(int'(arg), data);
         default: begin
           $display("BENCH FAIL unknown opcode %h at command %0d", opcode, cmd_pc);
           $finish;

@@ -42,6 +42,9 @@ READY_LOW = 3
 # Frame completion bound after the last beat, in clk_core cycles
 SETTLE_CYCLES = 64
 
+# Beats held while the parser stalls at a header: the FIFO's eight entries and its output register
+FIFO_HELD_BEATS = 8 + 1
+
 POSE_RESET = olc.POSE_RESET
 H_SCREEN = olc.H_SCREEN
 
@@ -165,12 +168,13 @@ class Case:
     def figure_rate(self, slot_a, slot_b, composites_a, composites_b):
         self.emit(OP_FIGURE, 1 | (slot_a << 8) | (slot_b << 12), composites_a | (composites_b << 32))
 
-    def before(self, slot_a, slot_b):
-        """Fail unless the strip measured in slot_b is accepted before slot_a's first word leaves."""
-        self.emit(OP_BEFORE, (slot_a << 8) | (slot_b << 12))
+    def before(self, slot_a, slot_b, margin=1):
+        """Fail unless slot_b's strip is accepted margin cycles or more before slot_a's first word leaves."""
+        self.emit(OP_BEFORE, (slot_a << 8) | (slot_b << 12), 0 if margin == 1 else margin)
 
-    def stalled(self, cycles):
-        self.emit(OP_STALLED, cycles)
+    def stalled(self, cycles, queued=None):
+        """Fail if the sender has no beat left after cycles, or not exactly queued beats when given."""
+        self.emit(OP_STALLED, cycles, 0 if queued is None else (1 << 16) | queued)
         self.estimate += cycles
 
     def write(self):
@@ -546,7 +550,7 @@ def case_frames():
 
     # Frame C finds no free bank and stalls the parser until B is front and A drained
     c.send(packets[2])
-    c.stalled(1500)
+    c.stalled(1500, queued=len(packets[2]) - FIFO_HELD_BEATS)
     c.request(1)
     shown.append(c.request(0))
     c.request(1)
@@ -569,7 +573,76 @@ def case_frames():
     expected = [frames[0], frames[0], frames[1], frames[2], frames[3]]
     check([len(s.prims) for s in shown] == [len(f) for f in expected], "frames are not shown in load order")
     check(len({tuple(w["data"] for w in s.words) for s in shown[1:]}) == 4, "frames look alike")
+
+    swap_under_last_strip(c)
     c.write()
+
+
+# Bounds of the swap under a rasterizing strip, in clk_core cycles
+SWAP_READY_HOLD = 5200
+SWAP_STALL_CHECK = 2000
+SWAP_RASTER_MARGIN = 3000
+
+
+def swap_under_last_strip(c):
+    """Strip 0 swaps to frame G while the last strip of frame F rasterizes and frame H waits at the parser.
+
+    H has F's geometry in other colours, so an H load into F's bank before that strip ends shows
+    in its words. The strip is eight deep, and pix_ready is held low until it has waited in the
+    ring, so it enters the raster stage only just before the swap.
+    """
+    rng = random.Random(35)
+    width = 192
+    frame_f = screen_frame(rng, 6, [0, 1], width) + band_prims(rng, 2, 8)
+    frame_g = screen_frame(rng, 10, [0, 1, 2], width)
+    frame_h = [(verts, colour(rng)) for verts, _ in frame_f]
+    packet_h = olc.frame_packet(frame_h)
+
+    c.send(olc.config_packet(width, 3, H_SCREEN))
+    c.send(olc.frame_packet(frame_f))
+    c.settle()
+    c.ready(READY_HIGH, hold=SWAP_READY_HOLD)
+    first = c.request(0)
+    c.send(olc.frame_packet(frame_g))
+    c.settle()
+
+    # H stalls at its header: F is front and G waits
+    stall = len(packet_h) * 5 // 2 + 200
+    c.send(packet_h)
+    c.stalled(stall, queued=len(packet_h) - FIFO_HELD_BEATS)
+    check(c.model.stalled and c.model.front_bank() == first.bank and len(c.model.waiting_banks()) == 1,
+          "frame H does not stall behind a front and a waiting frame")
+
+    second = c.request(1)
+    last = c.request(2, slot=5)
+    swapped = c.request(0, slot=6)
+    c.stalled(SWAP_STALL_CHECK, queued=len(packet_h) - FIFO_HELD_BEATS)
+    check(c.model.stalled and swapped.bank != last.bank and c.model.bank_users[last.bank] > 0,
+          "the swap does not leave F's bank held by its last strip")
+    c.idle()
+    c.before(5, 6, margin=SWAP_RASTER_MARGIN)
+
+    # Premises: ring full before the last strip's setup ends, a long raster after the swap
+    setup = 16 * len(frame_f) + 100
+    check(SWAP_READY_HOLD > 3 * setup + olc.raster_cycles(first) + olc.raster_cycles(second),
+          "the last strip does not wait for a ring slot")
+    check(olc.raster_cycles(last) > SWAP_RASTER_MARGIN + 500 > SWAP_STALL_CHECK + 1000,
+          f"the last strip rasterizes in {olc.raster_cycles(last)} cycles, too few to overlap the swap")
+    check(len(last.prims) == len(frame_f) and len(swapped.prims) == len(frame_g), "F and G not shown in order")
+    recoloured = olc.render_strip(frame_h, (width, 3, H_SCREEN), POSE_RESET, 2)
+    check(recoloured.words != last.words, "H's colours do not change the last strip of F")
+
+    # H goes into F's old bank and is shown at the next strip 0
+    c.settle()
+    check(c.model.bank_state[last.bank] == olc.WAITING, "frame H is not waiting in F's old bank")
+    c.request(1)
+    c.request(2)
+    third = c.request(0)
+    c.idle()
+    check(third.bank == last.bank and [p[1] for p in third.prims] == [p[1] for p in frame_h],
+          "frame H is not shown after the next swap")
+    check(len({tuple(w["data"] for w in s.words) for s in (first, swapped, third)}) == 3,
+          "strips 0 of F, G and H look alike")
 
 
 # Transparent strips under pix_ready patterns
@@ -706,6 +779,25 @@ def case_reset_core():
     show_frame(c, 7)
 
     sweep(c, core=True, fab=False)
+
+    # Two complete frames and no front one after a reset: the older is shown first
+    c.reset(core=True)
+    c.flush()
+    c.send(olc.config_packet(16, 4, H_SCREEN))
+    older = small_frame(8)
+    newer = small_frame(9)
+    c.send(olc.frame_packet(older))
+    c.settle()
+    c.send(olc.frame_packet(newer))
+    c.settle()
+    check(c.model.waiting_banks() == [0, 1] and c.model.front_bank() is None, "two frames are not waiting")
+    first = c.request(0)
+    c.request(1)
+    second = c.request(0)
+    c.idle()
+    check([p[1] for p in first.prims] == [p[1] for p in older]
+          and [p[1] for p in second.prims] == [p[1] for p in newer]
+          and first.words != second.words, "waiting frames not shown oldest first")
     c.write()
 
 
@@ -738,8 +830,9 @@ def case_reset_fab():
     # With the parser stalled on a full FIFO
     c.send(olc.frame_packet(small_frame(15, width=64)))
     c.settle()
-    c.send(olc.frame_packet(small_frame(16, width=64, count=40)))
-    c.stalled(400)
+    stalled_packet = olc.frame_packet(small_frame(16, width=64, count=40))
+    c.send(stalled_packet, gap=1)
+    c.stalled(400, queued=len(stalled_packet) - FIFO_HELD_BEATS)
     c.reset(fab=True)
     c.flush()
     c.send(olc.config_packet(64, 4, H_SCREEN))
@@ -1001,7 +1094,58 @@ def case_transform():
         c.idle()
         check(strip.active >= 4, "saturated matrix draws too little")
     check(sum(s.active for s in c.strips) > 100, "transform case draws too little")
+
+    # Vertices whose reciprocal depends on the exact seed entry
+    width = 48
+    m = olc.compose(H_ROAD, *POSE_ROAD)
+    prims = seed_sensitive_prims(m, rng, width, 4)
+    frame = [prim for prim, _ in prims]
+    c.send(olc.config_packet(width, 511, H_ROAD))
+    c.send(olc.frame_packet(frame))
+    c.settle()
+    c.request(0, POSE_ROAD)
+    sensitive = [c.request(index, POSE_ROAD) for _, index in prims]
+    c.idle()
+    check(all(render_with_neighbour_seeds(frame, (width, 511, H_ROAD), POSE_ROAD, strip.index).words != strip.words
+              for strip in sensitive), "a neighbouring seed entry leaves a strip unchanged")
     c.write()
+
+
+def render_with_neighbour_seeds(prims, config, pose, index):
+    """Strip rendered with each seed entry swapped for its neighbour (index bit 0 inverted)."""
+    table = olc.SEED
+    olc.SEED = [table[i ^ 1] for i in range(len(table))]
+    try:
+        return olc.render_strip(prims, config, pose, index)
+    finally:
+        olc.SEED = table
+
+
+def seed_sensitive_prims(m, rng, width, count):
+    """Quads whose strip changes when every seed entry is swapped for its neighbour.
+
+    From the neighbouring entry the final r of rule 8 is often one off, which moves y16 now and
+    then low on the screen. Each quad has a long, shallow edge inside its strip, so a 1/16 px
+    shift of a vertex moves samples across it. Returns (primitive, strip) pairs.
+    """
+    config = (width, 511, H_ROAD)
+    found = []
+    while len(found) < count:
+        vertex = place(m, rng.randrange(400, 16 * 8 * width - 2400), rng.randrange(8000, 16000))
+        exact = None if vertex is None else olc.project(m, *vertex)
+        if exact is None or exact[1] % 32 in (0, 31):
+            continue
+        x0, y0 = exact
+        strip = y0 // 32
+        others = road_prim(m, [(x0 + 2000, y0 + 3), (x0 + 1800, 32 * strip + 60), (x0 - 200, 32 * strip + 50)],
+                           None)
+        if others is None:
+            continue
+        prim = ((vertex,) + others[0], colour(rng, alpha_low=200))
+        drawn = olc.render_strip([prim], config, POSE_ROAD, strip)
+        if drawn.active and drawn.words != render_with_neighbour_seeds([prim], config, POSE_ROAD, strip).words:
+            found.append((prim, strip))
+    return found
 
 
 CASE_LIST = [case_workload, case_rate, case_edges, case_strips, case_frames, case_transparent,
