@@ -24,6 +24,7 @@ tb-cases:
 
 # Verilator
 $(TB_BUILD)/verilator/V$(TB_TOP): $(TB_FILES)
+	@mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing -j $(TB_THREADS) --top-module $(TB_TOP) -Wno-fatal -Wno-lint -Wno-style \
 	  --Mdir $(TB_BUILD)/verilator -o V$(TB_TOP) $(TB_FILES)
 
