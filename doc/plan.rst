@@ -972,18 +972,19 @@ height is raised to whole rows above that value and the width follows from the
 area. A 2.16 um margin surrounds the core. The outline is frozen at RTL freeze,
 from the netlist of the frozen RTL.
 
-For example, the planned 7,300 um\ :sup:`2` of cells give
-(7,300 + 15,704) / 0.56 = 41,080 um\ :sup:`2`, about 240 x 171 um, so the
-height rule binds and the core becomes 636 rows (171.72 um) by 239.5 um. The
-first placement used that core and reached 68% utilization with the measured
-cells. With the area measured so far (11,761 um\ :sup:`2`) the macros take
-about a third of the core and the cells fill about 35% of the area between
-them, so routing channels rather than cell area decide the floorplan.
+The netlist of run 002 has 11,748 um\ :sup:`2` of standard cells after the
+scan swap (tap cells left out), so (11,748 + 15,705) / 0.56 = 49,023
+um\ :sup:`2`, or 262.0 x 187.1 um at 1.4:1. Whole rows make the core
+262.0 x 187.4 um and the die 266.3 x 191.7 um, and the placed design reads
+57.1%. The planned 7,300 um\ :sup:`2` would have given the 240 x 171 um core of
+the first placement, which reached 68% with the measured cells. The macros
+take about a third of the core, so routing channels rather than cell area
+decide the floorplan.
 
 Data flows from west to east:
 
-* The ingress FIFO, parser and pose registers sit in a 15 um strip along the
-  west edge, next to their pins.
+* The ingress FIFO, parser and pose registers sit at the west edge next to
+  their pins, mostly in the channel between the two vertex macros.
 * The two vertex macros stand at the north-west and south-west corners of the
   core, 15 um in from the west edge, mirrored so that their pins face east into
   the transform.
@@ -997,8 +998,9 @@ Data flows from west to east:
   west. The third sits on the north edge 20 um west of that column, also with
   its pins facing west, so that its back faces the column's pins across the
   20 um channel. The scanout sits in that channel.
-* The 15 um strip between the column and the east edge holds the pixel skid
-  buffer and the strip-request registers, next to their pins.
+* The 15 um strip between the column and the east edge carries the pixel bus
+  to its pins. The pixel skid buffer and the strip-request registers sit in
+  the channel between the column's two macros, next to their pins.
 
 The fakeram views obstruct M1 to M4 and have their pins on M4 along one short
 edge. The 20 um channel is there because the roughly 520 signal nets of the
@@ -1008,8 +1010,12 @@ half of them left after power straps and pin access the nets need about 16 um.
 The 278 pixel-stream outputs cross the ring column on M6, which is the only
 horizontal signal layer over a macro (M7 and M5 are vertical, M8 and M9 carry
 power). Over the smallest height of 171.54 um they use about one M6 track in
-ten. The 3 um gaps between stacked or back-to-back macros are too narrow for
-useful placement and are blocked. Every macro keeps a 2 um halo, and row pieces
+ten. In the 187.4 um core the stacked macros sit at the corners, so the vertex
+macros are 16.7 um apart and the ring column's macros 19.4 um. Those gaps stay
+open as rows and carry the port registers of the west and east edges, because
+the 15 um edge strips beside a macro keep only 13 um of row after its halo,
+less than a tap needs. The 3 um gaps between back-to-back macros are too
+narrow for useful placement and are blocked. Every macro keeps a 2 um halo, and row pieces
 shorter than 14 um (out of reach of a tap cell) are removed. A partial
 placement blockage 6 um deep (at most 40% density) in front of each macro's pin
 edge keeps room for the buffers and hold cells of the macro inputs.
