@@ -105,9 +105,12 @@ stated otherwise.
      - Ring macros flush with the east edge leave no room for the pixel
        registers between them and the pins, and M7 is vertical, so only M6 can
        cross the macros east-west.
-     - The ring column stands 15 um in from the east edge, that strip holds the
-       skid buffer and strip-request registers, and the pixel bus crosses the
-       column on M6. Gaps of 3 um between macros are blocked.
+     - The ring column stands 15 um in from the east edge and the pixel bus
+       crosses the column on M6. In the 187.4 um core the column's two macros
+       are 19.4 um apart, and the skid buffer and strip-request registers sit
+       in that gap, because the 15 um strip keeps no row long enough for a
+       tap beside a macro. Gaps of 3 um between back-to-back macros are
+       blocked.
      - CI floorplan check, and port timing of ``pix_*`` and ``strip_*`` at
        sign-off.
    * - DR-10
