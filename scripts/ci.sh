@@ -23,7 +23,7 @@ step() {
   fi
 }
 
-step function signoff run signoff/tarakihi_olc.toml --only lock,design,bench,mutants --out build/ci/so_function
+step function signoff run signoff/tarakihi_olc.toml --only lock,design,bench,mutants,coverage --out build/ci/so_function
 
 step flow make flow-ci
 
@@ -36,6 +36,18 @@ step model python3 -m pytest -q -p no:cacheprovider model
 step floorplan python3 scripts/check_floorplan.py "$placed"
 
 step floorplan-test env FLOORPLAN_DEF="$placed" python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
+
+step vt-share make vt-check
+
+step vt-share-test make vt-check-test
+
+step scan-shift make scan-shift
+
+step scan-shift-fault make scan-shift-fault
+
+step four-state make four-state
+
+step four-state-fault make four-state-fault
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
