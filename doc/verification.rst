@@ -1,0 +1,115 @@
+============
+Verification
+============
+
+The block is verified at its ports against the reference model. The model
+(``model/olc_model.py``) follows the specification's rules bit for bit, and
+``tests/gen_cases.py`` turns it into stimulus and expected pixel words for the
+testbench (``tb/tb_tarakihi_olc.sv``), which compares every pixel word and
+every sideband bit in order. The bench never looks inside the design.
+
+Bench runs
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - the bench strip (128 primitives transformed, 64 active, eight deep on
+       every span, 1,536 px); prints ``FIGURE strip_cycles``; the activity for
+       power
+   * - ``rate``
+     - two strips that differ only in depth; prints the cycles per extra
+       composite, which must be 1.00
+   * - ``edges``
+     - edges of 2,047 and 2,048 px, a steep edge whose C clamps, samples on
+       every edge of a triangle
+   * - ``strips``
+     - back-to-back strips with different primitive sets, queued strips and a
+       strip-0 swap with new geometry, pose in and after the acceptance cycle
+   * - ``frames``
+     - a frame load straddling strip 0, a stalled frame with ``tready``
+       falling, four frames in order, and the bank held by the last strip of a
+       frame while the next frame waits and a third stalls
+   * - ``transparent``
+     - transparent and empty strips under eight ``pix_ready`` patterns
+   * - ``reset_core``, ``reset_fab``, ``reset_both``
+     - each reset alone in mid-packet and mid-strip, both together, at the
+       minimum lengths, swept over the cycles of one FIFO transfer, an access in
+       the first cycle after release, the first packet after a reset dropped,
+       a frame without a re-sent configuration dropped, two frames waiting
+       after a core reset
+   * - ``malformed``
+     - early, late and missing ``tlast``, unknown types, N above 256, bad
+       configuration fields and lengths, N of 0 and 256
+   * - ``culling``
+     - w below the minimum, vertices out of range, back-facing, point and line
+       primitives, overflow past 64 survivors, backpressure
+   * - ``transform``
+     - random homographies and poses, saturating compositions, quads whose
+       result depends on neighbouring reciprocal seeds
+
+All twelve runs take about 3 s together in Verilator. They also pass in
+four-state simulation and from a random two-state start of the design
+(``tools/sim.mk``). The design's own assertions are switched off by the bench
+until the power-on reset has acted.
+
+Results
+=======
+
+These figures come from the sign-off command's function checks
+(``--only lock,design,bench,mutants,coverage``) at commit 60f0b03.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 of 12 runs pass; strip_cycles 6,343; 1.00 cycle per extra composite
+   * - line coverage
+     - 99.59%
+   * - branch coverage
+     - 99.54%
+   * - mutants, all logic
+     - 29 of 30 caught (bar 26)
+   * - mutants, control logic
+     - 18 of 20 caught (bar 14)
+
+Three mutants survive. We found no port-level test that can see them, and we
+list them as weaknesses of the design rather than change the design:
+
+* ``u_frames.attr_req_d2`` stuck at 1 changes the attribute bank select only
+  in cycles when no read returns. The compositor takes attribute data exactly
+  three cycles after each read, and the bank is steady over that window.
+* ``u_frames.older_q`` stuck at 0. Two banks wait at once only after a core
+  reset with no front bank, and the parser always takes the lowest free bank,
+  so the older frame is always in bank 0. The age register is redundant.
+* Ring bank 2's request stuck at 1 adds idle reads that nothing uses, because
+  the scanout takes each bank's data at a fixed latency.
+
+Two pieces of code cannot be reached from the ports: the ``default`` arm of
+the parser's state decode (six legal codes, all produced by reset and every
+transition) and the second raster-stage entry of the strip control, which the
+rasterizer's ready timing never fills.
+
+Other simulations
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (``make scan-shift``): a 664-bit pattern through each of the
+       32 chains of the stitched netlist, read back whole
+     - 32 of 32 chains pass; a planted skip in chain 7 fails that chain alone
+   * - four-state reset (``make four-state``): both resets held for their
+       minimum lengths from an all-X start, every control output checked for
+       200 clk_core cycles
+     - pass on the RTL; it failed on the pixel sideband before that register
+       was reset
+   * - Vt share (``make vt-check``)
+     - 6.96% SLVT cells against 35%; a planted 45% fails
