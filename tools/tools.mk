@@ -21,3 +21,6 @@ PLACE_SEED_ARGS = -random_seed $(PLACE_SEED)
 
 # Equivalence of the placed netlist against the RTL
 RUN_EQUIV     = tools/eqcheck.sh
+
+# Summary lines of the detailed router's log
+ROUTE_SUMMARY = Number of violations|ANT-000
