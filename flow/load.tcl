@@ -16,10 +16,21 @@ proc load_timing {} {
   }
 }
 
-# Earlier stage
-proc load_stage {name} {
+# Setup at SS, clock slew at TT, hold at FF. The first corner is the default
+# of every report that names none.
+proc load_corners {} {
+  define_corners ss tt ff
+  foreach corner {ss tt ff} libs {SLOW_LIBS TYPICAL_LIBS FAST_LIBS} {
+    foreach lib $::env($libs) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Earlier stage, with the slow corner alone or with all three
+proc load_stage {name {timing load_timing}} {
   read_db $::env(BUILD_DIR)/$name.odb
-  load_timing
+  $timing
   read_sdc $::env(SDC_FILE)
   load_corner
 }

@@ -1,9 +1,9 @@
-# Picture of the placed block
+# Picture of the routed block
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_def $::env(BUILD_DIR)/3_3_place.def
+read_def $::env(PICTURE_DEF)
 
 # The power grid would cover everything else, so it is left out.
 save_image -width $::env(PICTURE_WIDTH) \

@@ -1,10 +1,10 @@
 # Stage reports: area, setup slack by clock, worst endpoints and paths
 
-proc report_stage {stage} {
+proc report_stage {stage {label Place}} {
   set dir $::env(REPORT_DIR)
 
   with_output_to_variable area {report_design_area}
-  puts "Place: $stage [string trim $area]"
+  puts "$label: $stage [string trim $area]"
 
   set summary [open $dir/${stage}_timing.rpt w]
   puts $summary [format "%-16s %10s %12s %10s" group wns_ps tns_ps failing]
@@ -22,8 +22,8 @@ proc report_stage {stage} {
       }
     }
     puts $summary [format "%-16s %10.1f %12.1f %10d" $group $wns $tns $failing]
-    puts [format "Place: %s %s wns %.1f ps, tns %.1f ps, %d of %d endpoints failing" \
-      $stage $group $wns $tns $failing [llength $endpoints]]
+    puts [format "%s: %s %s wns %.1f ps, tns %.1f ps, %d of %d endpoints failing" \
+      $label $stage $group $wns $tns $failing [llength $endpoints]]
   }
   close $summary
 
@@ -56,4 +56,110 @@ proc report_group_ends {group} {
     }
   }
   return $slacks
+}
+
+# Clock arrival at a pin, midway between early and late, of the rising edge
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Worst clock slew at a pin, in one corner
+proc clock_slew {pin corner} {
+  with_output_to_variable text {report_slews -corner $corner -digits 3 $pin}
+  set worst 0.0
+  foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+
+# Register clock pins of a clock, macros left out
+proc register_clock_pins {clock} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock]} {
+      lappend macros [string map {\\ ""} [$inst getName]]
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_full_name [$pin instance]] ni $macros} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+proc register_mean {clock corner} {
+  set arrivals {}
+  foreach pin [register_clock_pins $clock] {
+    set arrival [clock_arrival $pin $corner]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Insertion delay, skew and slew at the register clock pins of each clock, and
+# how far each SRAM clock pin runs ahead of the clk_core registers
+proc report_clock_tree {stage} {
+  set summary [open $::env(REPORT_DIR)/${stage}_clock.rpt w]
+  puts $summary [format "%-10s %-7s %9s %9s %9s %9s %9s" clock corner min_ps mean_ps max_ps skew_ps slew_ps]
+  foreach clock {clk_core clk_fab} {
+    set pins [register_clock_pins $clock]
+    foreach corner {ss tt ff} {
+      set arrivals {}
+      set slew 0.0
+      foreach pin $pins {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+        }
+        if {$corner eq "tt"} {
+          set slew [expr {max($slew, [clock_slew $pin tt])}]
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set low [tcl::mathfunc::min {*}$arrivals]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      set ::clock_mean($clock,$corner) $mean
+      set slew_text [expr {$corner eq "tt" ? [format %.1f $slew] : "-"}]
+      puts $summary [format "%-10s %-7s %9.1f %9.1f %9.1f %9.1f %9s" $clock $corner $low $mean $high [expr {$high - $low}] $slew_text]
+      puts [format "Clock: %s %s %s insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps%s" $stage $clock $corner \
+        $low $high $mean [expr {$high - $low}] [expr {$corner eq "tt" ? [format ", worst register clock slew %.1f ps" $slew] : ""}]]
+    }
+  }
+
+  puts $summary ""
+  puts $summary [format "%-48s %9s %9s %9s" sram_clock_pin lead_ss lead_tt lead_ff]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} continue
+    set pin [$inst getName]/$::env(SRAM_CLOCK_PIN)
+    set leads [lmap corner {ss tt ff} {expr {$::clock_mean(clk_core,$corner) - [clock_arrival $pin $corner]}}]
+    puts $summary [format "%-48s %9.1f %9.1f %9.1f" $pin {*}$leads]
+    puts [format "Clock: %s SRAM %s ahead of the registers by %.1f ps (ss), %.1f (tt), %.1f (ff)" $stage $pin {*}$leads]
+  }
+  close $summary
+}
+
+# Worst hold slack of each group, at the fast corner
+proc report_hold {stage} {
+  set summary [open $::env(REPORT_DIR)/${stage}_hold.rpt w]
+  puts $summary [format "%-16s %10s" group wns_ps]
+  foreach group [concat [lmap clock [all_clocks] {get_name $clock}] [path_group_names]] {
+    with_output_to_variable text {
+      report_checks -path_delay min -corner ff -path_group $group -format end -digits 1
+    }
+    if {[regexp {\s(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $text -> slack]} {
+      puts $summary [format "%-16s %10.1f" $group $slack]
+      puts [format "Hold: %s %s wns %.1f ps at ff" $stage $group $slack]
+    }
+  }
+  close $summary
+  report_checks -path_delay min -corner ff -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/${stage}_hold_paths.rpt
 }

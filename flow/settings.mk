@@ -11,14 +11,17 @@ LEF_DIR       := $(PLATFORM_DIR)/lef
 VT_TAGS       := L R SL
 MACROS        := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x256
 
-CELL_GROUPS_SS = AO_$(1)VT_SS_nldm_211120.lib.gz INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
-                 OA_$(1)VT_SS_nldm_211120.lib.gz SEQ_$(1)VT_SS_nldm_220123.lib \
-                 SIMPLE_$(1)VT_SS_nldm_211120.lib.gz
-SLOW_CELL_LIBS := $(foreach vt,$(VT_TAGS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(call CELL_GROUPS_SS,$(vt))))
+CELL_GROUPS   = AO_$(1)VT_$(2)_nldm_211120.lib.gz INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz \
+                OA_$(1)VT_$(2)_nldm_211120.lib.gz SEQ_$(1)VT_$(2)_nldm_220123.lib \
+                SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz
+CELL_LIBS     = $(foreach vt,$(VT_TAGS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(call CELL_GROUPS,$(vt),$(1))))
 MACRO_LIBS    := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 
-# Macro views go last, because the first library sets the time unit.
-SLOW_LIBS     := $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+# Macro views go last, because the first library sets the time unit. The
+# fakerams have one typical view, which serves every corner.
+SLOW_LIBS     := $(call CELL_LIBS,SS) $(MACRO_LIBS)
+TYPICAL_LIBS  := $(call CELL_LIBS,TT) $(MACRO_LIBS)
+FAST_LIBS     := $(call CELL_LIBS,FF) $(MACRO_LIBS)
 
 TECH_LEF      := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS     := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -74,6 +77,46 @@ CLOCK_LAYERS     ?= M4-M7
 PLACE_DENSITY_MARGIN ?= 0.10
 PLACE_SEED       ?= 1
 MAX_FANOUT       ?= 24
+
+# Clock tree
+# Each SRAM clock pin is driven by a buffer of its own, fed from the register
+# tree so that the pin switches SRAM_CLOCK_LEAD ahead of the register mean at
+# SS, within SRAM_TAP_TOLERANCE. The feed is a tree net within SRAM_TAP_REACH
+# um, and a micron of distance weighs as much as SRAM_TAP_COST ps of arrival.
+# SRAM_TAP_TRIES feeds are timed in each of up to three rounds.
+CTS_ROOT_BUFFER  ?= BUFx12f_ASAP7_75t_L
+CTS_BUFFERS      ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+SRAM_CLOCK_PIN   ?= clk
+SRAM_CLOCK_LEAD  ?= 40
+SRAM_TAP_BUFFER  ?= BUFx4_ASAP7_75t_L
+SRAM_TAP_DELAY   ?= 20
+SRAM_TAP_TOLERANCE ?= 4
+SRAM_TAP_TRIES   ?= 4
+SRAM_TAP_REACH   ?= 200
+SRAM_TAP_COST    ?= 0.1
+SETUP_MARGIN     ?= 0
+HOLD_MARGIN      ?= 10
+
+# Routing
+# Signals stay within SIGNAL_LAYERS (above), and M8 and M9 carry the supply
+# alone. Fill cells hold only the rails.
+GRT_ITERATIONS   ?= 100
+ROUTE_SEED       ?= 1
+FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS
+# The fakerams come with LEF and Liberty views only, so they stay empty in the
+# GDS and sign-off takes them as black boxes.
+KLAYOUT_TECH     ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS         := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY  ?= fakeram.*
+
+# Sign-off
+# A whole run of about 90,000 ASAP7 cells needs some 36 GB on all cores, so it
+# gets four.
+SIGNOFF_CONFIG   ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT      ?= build/signoff/$(DESIGN)
+SIGNOFF_JOBS     ?= 4
 
 # Equivalence
 EQUIV_STAGE      ?= 3_3_place

@@ -3,19 +3,24 @@ Runs
 
 Each row is one run of the flow on the full design, at SS with 5% OCV and the
 specification's uncertainties. Slack is the worst of clk_core and its groups
-unless a clock is named. Hold, overflow and DRC need a clock tree and routing,
-which no run has reached yet. Area is the standard-cell area at synthesis, before
-the scan swap and without the 15,704 um2 of macros. The record of each run that decided
-something is beside this file under its number.
+unless a clock is named. Hold is the worst at FF as the flow reads it, overflow
+the global router's at its end and DRC the detailed router's count. Area is the
+standard-cell area at synthesis, before the scan swap and without the 15,704 um2
+of macros. The record of each run that decided something is beside this file
+under its number.
 
-=====  ========  ==============  =================  =========  ====  ========  ===  ========  =============================
-Run    Commit    Stage reached   Setup WNS (ps)     TNS (ps)   Hold  Overflow  DRC  Area um2  Decided
-=====  ========  ==============  =================  =========  ====  ========  ===  ========  =============================
-000    3b30624   placement       -18.4              -34.6      n/a   n/a       n/a  11,245    tables as column runs,
-                                                                                                ``SPAN_PX`` = 6
-001    9f684d8   placement       -68.0              -1,027.7   n/a   n/a       n/a  10,203    grid feed, scan enables,
-                                                                                                32 scan chains
-002    23c26d9   placement       +26.3              0          n/a   n/a       n/a  10,203    core 262.0 x 187.4 um from
-                                                                                                the scan netlist, setup
-                                                                                                repair at placement
-=====  ========  ==============  =================  =========  ====  ========  ===  ========  =============================
+=====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================
+Run    Commit    Stage reached   Setup WNS (ps)   TNS (ps)   Hold    Overflow  DRC  Area um2  Decided
+=====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================
+000    3b30624   placement       -18.4            -34.6      n/a     n/a       n/a  11,245    tables as column runs,
+                                                                                              ``SPAN_PX`` = 6
+001    9f684d8   placement       -68.0            -1,027.7   n/a     n/a       n/a  10,203    grid feed, scan enables,
+                                                                                              32 scan chains
+002    23c26d9   placement       +26.3            0          n/a     n/a       n/a  10,203    core 262.0 x 187.4 um from
+                                                                                              the scan netlist, setup
+                                                                                              repair at placement
+003    706986c   GDS, sign-off   +40.6            0          -16.3   0         0    10,203    SRAM clock taps of their
+                                                                                              own, hold again on
+                                                                                              extracted wires, input
+                                                                                              buffers
+=====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================

@@ -1,0 +1,28 @@
+# Global route, timing on its wires, repair
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/reports.tcl
+set ::clock_tree_built 1
+load_stage 4_cts load_corners
+
+# Any overflow stops the stage, because the detailed router cannot clear it.
+set congestion $::env(REPORT_DIR)/5_1_grt_congestion.rpt
+global_route -congestion_report_file $congestion -congestion_iterations $::env(GRT_ITERATIONS) -verbose
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt_routed Route
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion
+
+save_stage 5_1_grt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt Route
+report_hold 5_1_grt
+report_clock_tree 5_1_grt
