@@ -4,9 +4,11 @@ Runs
 Each row is one run of the flow on the full design, at SS with 5% OCV and the
 specification's uncertainties. Slack is the worst of clk_core and its groups
 unless a clock is named. Hold is the worst at FF as the flow reads it, overflow
-the global router's at its end and DRC the detailed router's count. Area is the
-standard-cell area at synthesis, before the scan swap and without the 15,704 um2
-of macros. The record of each run that decided something is beside this file
+the global router's at its end and DRC the sign-off deck's marker count (the
+detailed router's own count was 0 in run 003). Area is the standard-cell area
+at synthesis, before the scan swap and without the 15,704 um2 of macros. For
+run 003 the sign-off command, timing one corner at a time, read setup +14.9 ps
+and hold +7.0 ps where the flow read +40.6 ps and -16.3 ps. The record of each run that decided something is beside this file
 under its number.
 
 =====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================
@@ -19,7 +21,7 @@ Run    Commit    Stage reached   Setup WNS (ps)   TNS (ps)   Hold    Overflow  D
 002    23c26d9   placement       +26.3            0          n/a     n/a       n/a  10,203    core 262.0 x 187.4 um from
                                                                                               the scan netlist, setup
                                                                                               repair at placement
-003    706986c   GDS, sign-off   +40.6            0          -16.3   0         0    10,203    SRAM clock taps of their
+003    706986c   GDS, sign-off   +40.6            0          -16.3   0         226  10,203    SRAM clock taps of their
                                                                                               own, hold again on
                                                                                               extracted wires, input
                                                                                               buffers
