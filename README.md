@@ -10,56 +10,70 @@ configuration arrive over a 128-bit AXI4-Stream on their own 400 MHz clock.
 The core runs at 1.0 GHz with nine single-port SRAMs. The specification is
 `doc/plan.rst`, the port behaviour `doc/interface.rst`.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed design of run 002 (macros in green: vertex memories
-west, edge-coefficient and attribute memories on the north and south edges,
-the strip ring in a column near the east edge).
+The picture is the routed design of run 003 (macros in pale green: vertex
+memories west, edge-coefficient and attribute memories on the north and south
+edges, the strip ring in a column near the east edge with the third ring
+memory across a channel).
 
 ## Targets and results
 
+Figures are from the whole sign-off run of run 003 (`make signoff` on commit
+706986c) unless a bench run or script is named. The frozen RTL below differs
+from that run's RTL by one change made after it (the pixel sideband's reset),
+and the layout has not been signed off again since.
+
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| clk_core setup, SS 0.63 V 100 C, 5% OCV | 1.0 GHz, 30 ps uncertainty | +26.3 ps at placement, ideal clocks | run 002 |
-| clk_fab setup | 400 MHz, 75 ps uncertainty | +907.8 ps at placement | run 002 |
-| Compositor loop in one cycle | own path group, no multicycle | +72.8 ps at placement | run 002 |
-| Hold at FF | met | not yet run (no clock tree) | |
+| Setup, SS 0.63 V 100 C, 5% OCV, both modes | clk_core 1.0 GHz, clk_fab 400 MHz | +14.9 ps worst (func, SS) | sign-off `slack` |
+| Hold, every corner, both modes | met | +7.0 ps worst (FF) | sign-off `slack` |
+| Compositor loop in one cycle | own path group, no multicycle | met, +91.3 ps after extraction | run 003 |
 | Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | bench `workload` |
 | One primitive per span per cycle | sustained | 1.00 cycle per extra composite | bench `rate` |
-| Size | about 50,000 cells (100,000 ceiling) | 63,546 at synthesis, 68,904 placed | runs 000, 002 |
-| Utilization | 56% | 57.1% (core 262.0 x 187.4 um) | run 002 |
+| Size | about 50,000 cells (100,000 ceiling) | 63,377 synthesized, 76,284 placed | sign-off `size`, `placement` |
+| Utilization | 56% at the floorplan | 57.1% placed, 59.0% routed (core 262.0 x 187.4 um) | runs 002, 003 |
 | Outline | about 1.4:1, long side east-west | 1.40:1 | run 002 |
 | Pins | west and east edges only | pass | floorplan check |
-| Signal layers | M1 to M7, M8 and M9 power only | pass at placement | floorplan check |
-| Scan | full scan, 32 chains of at most 600 | 30 x 547 (clk_core), 2 x 527 (clk_fab) | run 002 |
-| SLVT share | at most 35% of cells | not yet measured | |
-| Static IR drop | 3% per rail | not yet run | |
-| Sign-off | SIGNOFF PASS | not run whole yet | `signoff/pending` |
+| Layers | signals M1 to M7, M8 and M9 power only | pass, no signal wire on M8 or M9 | sign-off `routing` |
+| Scan | full scan | 32 chains, 30 x 547 (clk_core), 2 x 527 (clk_fab); shift simulation passes | `make scan-shift` |
+| Clocks | slew at most 60 ps at TT; port registers within 30 ps | 34 ps; port skew 13.9 ps; core skew 31.8 ps | sign-off `clocks` |
+| SLVT share | at most 35% of cells | 6.96% (placed) | `make vt-check` |
+| Static IR drop | 3% per rail | 3.515% VDD, 3.510% VSS, **missed** | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's | LVS pass; DRC 226 grid markers, **open** | sign-off `drc`, `lvs` |
+| Power (TT, bench workload) | reported | 74.9 mW, 56.5 mW of it the SRAM estimates | sign-off `power` |
+| Sign-off | SIGNOFF PASS | FAIL on ir, drc and record | `signoff/pending` |
 
-Figures come from commit 23c26d9 and the runs named; `runs/README.rst` has the
-table of runs and a record of each.
+`runs/README.rst` has the table of runs and a record of each.
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement are
-complete at full size. Closed: all twelve bench runs pass bit-exactly against
-the model, the placed netlist is proved equivalent to the RTL, the placed
-design meets setup on both clocks with ideal clocks, and the floorplan and scan
-rules hold. Open: clock tree, routing, GDS and the whole sign-off run, hold,
-power and IR drop, the Vt share and the scan shift simulation. The RTL is not
-frozen yet. Every open sign-off item stands in `signoff/pending` with its
-reason. The block is not signed off.
+The block is not signed off. The whole sign-off run passes every check but
+three: the static IR drop is 3.5% against 3% at the north edge-coefficient
+memory, the grid's M5-to-M8 via stacks break two DRC rules (M6.W.2 and
+V7.M7.EN.1), and no run has been recorded yet. All three stand in
+`signoff/pending` with their figures, and they are the next work, on the
+power grid alone. Timing, equivalence, crossings, gate-level simulation,
+coverage, mutants, LVS, antenna and routing pass.
+
+The RTL is frozen at commit 8b719ce. The outline is sized from that netlist
+(11,748 um2 of scan-netlist cells and 15,705 um2 of macros at 56% give a core
+of 262.0 x 187.4 um). A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## How to test
 
     make ci
 
 runs what CI runs (`.ci/run` calls it): the sign-off command's lock, design,
-bench and mutant checks, synthesis through placement with its checks, the
-equivalence check of the placed netlist, the early sign-off on the placed DEF,
-the model's self-test and the floorplan check with its failing-input test. It
-takes about seven minutes on this machine. `make place` alone builds the
-placed design in about a minute; `make -f tools/sim.mk tb-run` runs the bench.
+bench, mutant and coverage checks, synthesis through placement with its
+checks, the equivalence check of the placed netlist, the early sign-off on the
+placed DEF, the model's self-test, the floorplan check, the Vt share check, the
+scan shift simulation and the four-state reset check, each own check with its
+failing-input test. It takes about fifteen minutes on this machine.
+`make signoff` rebuilds the design from synthesis to GDS and runs the whole
+sign-off (about 45 minutes). `make place` alone builds the placed design in
+about a minute, and `make -f tools/sim.mk tb-run` runs the bench.
 
 ## Tools
 
