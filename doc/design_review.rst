@@ -98,8 +98,8 @@ stated otherwise.
        ``scan_in[23:0]`` and ``scan_out[23:0]`` in the RTL from the start.
        Replaced by DR-17.
      - Chain count, length and domain in the CI floorplan and scan check
-       (scripts/check_floorplan.py), and later the scan shift simulation
-       through every chain.
+       (scripts/check_floorplan.py), and the scan shift simulation through
+       every chain (``make scan-shift``, in CI).
    * - DR-09
      - minor
      - Ring macros flush with the east edge leave no room for the pixel
@@ -186,5 +186,5 @@ stated otherwise.
        ``scan_out`` grew from 24 to 32 bits.
      - The CI floorplan and scan check (scripts/check_floorplan.py) on chain
        count, chain length, one domain per chain and the pairing of
-       ``scan_in[k]`` with ``scan_out[k]``, and later the scan shift
-       simulation through every chain.
+       ``scan_in[k]`` with ``scan_out[k]``, and the scan shift simulation
+       through every chain (``make scan-shift``, in CI).
