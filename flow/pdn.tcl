@@ -39,19 +39,29 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $top_pitch -o
 # Via stacks
 # Cut pitches above M5 are set wider than the via rules give, to avoid the
 # deck's V6 and V8 spacing faults on stacked power vias.
+# A stack across the full M8 width leaves an M6 landing taller than the 640 nm
+# that M6 allows, and one more V7 cut than V6 leaves the end cuts without M7
+# enclosure. Eight rows keep the landing near 0.58 um and the cuts in line.
+set stack_rows 8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grid
 # The fakeram supply pins are M4 stripes across the whole macro. M5 straps
-# cross them and join the core grid's M6 straps above.
-define_pdn_grid -name macros -macro -default -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
+# cross them and join the core grid's M6 straps and the M8 mesh above. Without
+# their own stacks to M8 the macros draw through the core straps around them.
+# The grid's halo is half the placement halo, so the core straps still reach
+# the rail that runs along each macro's edge. At the full halo that rail had a
+# single via up, and its cells dropped more than the macros.
+set grid_halo [expr {$::env(MACRO_HALO) / 2}]
+define_pdn_grid -name macros -macro -default -halo "$grid_halo $grid_halo $grid_halo $grid_halo"
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch [expr {$core_pitch / 2}] -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 
 pdngen
 

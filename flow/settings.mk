@@ -63,7 +63,7 @@ PIN_LAYER_V      ?= M5
 
 # Power grid
 GRID_PITCH_CORE  ?= 5.4
-GRID_PITCH_TOP   ?= 21.6
+GRID_PITCH_TOP   ?= 16.2
 
 # Scan
 SCAN_CHAINS_CORE ?= 30
