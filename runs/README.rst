@@ -8,7 +8,8 @@ the global router's at its end and DRC the sign-off deck's marker count (the
 detailed router's own count was 0 in run 003). Area is the standard-cell area
 at synthesis, before the scan swap and without the 15,704 um2 of macros. For
 run 003 the sign-off command, timing one corner at a time, read setup +14.9 ps
-and hold +7.0 ps where the flow read +40.6 ps and -16.3 ps. The record of each run that decided something is beside this file
+and hold +7.0 ps where the flow read +40.6 ps and -16.3 ps. Run 004's slack is
+the sign-off command's. The record of each run that decided something is beside this file
 under its number.
 
 =====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================
@@ -25,4 +26,6 @@ Run    Commit    Stage reached   Setup WNS (ps)   TNS (ps)   Hold    Overflow  D
                                                                                               own, hold again on
                                                                                               extracted wires, input
                                                                                               buffers
+004    7927fc9   GDS, sign-off   +11.6            0          +8.9    0         0    10,203    grid via stacks and SRAM
+                                                                                              straps to M8; SIGNOFF PASS
 =====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================
