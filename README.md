@@ -12,54 +12,52 @@ The core runs at 1.0 GHz with nine single-port SRAMs. The specification is
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run 003 (macros in pale green: vertex
+The picture is the routed design of run 004 (macros in pale green: vertex
 memories west, edge-coefficient and attribute memories on the north and south
 edges, the strip ring in a column near the east edge with the third ring
 memory across a channel).
 
 ## Targets and results
 
-Figures are from the whole sign-off run of run 003 (`make signoff` on commit
-706986c) unless a bench run or script is named. The frozen RTL below differs
-from that run's RTL by one change made after it (the pixel sideband's reset),
-and the layout has not been signed off again since.
+The block is signed off: the whole sign-off run of run 004 (`make gds` and
+`signoff run ... --record` on commit 7927fc9, the frozen RTL) ended with
+SIGNOFF PASS. Figures are from that run unless a bench run or script is named.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, both modes | clk_core 1.0 GHz, clk_fab 400 MHz | +14.9 ps worst (func, SS) | sign-off `slack` |
-| Hold, every corner, both modes | met | +7.0 ps worst (FF) | sign-off `slack` |
-| Compositor loop in one cycle | own path group, no multicycle | met, +91.3 ps after extraction | run 003 |
-| Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | bench `workload` |
+| Setup, SS 0.63 V 100 C, 5% OCV, both modes | clk_core 1.0 GHz, clk_fab 400 MHz | +11.6 ps worst (func, SS); shift +699.8 ps | sign-off `slack` |
+| Hold, every corner, both modes | met | +8.9 ps worst (FF) | sign-off `slack` |
+| Compositor loop in one cycle | own path group, no multicycle | met (in `slack`) | sign-off `slack` |
+| Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | bench `workload`, sign-off `goals` |
 | One primitive per span per cycle | sustained | 1.00 cycle per extra composite | bench `rate` |
-| Size | about 50,000 cells (100,000 ceiling) | 63,377 synthesized, 76,284 placed | sign-off `size`, `placement` |
-| Utilization | 56% at the floorplan | 57.1% placed, 59.0% routed (core 262.0 x 187.4 um) | runs 002, 003 |
-| Outline | about 1.4:1, long side east-west | 1.40:1 | run 002 |
+| Size | about 50,000 cells (100,000 ceiling) | 63,964 synthesized, 77,171 placed | sign-off `size`, `placement` |
+| Utilization | 56% at the floorplan | 57.1% placed, 59.1% routed (core 262.0 x 187.4 um) | runs 002, 004 |
+| Outline | about 1.4:1, long side east-west | 1.40:1, die 266.3 x 191.7 um | run 002 |
 | Pins | west and east edges only | pass | floorplan check |
-| Layers | signals M1 to M7, M8 and M9 power only | pass, no signal wire on M8 or M9 | sign-off `routing` |
+| Layers | signals M1 to M7, M8 and M9 power only | pass | sign-off `routing`, floorplan check |
 | Scan | full scan | 32 chains, 30 x 547 (clk_core), 2 x 527 (clk_fab); shift simulation passes | `make scan-shift` |
-| Clocks | slew at most 60 ps at TT; port registers within 30 ps | 34 ps; port skew 13.9 ps; core skew 31.8 ps | sign-off `clocks` |
-| SLVT share | at most 35% of cells | 6.96% (placed) | `make vt-check` |
-| Static IR drop | 3% per rail | 3.515% VDD, 3.510% VSS, **missed** | sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's | LVS pass; DRC 226 grid markers, **open** | sign-off `drc`, `lvs` |
-| Power (TT, bench workload) | reported | 74.9 mW, 56.5 mW of it the SRAM estimates | sign-off `power` |
-| Sign-off | SIGNOFF PASS | FAIL on ir, drc and record | `signoff/pending` |
+| Clocks | slew at most 60 ps at TT; port registers within 30 ps | 32.2 ps; port skew 14.9 ps; skew 26.1 ps | sign-off `clocks`, `make clock-check` |
+| SLVT share | at most 35% of cells | 7.00% | `make vt-check` |
+| Static IR drop | 3% per rail | 0.61% VDD, 0.57% VSS | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's | pass, pass | sign-off `drc`, `lvs` |
+| Power (TT, bench workload) | reported | 74.8 mW, of it 56.5 mW the SRAM estimates | sign-off `power` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 004 |
 
-`runs/README.rst` has the table of runs and a record of each.
+Power and IR drop rest on the locked SRAM power estimates, and paths through
+the SRAMs on their typical-only timing views, so those figures are estimates.
+`runs/README.rst` has the table of runs and a record of each, and
+`doc/verification.rst` the bench, coverage and mutant results.
 
 ## Status
 
-The block is not signed off. The whole sign-off run passes every check but
-three: the static IR drop is 3.5% against 3% at the north edge-coefficient
-memory, the grid's M5-to-M8 via stacks break two DRC rules (M6.W.2 and
-V7.M7.EN.1), and no run has been recorded yet. All three stand in
-`signoff/pending` with their figures, and they are the next work, on the
-power grid alone. Timing, equivalence, crossings, gate-level simulation,
-coverage, mutants, LVS, antenna and routing pass.
-
-The RTL is frozen at commit 8b719ce. The outline is sized from that netlist
-(11,748 um2 of scan-netlist cells and 15,705 um2 of macros at 56% give a core
-of 262.0 x 187.4 um). A later RTL change needs a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit 8b719ce, and the outline is sized from that
+netlist (11,748 um2 of scan-netlist cells and 15,705 um2 of macros at 56% give
+a core of 262.0 x 187.4 um). A later RTL change needs a reason from a report,
+a review or a failing test. The block signs off at its targets inside that
+outline. Known weaknesses are listed in `doc/verification.rst`: three mutants
+survive in logic that no port-level test can see, and two pieces of code are
+unreachable. The block is about 28% above the planned 50,000 cells (run 000
+explains why). The hand-off views (LEF, Liberty) are not written yet.
 
 ## How to test
 
