@@ -93,8 +93,8 @@ M5 to M8 (the markers sit on the strap pitch of 5.4 um), not on signal
 routing. The IR drop is at the north-edge edge memory. ``check_floorplan.py``
 passed all seven checks on ``final.def`` (utilization 59.0%, 32 chains of at
 most 547 flops, 82,785 routed nets on M1 to M7). The lock check was not
-applicable, because the run was made from a clean export of the commit, where
-``../shared/lock`` does not exist.
+applicable, because the run came from a clean export of the commit without
+the locked files.
 
 Open
 ----

@@ -96,3 +96,15 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_strip_cycles"
 max = 8000
+
+# Sustained compositor rate: one primitive per span per cycle, from the bench's rate run
+[[goal]]
+figure = "bench_compositor_cycles_per_primitive"
+min = 1.0
+max = 1.0
+
+# Outline frozen at RTL freeze: 56% utilization of the scan-inserted cells and the nine macros,
+# core 262.0 x 187.4 um (1.40:1) in a die of 266.3 x 191.7 um
+[[goal]]
+figure = "die_area_um2"
+max = 51060
