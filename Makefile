@@ -141,6 +141,19 @@ picture: $(PICTURE)
 $(PICTURE): $(PICTURE_DEF) $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(RUN_PICTURE) $(FLOW_DIR)/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || (tail -20 $(LOG_DIR)/picture.log; false)
 
+# Outline and pin tables of the integration notes
+# They come from the abstract LEF once the views are built, and from the final
+# DEF until then.
+PIN_SOURCE ?= $(firstword $(wildcard build/views/$(DESIGN).lef) $(BUILD_DIR)/final.def)
+
+.PHONY: pins pins-test
+pins: doc/pins.rst
+doc/pins.rst: $(PIN_SOURCE) scripts/pin_table.py
+	python3 scripts/pin_table.py $(PIN_SOURCE) --top $(DESIGN) -o $@
+
+pins-test:
+	python3 -m pytest -q -p no:cacheprovider scripts/test_pin_table.py
+
 # Sign-off of the final layout, then the project's floorplan and scan checks on
 # the final DEF. Both run, and either failing fails the target.
 signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(NETLIST)

@@ -9,8 +9,15 @@ edge) and the warp stage, which abuts it on the east. Field formats and the
 arithmetic are in the Tarakihi-OLC specification, and cycle-level port
 behaviour in the Tarakihi-OLC interface.
 
+The figures below come from run 004, the layout that signed off. The last
+section says which report each of them comes from, so that the tables can be
+refreshed after the next layout.
+
 Hand-off views
 ==============
+
+``make views`` builds the abstract and timing views into ``build/views/``, and
+the flow leaves the rest in the design's build folder.
 
 .. list-table::
    :header-rows: 1
@@ -18,128 +25,369 @@ Hand-off views
    * - view
      - content
    * - GDS
-     - routed block, macros merged
+     - routed block, with the SRAM macros as empty cells (see SRAM views)
    * - LEF
-     - abstract with signal pins on M4 along the west and east edges, VDD and
-       VSS on M8 and M9
+     - abstract with the signal pins on M4 along the west and east edges, and
+       VDD and VSS on M8 and M9
    * - Liberty
      - timing model of the block
    * - Verilog netlist
-     - scan-inserted
+     - routed, with the scan chains stitched
    * - SPEF
      - extracted parasitics of the routed block
    * - SDC
-     - constraints/ per mode (``func`` and ``shift``), with the port budgets
-       below
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the port
+       budgets below
    * - path report
      - the ``compositor_loop`` path group at SS, showing the one-cycle loop
-
-The fakeram macros have typical-only timing views, so the block's timing
-figures that pass through an SRAM are estimates.
 
 Outline and pins
 ================
 
-The outline is frozen at RTL freeze. The core is sized for 56% utilization,
-counting the standard cells of the scan-inserted netlist and the
-15,704 um\ :sup:`2` of macros over the core area, at 1.4:1 with the long side
-east-west and a height of at least 171.54 um. A 2.16 um margin surrounds it.
-The first placement used a core of 239.5 x 171.7 um, sized from the estimated
-cell area. The synthesized cells take about 60% more area than estimated, so
-the frozen block will be larger. No pin sits on the north or south edge.
-Signals use M1 to M7, and M8 and M9 carry the block's power mesh.
+The block is a rectangle with its long side east-west. The outline was frozen
+at RTL freeze and stays as it is for every later layout, while pin positions
+can move with each one. The standard-cell rows and the macros stay at least
+2.16 um inside the die edge.
 
-The pin list changed once, before RTL freeze, when ``scan_in`` and
+Every signal pin sits on the west or the east edge, none on the north or the
+south. Signals use M1 to M7, and M8 and M9 carry only the block's power mesh,
+so no top-level signal may be routed across the block. A position below is the
+centre of the pin shape along its edge, in um from the south-west corner of the
+die. The pin list changed once, before RTL freeze, when ``scan_in`` and
 ``scan_out`` grew from 24 to 32 bits.
 
-.. list-table:: Port budgets (functional mode)
-   :header-rows: 1
+.. include:: pins.rst
 
-   * - interface
+Port budgets
+============
+
+A budget is the external delay that the top level may use outside the block,
+counted from the mean clock arrival at the block's port registers. The minimum
+external delay is 0 in both modes, so an input must not change before that
+arrival. Every output leaves from a flop, and every input reaches only flops
+through at most a gate or a mux select, so the block adds no combinational
+path between its ports.
+
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+   :widths: 30 10 12 30 18
+
+   * - ports
      - edge
      - clock
-     - external delay allowed
-   * - ``s_axis_*`` from the render fabric
+     - ``func``
+     - ``shift``
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
      - west
      - ``clk_fab``
-     - inputs 1.1 ns, ``tready`` 1.2 ns
-   * - ``pose_*`` from sensor fusion
+     - input 1.1 ns
+     - 3 ns
+   * - ``s_axis_tready``
+     - west
+     - ``clk_fab``
+     - output 1.2 ns, 10 fF
+     - 3 ns
+   * - ``pose_*``
      - west
      - ``clk_core``
-     - 550 ps
-   * - ``strip_req``, ``strip_index`` from display timing
+     - input 550 ps
+     - 3 ns
+   * - ``strip_req``, ``strip_index``
      - east
      - ``clk_core``
-     - 450 ps
-   * - ``strip_ready`` to display timing
+     - input 450 ps
+     - 3 ns
+   * - ``strip_ready``
      - east
      - ``clk_core``
-     - 500 ps
-   * - ``pix_*`` to the warp stage, ``pix_ready`` from it
+     - output 500 ps, 5 fF
+     - 3 ns
+   * - ``pix_data``, ``pix_valid``, ``pix_first``, ``pix_last``,
+       ``pix_strip``, ``pix_overflow``, ``pix_culled``
      - east
      - ``clk_core``
-     - 400 ps both ways
-   * - ``scan_*``
-     - west in, east out
+     - output 400 ps, 4 fF
+     - 3 ns, 5 fF
+   * - ``pix_ready``
+     - east
+     - ``clk_core``
+     - input 400 ps
+     - 3 ns
+   * - ``scan_en``
+     - west
      - both
-     - 500 ps, 3 ns in ``shift``
+     - input 500 ps
+     - 3 ns
+   * - ``scan_in[29:0]``, ``scan_out[29:0]``
+     - west, east
+     - ``clk_core``
+     - 500 ps, 5 fF on outputs
+     - 3 ns
+   * - ``scan_in[31:30]``, ``scan_out[31:30]``
+     - west, east
+     - ``clk_fab``
+     - 500 ps, 5 fF on outputs
+     - 3 ns
+   * - ``rst_core_n``, ``rst_fab_n``
+     - west
+     - async
+     - at most 1 ns from the pin to the synchronizers, no hold check
+     - same
 
-The budgets count from the mean clock arrival at the block's port registers,
-so the top level must include the block's clock insertion delay when it
-balances the clock towards the neighbours. Every output leaves
-from a flop and every input reaches only flops, so the block adds no
-combinational path between its ports.
+The constraints drive every input from a ``BUFx4_ASAP7_75t_L``. A weaker
+driver at the top level spends part of the budget.
 
-Clocks and resets
-=================
+Clocks
+======
 
 ``clk_core`` (1.0 GHz) and ``clk_fab`` (400 MHz) are asynchronous to each other
-and both enter on the west edge. In scan shift both run at 100 MHz with
-``scan_en`` high. The only crossings are inside the block, through its own
-synchronizers, so the top level can treat the two clocks as unrelated.
+and both enter on the west edge. In scan shift both run at 100 MHz. The only
+crossings are inside the block, through its own synchronizers, so the top level
+can treat the two clocks as unrelated. The constraints carry 30 ps of setup
+uncertainty on ``clk_core``, 75 ps on ``clk_fab`` and 10 ps of hold
+uncertainty on both, and the clocks' jitter at the block's pins must stay
+within them.
 
-``rst_core_n`` and ``rst_fab_n`` are active low and asynchronous, and each may
-be asserted and released at any time, alone or together. They must stay low for
-at least 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles, with the clocks
-running. A core reset drops any strip in the pixel stream without ``pix_last``,
-so the warp stage must restart its strip framing at the next ``pix_first``.
+The top level must balance its tree so that the neighbours' flops see the
+clock together with the block's port registers. In other words, the block's
+clock pin must be reached earlier by the block's insertion delay. The table
+gives the insertion delay from the clock pin to the register clock pins, taken
+from the flow's final clock report of run 004, and the mean arrival at the
+port registers that sign-off measured on the same layout, which is what the
+budgets count from.
+
+.. list-table:: Clock insertion delay and skew (ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flow min
+     - flow mean
+     - flow max
+     - flow skew
+     - sign-off port mean
+     - sign-off port skew
+   * - ``clk_core``
+     - SS
+     - 144.6
+     - 170.5
+     - 189.2
+     - 44.6
+     - 257.0
+     - 14.9
+   * - ``clk_core``
+     - TT
+     - 107.0
+     - 125.6
+     - 139.0
+     - 32.0
+     - 192.8
+     - 10.7
+   * - ``clk_core``
+     - FF
+     - 85.5
+     - 100.1
+     - 110.3
+     - 24.8
+     - 156.7
+     - 8.7
+   * - ``clk_fab``
+     - SS
+     - 104.1
+     - 106.5
+     - 112.6
+     - 8.5
+     - 135.0
+     - 4.2
+   * - ``clk_fab``
+     - TT
+     - 76.1
+     - 77.9
+     - 81.5
+     - 5.4
+     - 99.4
+     - 3.6
+   * - ``clk_fab``
+     - FF
+     - 60.5
+     - 61.9
+     - 64.1
+     - 3.6
+     - 79.6
+     - 3.6
+
+The two sources disagree by about 85 ps on ``clk_core`` at SS, and the flow's
+figures are the low ones. They agree with a timing run that leaves the
+extracted parasitics out. OpenROAD's timer on the final DEF with
+``constraints/func.sdc`` puts the clock pin of the compositor accumulator at
+172 ps at SS without the SPEF and at 257 ps with it (midway between early and
+late arrival). The final stage of the flow extracts the parasitics and writes
+the SPEF, but its reports come from a timer that has not read them. Until that
+changes, balance against the sign-off columns. The port registers are 416 flops
+on ``clk_core`` and 1,033 on ``clk_fab``. The worst register clock slew at TT
+is 32.2 ps by sign-off.
+
+Resets
+======
+
+Each domain has its own active-low reset pin, which is asynchronous to both
+clocks. Inside the block each pin passes a reset synchronizer (two flops and an
+output flop), and every other flop resets synchronously from its output, so the
+clocks must run while a reset is held. ``rst_fab_n`` has two synchronizers, one
+in each domain, because the FIFO read side and the parser run on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - pin
+     - synchronized in
+     - clears
+     - keeps
+   * - ``rst_core_n``
+     - ``clk_core``
+     - strips in flight, the ring and the pixel output (``pix_valid`` and
+       ``strip_ready`` low), the pose (back to the reset pose), every frame
+       bank (EMPTY), the parser and ``config_valid``
+     - the FIFO, which goes on accepting up to 9 beats, and the SRAM contents
+   * - ``rst_fab_n``
+     - ``clk_fab`` (FIFO write side) and ``clk_core`` (FIFO read side,
+       parser, the bank being loaded)
+     - the FIFO (``s_axis_tready`` low), the parser, ``config_valid`` and a
+       LOADING frame bank
+     - strips in flight, the ring, the pixel stream, the pose, WAITING and
+       FRONT frame banks
+
+``rst_core_n`` must stay low for at least 16 ``clk_core`` cycles and
+``rst_fab_n`` for at least 8 ``clk_fab`` cycles. The resets can be asserted
+and released at any time and in any order. After a fab reset, ``s_axis_tready``
+stays low until the core copy of the reset has released and that release has
+come back into ``clk_fab``. The port edges after each event are listed in the
+Tarakihi-OLC interface (Resets).
+
+Two rules follow for the neighbours. After a reset of either domain the parser
+discards the first packet through its ``tlast``, so the fabric sends a flush
+packet first (Render fabric rules). A core reset cuts off a strip in the pixel
+stream without ``pix_last``, so the warp stage must restart its strip framing
+at the next ``pix_first``.
 
 Scan
 ====
 
 The block has 32 full-scan chains, and chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. Each chain stays in one clock domain and holds at most 600
-flops, so it shifts in at most 6 us with both clocks at 100 MHz and ``scan_en``
-high.
+``scan_out[k]``. Each chain stays in one clock domain, so no lockup latches are
+needed and both domains can shift at once. With ``scan_en`` high, every scan
+flop takes its scan input and every clock gate is held open. Both clocks shift
+at 100 MHz, and the longest chain loads in 5.47 us.
 
-.. list-table::
+The kit's scan flop (``SDFH``) has only an inverting output, so every stage of
+a chain inverts. A chain of odd length returns its input inverted, and one of
+even length returns it true.
+
+.. list-table:: Scan chains (flow scan chain report, run 004)
    :header-rows: 1
+   :widths: 45 15 12 28
 
    * - chains
      - clock
-     - flops per chain
-   * - 0 to 29
+     - flops
+     - ``scan_out`` after a full load
+   * - 0, 2, 4, 6, 9, 11, 13, 16, 18, 20, 23, 25, 27
      - ``clk_core``
-     - about 547
-   * - 30 and 31
+     - 546
+     - the input bit, true
+   * - 1, 3, 5, 7, 8, 10, 12, 14, 15, 17, 19, 21, 22, 24, 26, 28, 29
+     - ``clk_core``
+     - 547
+     - the input bit, inverted
+   * - 30, 31
      - ``clk_fab``
      - 527
+     - the input bit, inverted
 
-The kit's scan flop has only an inverting output, so every stage of a chain
-inverts, and a chain of odd length returns its input inverted. The test
-program takes the exact lengths from the scan chain report of the final
-netlist.
+The chain lengths and the flop order can change with every layout, because the
+chains are stitched by placement. The test program must take them from the
+scan chain report of the released layout. The scan shift simulation of run 004
+passed a pattern through all 32 chains of the routed netlist.
 
 Power
 =====
 
-VDD and VSS are the block's M8 and M9 mesh. Static IR drop inside the block is
-held to 3% of the supply on each rail, counted from the block's own M8/M9
-pins. The drop of the chip's grid down to those pins comes on top, so the top
-level must hold its share to what remains of its own budget. For the chip's
-power plan, the nine SRAM macros are estimated at 31 mW together (5 mW per
-256x256, 3 mW per 256x128 or 64x256, 2 mW per 256x64). The logic power is
-given by the sustained workload run.
+Sign-off gives the power at TT on the bench workload (the ``workload`` run of
+the testbench, 7,536 ns with ``clk_core`` at 1.0 GHz and ``clk_fab`` at
+400 MHz). The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+.. list-table:: Power at TT, bench workload (sign-off, run 004)
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - clock network (buffers and gates)
+     - 7.4
+   * - registers
+     - 6.0
+   * - other logic
+     - 4.9
+   * - SRAM macros, fakeram views
+     - 25.5
+   * - SRAM macros, estimates
+     - 31.0
+   * - total
+     - 74.8
+
+The SRAM estimates are 5 mW per ``fakeram7_256x256``, 3 mW per
+``fakeram_256x128`` or ``fakeram7_64x256`` and 2 mW per ``fakeram_256x64``.
+Sign-off adds them to what the fakeram views themselves report (about 2.8 mW
+per macro). If the estimates alone are to stand for the memories, the block
+takes 49.3 mW. Either way the SRAM share is an estimate.
+
+Power grid and IR drop
+======================
+
+VDD and VSS are the block's M8 and M9 mesh, and their pin shapes are listed in
+the supply table under Outline and pins. The top level must connect every M9
+shape of both nets, because the analysis feeds all of them.
+
+Static IR drop inside the block is held to the specification's 3% of the
+supply per rail, counted from the M9 pins. Sign-off analysed it at TT with an
+ideal supply at every M9 shape and the power above. The worst drop was
+0.61% (4.29 mV) on VDD at the north attribute memory and 0.57% (4.0 mV) on VSS
+at the south attribute memory. The drop of the chip's grid down to the M9 pins
+comes on top of the block's own, so the top level must hold its share to what
+remains of the chip's budget after the 3% granted to the block.
+
+SRAM views
+==========
+
+The nine memories are fakeram macros, which come with LEF and Liberty views
+only. They are empty cells in the block's GDS, and DRC and LVS take them as
+black boxes. Their Liberty views are typical-only and serve every corner, with
+a 10% derate on their arcs instead of the 5% of the cells.
+
+That leaves these figures as estimates: setup and hold of the paths into the
+SRAM inputs, the read paths into the wrapper output registers (218 ps access
+in the typical view), the SRAM power and with it the IR drop. How the real
+memories behave at SS and FF is not known. Every SRAM input and output is
+registered in its wrapper, so no SRAM path reaches a port and the port
+budgets do not depend on the memories.
+
+What the top level supplies
+===========================
+
+* ``clk_core`` at 1.0 GHz and ``clk_fab`` at 400 MHz, each at 100 MHz in
+  scan shift, with the tree balanced as in Clocks.
+* ``rst_core_n`` and ``rst_fab_n`` for at least their minimum lengths, with
+  the clocks running.
+* ``scan_en`` held low in functional operation, and tester access to
+  ``scan_in`` and ``scan_out``.
+* Drivers no weaker than ``BUFx4_ASAP7_75t_L`` on the inputs, and no more than
+  the loads of the port budgets on the outputs.
+* VDD and VSS on every M9 pin shape, and an IR drop down to them within the
+  chip's remaining budget.
+* The layouts of the nine SRAM macros at the GDS merge.
+* A render fabric that keeps the rules below, and a warp stage that accepts
+  gaps inside a strip and restarts its framing at ``pix_first``.
 
 Render fabric rules
 ===================
@@ -167,3 +415,29 @@ the block in its designed range:
   request that is to show it. With one frame shown and one waiting, a further
   frame stalls the stream (``s_axis_tready`` low) until the next strip 0 and
   until the strips still using the old frame have been rasterized.
+
+Where the figures come from
+===========================
+
+After a new layout, ``make pins`` rewrites the outline and pin tables, and the
+other run figures are copied from these reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - source
+   * - outline, signal pins, supply pin shapes
+     - ``make pins``, from the abstract LEF, or from the final DEF before the
+       views exist
+   * - insertion delay and skew, flow columns
+     - ``reports/6_final_clock.rpt`` of the flow
+   * - port register arrival, port skew, clock slew
+     - sign-off ``report.json``, figures ``clock_arrival_*`` and
+       ``clock_slew_ps``, and the ``clocks`` check for the port skew
+   * - chain lengths
+     - ``reports/scan_chains.rpt`` of the flow
+   * - power
+     - sign-off ``report.json``, figures ``*_power_mw`` and ``workload_ns``
+   * - IR drop
+     - sign-off ``report.json``, the ``ir`` check
