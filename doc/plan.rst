@@ -1090,7 +1090,9 @@ Power grid
 
 Standard-cell rows have M1 rails with M2 followpins. M5 (vertical) and M6
 (horizontal) straps at a 5.4 um pitch connect them up to an M8 and M9 mesh at a
-21.6 um pitch, which forms the block's VDD and VSS pins. The macros have
+16.2 um pitch, which forms the block's VDD and VSS pins (16 M9 shapes for each
+supply). The mesh pitch was 21.6 um until run 004 showed the need for more
+feed points. The macros have
 horizontal M4 power stripes, and M5 straps at half the core pitch run across
 them to connect. Signals use M1 to M7 only.
 
