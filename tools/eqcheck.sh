@@ -1,9 +1,13 @@
 #!/bin/bash
-# Equivalence of the placed netlist with the RTL, scan outputs left out and scan_en held low
+# Equivalence of a netlist of the flow with the RTL, scan outputs left out and scan_en held low
+# Usage: tools/eqcheck.sh NETLIST [FOLDER]
 set -euo pipefail
 
+netlist=$(realpath "$1")
+folder=${2:-equivalence}
+
 # The checker refuses paths through a link and inputs in its working folder.
-work=$(realpath -m "$BUILD_DIR")/eqcheck
+work=$(realpath -m "$BUILD_DIR")/$folder
 inputs=$work/in
 rm -rf "$work"
 mkdir -p "$inputs"
@@ -17,7 +21,7 @@ gatesyn ref --top "$DESIGN" "${lib_args[@]}" --remove-port scan_out \
   --findings "$inputs/findings.txt" -o "$inputs/ref.v" $RTL_FILES
 
 # Netlist copy without the scan output port
-python3 - "$BUILD_DIR/$EQUIV_STAGE.v" "$inputs/net.v" <<'PY'
+python3 - "$netlist" "$inputs/net.v" <<'PY'
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -30,14 +34,12 @@ PY
 
 cp -r "$SYNTH_DIR/stages" "$inputs/stages"
 
-# An x, an undriven net or a full_case in the RTL lets any value pass there, as
-# simulation and synthesis both may take one. The findings list every such place.
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$inputs/findings.txt"; then
-  golden_x=dont_care
-  echo "RTL findings that leave values open:"
-  grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$inputs/findings.txt"
-fi
+# The x values left in the reference are the unused defaults of four case
+# muxes and the fourth row of the transform's 3 x 3 homography, which its 2-bit
+# row select never picks. They stay free (golden_x: free), so the netlist must
+# match whatever value they take, and a reachable x fails the check.
+echo "RTL findings that leave values open:"
+grep -E '^(x|z|undriven|full_case|parallel_case|warning) ' "$inputs/findings.txt" || echo "none"
 
 libs=$(for lib in $SLOW_LIBS; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<YAML
@@ -48,7 +50,7 @@ verilog_design1_top: '$DESIGN'
 verilog_design2_top: '$DESIGN'
 liberty_files: [${libs%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['clk_core', 'clk_fab']
 control_rule: off
@@ -61,5 +63,10 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 YAML
 
+# Only exit 0 passes. An exit of 2 (no answer, or the budget spent) fails too.
 cd "$work"
-eqcheck --config job.yaml
+start=$SECONDS
+status=0
+eqcheck --config job.yaml || status=$?
+echo "Equivalence: $netlist, exit $status after $((SECONDS - start)) s"
+exit $status

@@ -19,8 +19,10 @@ CONSTRAINT_WARNINGS = not found|does nothing|is left out
 # Placement seed, passed to global_placement
 PLACE_SEED_ARGS = -random_seed $(PLACE_SEED)
 
-# Equivalence of the placed netlist against the RTL
-RUN_EQUIV     = tools/eqcheck.sh
+# Equivalence of a netlist against the RTL, and of one with a planted difference
+RUN_EQUIV         = tools/eqcheck.sh
+RUN_EQUIV_PLANTED = tools/eqcheck_planted.sh
+EQUIV_SCRIPTS     = tools/eqcheck.sh tools/eqcheck_planted.sh
 
 # Summary lines of the detailed router's log
 ROUTE_SUMMARY = Number of violations|ANT-000
