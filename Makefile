@@ -125,10 +125,21 @@ flow-ci: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/checks.tcl
 	CHECK_STAGE=3_3_place $(RUN_LAYOUT) $(FLOW_DIR)/checks.tcl > $(LOG_DIR)/3_4_checks.log 2>&1 || (tail -40 $(LOG_DIR)/3_4_checks.log; false)
 	@grep -E "^Check" $(LOG_DIR)/3_4_checks.log
 
-# Equivalence of the placed netlist with the RTL
-equivalence: $(BUILD_DIR)/3_3_place.odb tools/eqcheck.sh
-	$(RUN_EQUIV) > $(LOG_DIR)/equivalence.log 2>&1 || (tail -30 $(LOG_DIR)/equivalence.log; false)
+# Equivalence with the RTL: the placed netlist in CI, the routed one at sign-off
+equivalence: $(BUILD_DIR)/$(EQUIV_STAGE).odb $(RTL_FILES) $(EQUIV_SCRIPTS)
+	$(RUN_EQUIV) $(BUILD_DIR)/$(EQUIV_STAGE).v equivalence > $(LOG_DIR)/equivalence.log 2>&1 || (tail -30 $(LOG_DIR)/equivalence.log; false)
 	@tail -5 $(LOG_DIR)/equivalence.log
+
+.PHONY: equivalence-final equivalence-planted
+equivalence-final: $(BUILD_DIR)/final.v $(RTL_FILES) $(EQUIV_SCRIPTS)
+	$(RUN_EQUIV) $(BUILD_DIR)/final.v equivalence_final > $(LOG_DIR)/equivalence_final.log 2>&1 || (tail -30 $(LOG_DIR)/equivalence_final.log; false)
+	@tail -5 $(LOG_DIR)/equivalence_final.log
+
+# The same check on a copy of the placed netlist with one inverter planted in
+# the compositor loop. It passes only when the check finds the difference.
+equivalence-planted: $(BUILD_DIR)/$(EQUIV_STAGE).odb $(RTL_FILES) $(EQUIV_SCRIPTS)
+	$(RUN_EQUIV_PLANTED) $(BUILD_DIR)/$(EQUIV_STAGE).v > $(LOG_DIR)/equivalence_planted.log 2>&1 || (tail -30 $(LOG_DIR)/equivalence_planted.log; false)
+	@tail -5 $(LOG_DIR)/equivalence_planted.log
 
 # Picture of the routed block, drawn by OpenROAD from the final DEF
 RUN_PICTURE   ?= openroad -threads $(THREADS) -no_splash -exit
@@ -154,13 +165,24 @@ doc/pins.rst: $(PIN_SOURCE) scripts/pin_table.py
 pins-test:
 	python3 -m pytest -q -p no:cacheprovider scripts/test_pin_table.py
 
-# Sign-off of the final layout, then the project's floorplan and scan checks on
-# the final DEF. Both run, and either failing fails the target.
+# Placed block with the standard cells coloured by unit, drawn by KLayout
+.PHONY: picture-units
+picture-units: $(PICTURE_UNITS)
+$(PICTURE_UNITS): $(BUILD_DIR)/$(PICTURE_UNITS_STAGE).odb $(FLOW_DIR)/picture_units.py
+	klayout -zz -r $(FLOW_DIR)/picture_units.py -rd def_file=$(BUILD_DIR)/$(PICTURE_UNITS_STAGE).def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd picture=$@ -rd width=$(PICTURE_WIDTH) \
+	  > $(LOG_DIR)/picture_units.log 2>&1 || (tail -20 $(LOG_DIR)/picture_units.log; false)
+	@grep -E "^Picture:" $(LOG_DIR)/picture_units.log
+
+# Sign-off of the final layout, then the project's own checks on it: floorplan
+# and scan, equivalence of the routed netlist. All run, and any failing fails
+# the target.
 signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(NETLIST)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def 2>&1 | tee $(LOG_DIR)/check_floorplan.log || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	exit $$status
 
 clean:

@@ -121,3 +121,8 @@ SIGNOFF_JOBS     ?= 4
 # Equivalence
 EQUIV_STAGE      ?= 3_3_place
 EQUIV_BUDGET     ?= 900
+
+# Pictures
+# The unit picture shows the placed design, before the clock tree and fill.
+PICTURE_UNITS       ?= doc/layout_units.png
+PICTURE_UNITS_STAGE ?= 3_3_place
