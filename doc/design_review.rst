@@ -188,3 +188,31 @@ stated otherwise.
        count, chain length, one domain per chain and the pairing of
        ``scan_in[k]`` with ``scan_out[k]``, and the scan shift simulation
        through every chain (``make scan-shift``, in CI).
+   * - DR-18
+     - medium
+     - The vertex order was not stated at the interface. A rectangle sent as
+       top left, bottom left, bottom right, top right has a negative doubled
+       area and is culled and counted (rule 12), and a frame under the
+       mirroring homography ((-16, 0, 8W), (0, 16, 0), (0, 0, 1)) draws
+       nothing, with ``pix_culled`` = N.
+     - The specification (Packets, rule 12), the interface and the model state
+       that vertices run clockwise on screen (x to the east, y downwards), and
+       give the outcome for the other order and for a mirroring homography. The
+       RTL already behaved so and is unchanged.
+     - Model tests of both orders and of screen and perspective mirrors; both
+       orders of quads and triangles under a homography and its mirror image,
+       and a frame whose mirroring homography culls all 40 primitives
+       (``+test=culling``).
+   * - DR-19
+     - serious
+     - The frame-age register was listed as redundant. The parser reads the
+       bank free flags one cycle late, so a FRAME header taken right after a
+       frame dropped on an early ``tlast`` goes to bank 1 while bank 0 is
+       empty. After a core reset, frame A dropped, B in bank 1 and C in bank 0
+       leave the older frame in bank 1. Without the register, the first strip
+       0 shows C and the next one B.
+     - The register stays. The specification (Two waiting frames) and the
+       interface name the case, and the model reads the free flags one cycle
+       late as the RTL does.
+     - The A, B, C case queued behind a core reset (``+test=reset_core``);
+       the mutant of the register stuck at 0 is caught there.

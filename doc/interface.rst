@@ -186,6 +186,14 @@ through a four-entry prefetch FIFO and the two-entry skid buffer, whose output
 register drives the ports. ``pix_valid`` can fall between two words after a
 transfer, also inside a strip, so the receiver must not expect a gapless strip.
 
+A primitive is drawn only when its vertices run clockwise on the screen (x to
+the east, y downwards), as the specification requires in Packets. One listed
+the other way round is culled and counted in ``pix_culled``. A frame sent
+under a homography that mirrors the screen, with its primitives listed for the
+unmirrored view, therefore draws nothing. Every strip of it below
+``strips_per_frame`` is 2W zero words with ``pix_culled`` = N and
+``pix_overflow`` low.
+
 While ``pix_ready`` stays low, strips queue. The rasterizer waits for a free
 ring slot, the next strip waits as pending, and ``strip_ready`` stays low. At
 most three accepted strips can be unsent at a time.
@@ -210,8 +218,16 @@ Where requests meet
      - the waiting frame becomes FRONT for this strip. Strips in flight keep
        their bank and configuration. The old bank is free to the parser after
        the last of them has finished rasterizing.
-   * - strip 0 accepted with two frames WAITING (possible after a reset)
-     - the older one becomes FRONT, the other stays WAITING for the next strip 0
+   * - strip 0 accepted with two frames WAITING (possible after a core reset,
+       before the first strip 0 that finds a frame waiting)
+     - the older one becomes FRONT, whichever bank it is in, and the other
+       stays WAITING for the next strip 0
+   * - FRAME header taken in the cycle after a frame was dropped on an early
+       ``tlast``
+     - the header goes to the other bank if it is free, else it waits one
+       cycle for the emptied bank. The bank is not seen at the ports, but
+       after a core reset this can leave the older of two waiting frames in
+       bank 1 (specification, Two waiting frames).
    * - strip 0 accepted within 64 cycles of a frame's last beat
      - order free, the strip may or may not take that frame
    * - strip other than 0 with a frame WAITING

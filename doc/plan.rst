@@ -304,6 +304,33 @@ A triangle repeats V2 as V3. ``tlast`` must be on beat 2N (on the header when N
 is 0). The frame takes a copy of the pending configuration at its header, so a
 later CONFIG changes only the frames that follow it.
 
+The vertices of a primitive must run clockwise as seen on the display, where x
+grows to the east and y downwards. A rectangle is sent as top left, top right,
+bottom right, bottom left, or as any rotation of that list, and a triangle as
+three corners in the same sense. This order gives a positive doubled area
+(rule 12). A primitive sent the other way round is back-facing. It is culled,
+counted in ``pix_culled`` and draws nothing.
+
+The order is judged on the screen, after the projection. The pose does not
+reverse it, because rotation, offset and pitch shift all keep orientation,
+unless the composition of rule 2 or 3 saturates. A homography with a positive
+determinant keeps it too, so for such a frame the clockwise order is the one
+with a positive doubled area in road-plane coordinates, the sum over i of
+X\ :sub:`i` Y\ :sub:`i+1` - X\ :sub:`i+1` Y\ :sub:`i` with i+1 taken mod 4.
+A homography with a negative determinant mirrors the screen and reverses every
+primitive. A frame whose primitives were listed for an unmirrored view then has
+all of them culled. Each of its strips below ``strips_per_frame`` is sent as 2W
+zero words (transparent) with ``pix_culled`` = N and ``pix_overflow`` low, and
+the frame is otherwise loaded and shown like any other. A sliver thinner than
+about 1/16 px can lose or reverse its area in the rounding of rule 10, so the
+order does not decide its outcome.
+
+For example, H = ((16, 0, 0), (0, 16, 0), (0, 0, 1)) under the reset pose puts
+the vertex (X, Y) at screen (X/16, Y/16) px. Its mirror about the centre of a
+display W words wide is ((-16, 0, 8W), (0, 16, 0), (0, 0, 1)), which puts the
+vertex at x = 8W - X/16. A primitive on the strip that one of them draws is
+culled under the other.
+
 .. list-table:: Malformed and refused packets
    :header-rows: 1
 
@@ -502,10 +529,11 @@ Setup, per primitive and strip s
     * its doubled area, the sum of the four raw C values of rule 13, is zero
       or negative.
 
-    The area test removes back-facing primitives and every degenerate one, a
-    line or a single point included. A single point would otherwise have four
-    zero-length edges (rule 15) and fill whole 64-pixel columns. The count
-    includes culled primitives that lie nowhere near the strip.
+    The area test removes back-facing primitives (vertices anticlockwise on the
+    screen, see Packets) and every degenerate one, a line or a single point
+    included. A single point would otherwise have four zero-length edges
+    (rule 15) and fill whole 64-pixel columns. The count includes culled
+    primitives that lie nowhere near the strip.
 
 13. For edge i, from (x\ :sub:`i`, y\ :sub:`i`) to (x\ :sub:`j`,
     y\ :sub:`j`) with j = (i+1) mod 4::
@@ -645,8 +673,8 @@ WAITING or FRONT. At most one bank is FRONT.
      - when
    * - EMPTY and free
      - LOADING
-     - a FRAME header with ``config_valid`` and N <= 256, lowest free bank
-       first
+     - a FRAME header with ``config_valid`` and N <= 256 takes the lowest
+       free bank
    * - LOADING
      - WAITING
      - the frame ended correctly
@@ -655,7 +683,8 @@ WAITING or FRONT. At most one bank is FRONT.
      - the frame was malformed, or a fab reset reached the parser
    * - WAITING
      - FRONT
-     - strip 0 is accepted (with two banks waiting, the older one)
+     - strip 0 is accepted (with two banks waiting, the one with the older
+       frame)
    * - FRONT
      - EMPTY
      - another bank becomes FRONT
@@ -708,6 +737,33 @@ strips can be still unsent. A strip holds its frame bank until
 its raster stage ends, also when its index is at or beyond
 ``strips_per_frame`` and it draws nothing. Strips leave on the pixel stream in
 acceptance order.
+
+Two waiting frames
+------------------
+
+Both banks can be WAITING only while no bank is FRONT, which after a core reset
+lasts until the first strip 0 that finds a frame waiting. The frame store keeps
+the age of the two frames (``older_q``), and strip 0 makes the older one FRONT.
+The older frame is usually in bank 0, because the parser takes the lowest free
+bank, but a drop just before it can put it in bank 1.
+
+The parser sees registered free flags, one cycle behind the bank states. A bank
+that a dropped frame returns to EMPTY is therefore free to the parser only from
+the second cycle after the drop. A FRAME header taken in the cycle right after
+the drop goes to the other bank if that one is free, and otherwise waits one
+cycle for the emptied bank. This needs a drop on an early ``tlast`` (on the
+header with N of 1 or more, or on a payload beat before beat 2N) with the next
+header already behind it in the FIFO. A frame dropped for a missing ``tlast``
+is followed by its discard, which takes at least one more beat.
+
+For example, the FIFO fills while the core alone is in reset, with a flush
+beat, a CONFIG, frame A whose ``tlast`` comes on its first vertex beat, and the
+header of frame B. After the release the parser takes these beats in
+consecutive cycles. A claims bank 0 and is dropped, and B's header follows in
+the next cycle while bank 0 still reads as taken, so B loads into bank 1. Frame
+C, sent after B, loads into bank 0. The next strip 0 must show B and the strip 0
+after it must show C. Without the age register, C would be shown first. The
+``reset_core`` bench run covers this case.
 
 Pipeline timing
 ===============

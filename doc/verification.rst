@@ -40,18 +40,22 @@ Bench runs
        minimum lengths, swept over the cycles of one FIFO transfer, an access in
        the first cycle after release, the first packet after a reset dropped,
        a frame without a re-sent configuration dropped, two frames waiting
-       after a core reset
+       after a core reset (the older in bank 0, and in bank 1 after a frame
+       dropped right before it, which ``reset_core`` queues in the FIFO)
    * - ``malformed``
      - early, late and missing ``tlast``, unknown types, N above 256, bad
        configuration fields and lengths, N of 0 and 256
    * - ``culling``
      - w below the minimum, vertices out of range, back-facing, point and line
-       primitives, overflow past 64 survivors, backpressure
+       primitives, overflow past 64 survivors, backpressure, one frame of
+       clockwise and anticlockwise quads and triangles under a homography and
+       its mirror image, a frame whose mirroring homography culls all 40
+       primitives
    * - ``transform``
      - random homographies and poses, saturating compositions, quads whose
        result depends on neighbouring reciprocal seeds
 
-All twelve runs take about 3 s together in Verilator. They also pass in
+All twelve runs take about 4 s together in Verilator. They also pass in
 four-state simulation and from a random two-state start of the design
 (``tools/sim.mk``). The design's own assertions are switched off by the bench
 until the power-on reset has acted.
@@ -60,7 +64,7 @@ Results
 =======
 
 These figures come from the sign-off command's function checks
-(``--only lock,design,bench,mutants,coverage``) at commit 60f0b03.
+(``--only bench,mutants,coverage``).
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +72,7 @@ These figures come from the sign-off command's function checks
    * - check
      - result
    * - bench
-     - 12 of 12 runs pass; strip_cycles 6,343; 1.00 cycle per extra composite
+     - 12 of 12 runs pass, strip_cycles 6,343, 1.00 cycle per extra composite
    * - line coverage
      - 99.59%
    * - branch coverage
@@ -76,19 +80,22 @@ These figures come from the sign-off command's function checks
    * - mutants, all logic
      - 29 of 30 caught (bar 26)
    * - mutants, control logic
-     - 18 of 20 caught (bar 14)
+     - 19 of 20 caught (bar 14)
 
-Three mutants survive. We found no port-level test that can see them, and we
+Two mutants survive. We found no port-level test that can see them, and we
 list them as weaknesses of the design rather than change the design:
 
 * ``u_frames.attr_req_d2`` stuck at 1 changes the attribute bank select only
   in cycles when no read returns. The compositor takes attribute data exactly
   three cycles after each read, and the bank is steady over that window.
-* ``u_frames.older_q`` stuck at 0. Two banks wait at once only after a core
-  reset with no front bank, and the parser always takes the lowest free bank,
-  so the older frame is always in bank 0. The age register is redundant.
 * Ring bank 2's request stuck at 1 adds idle reads that nothing uses, because
   the scanout takes each bank's data at a fixed latency.
+
+The frame-age register ``u_frames.older_q`` decides the outcome only when the
+older of two waiting frames is in bank 1, which happens after a frame dropped
+on an early ``tlast`` (specification, Two waiting frames). The ``reset_core``
+run holds that case. With the register stuck at 0 it fails at the first strip 0
+of the case, which then shows the newer frame.
 
 Two pieces of code cannot be reached from the ports: the ``default`` arm of
 the parser's state decode (six legal codes, all produced by reset and every

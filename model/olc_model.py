@@ -74,6 +74,12 @@ def project(m, X, Y):
 
 
 def setup(verts, s, width_words):
+    """Cull, bin and edge functions of one primitive on strip s.
+
+    The doubled area is positive when the screen vertices run clockwise with y down the display.
+    The other order is culled, so under a homography that mirrors the screen every primitive
+    listed for the unmirrored view is culled.
+    """
     if any(v is None for v in verts):
         return ("culled",)
     rel = [(x, y - 32 * s) for (x, y) in verts]
@@ -336,8 +342,9 @@ def frame_packet(prims, count=None, fill=0):
     """FRAME packet as (data, last) beats.
 
     Every primitive is (verts, rgba) or (verts, rgba, high): verts holds four (X, Y) signed Q8.8
-    vertices (three for a triangle, whose last vertex is then repeated), rgba four bytes, and
-    high goes to attribute bits 127:32. count overrides the header's primitive count.
+    vertices (three for a triangle, whose last vertex is then repeated), clockwise as they land
+    on the screen, rgba four bytes, and high goes to attribute bits 127:32. count overrides the
+    header's primitive count.
     """
     count = len(prims) if count is None else count
     header = PKT_FRAME | ((count & 0x1FF) << 16) | (fill & ~_FRAME_HEADER_BITS & _M128)
@@ -400,9 +407,13 @@ class OlcModel:
       A FRAME header with N > 256 is discarded at once and never waits for a bank.
       A FRAME header with N <= 256 and config_valid = 1 waits for a free bank before anything
       else is checked, also when tlast comes early.
-      A header takes the lowest-numbered free bank.
+      A header takes the lowest-numbered free bank. A bank emptied by a dropped frame is free
+      one cycle late, so a header parsed in the cycle after the drop takes the other free bank,
+      or waits that cycle when there is none. push_beats(beats, back_to_back=True) says that
+      the beats reach the parser in consecutive cycles, as beats queued in the FIFO during a
+      core reset do. Bank numbers are not seen at the ports.
       With two frames waiting (possible only while no frame is front since a reset), strip 0
-      takes the older one and the other waits for the next strip 0.
+      takes the older one, whichever bank it is in, and the other waits for the next strip 0.
       A strip holds its frame bank from acceptance until strip_finished(), also when its index
       is at or beyond strips_per_frame and it draws nothing.
       A fab reset that reaches the core also clears config_valid and returns a loading bank to
@@ -415,6 +426,7 @@ class OlcModel:
         self.events = []
         self.strips = []
         self.pending_config = None
+        self.back_to_back = False
         self.reset_core()
 
     # Resets
@@ -456,20 +468,25 @@ class OlcModel:
         self.packet_prims = []
         self.packet_count = 0
         self.stalled = False
+        self.dropped_bank = None
+        self.late_bank = None
 
     # Ports
 
-    def push_beats(self, beats):
+    def push_beats(self, beats, back_to_back=False):
         """Queue (data, last) beats in arrival order and parse as far as possible.
 
         A parser stalled at a FRAME header leaves that header and every later beat queued in
         fifo, without a size limit, so the caller pushes only beats that the port accepted.
-        Returns the events logged during this call.
+        With back_to_back, the beats parsed in this call reach the parser in consecutive
+        cycles. Returns the events logged during this call.
         """
         start = len(self.events)
         for data, last in beats:
             self.fifo.append((int(data) & _M128, int(bool(last))))
+        self.back_to_back = back_to_back
         self._run_parser()
+        self.back_to_back = False
         return self.events[start:]
 
     def set_pose(self, pose):
@@ -525,11 +542,11 @@ class OlcModel:
                 return bank
         return None
 
-    def free_bank(self):
-        for bank in (0, 1):
-            if self.bank_state[bank] == EMPTY and self.bank_users[bank] == 0:
-                return bank
-        return None
+    def free_bank(self, late=None):
+        """Lowest free bank, passing over the late one while another is free."""
+        free = [b for b in (0, 1) if self.bank_state[b] == EMPTY and self.bank_users[b] == 0]
+        preferred = [b for b in free if b != late]
+        return (preferred or free or [None])[0]
 
     def waiting_banks(self):
         return [b for b in (0, 1) if self.bank_state[b] == WAITING]
@@ -542,6 +559,8 @@ class OlcModel:
     def _run_parser(self):
         while self.fifo:
             data, last = self.fifo[0]
+            self.late_bank = self.dropped_bank if self.back_to_back else None
+            self.dropped_bank = None
             if not self._parse(data, last):
                 self.stalled = True
                 return
@@ -624,7 +643,7 @@ class OlcModel:
             self.parse_state = end_state
             return True
 
-        bank = self.free_bank()
+        bank = self.free_bank(self.late_bank)
         if bank is None:
             if not self.stalled:
                 self._log(("stall",))
@@ -676,5 +695,6 @@ class OlcModel:
     def _drop_frame(self, reason):
         bank = self.loading_bank
         self.bank_state[bank] = EMPTY
+        self.dropped_bank = bank
         self.loading_bank = None
         self._log(("frame_dropped", bank, reason))

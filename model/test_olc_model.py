@@ -154,6 +154,17 @@ def test_back_facing_quad_culled():
     assert setup(square(0, 0, 64, 16)[::-1], 0, 192) == ("culled",)
 
 
+def test_clockwise_on_screen_is_drawn():
+    # top left, top right, bottom right, bottom left: clockwise with y down the display
+    clockwise = square(16, 4, 400, 28)
+    assert sum(C for _, _, C in raw_edges(clockwise)) == 2 * 384 * 24
+    for start in range(4):
+        assert setup(clockwise[start:] + clockwise[:start], 0, 4)[0] == "on"
+    assert setup([clockwise[0]] + clockwise[:0:-1], 0, 4) == ("culled",)
+    assert setup([(16, 4), (400, 28), (16, 28), (16, 28)], 0, 4)[0] == "on"
+    assert setup([(16, 4), (16, 28), (400, 28), (400, 28)], 0, 4) == ("culled",)
+
+
 def test_edge_length_limit():
     kept = [(-10000, 0), (22752, 0), (22752, 16), (-10000, 16)]
     culled = [(-10000, 0), (22768, 0), (22768, 16), (-10000, 16)]
@@ -278,6 +289,38 @@ def test_render_matches_scalar_reference():
         strip = render_strip(prims, config, pose, index)
         assert [word["data"] for word in strip.words] == reference_strip(prims, config, pose, index)
     assert any(render_strip(prims, config, pose, i).active for i in (0, 1, 3))
+
+
+def mirror(h, width_words):
+    """h followed by a mirror about the vertical centre line of the display."""
+    return [[8 * width_words * h[2][j] - h[0][j] for j in range(3)], list(h[1]), list(h[2])]
+
+
+def test_mirroring_homography_culls_every_primitive():
+    prims = [(square(16 * i, 0, 16 * i + 200, 32), (200, i, 0, 255)) for i in range(5)]
+    prims.append(([(300, 2), (700, 30), (300, 30)], (1, 2, 3, 255)))
+    assert render_strip(prims, (8, 2, H_SCREEN), POSE_RESET, 0).active == 6
+
+    strip = render_strip(prims, (8, 2, mirror(H_SCREEN, 8)), POSE_RESET, 0)
+    assert (strip.active, strip.culled, strip.overflow) == (0, 6, 0)
+    assert len(strip.words) == 16
+    assert all(w["data"] == 0 and w["culled"] == 6 and w["overflow"] == 0 for w in strip.words)
+    assert render_strip(prims, (8, 2, mirror(H_SCREEN, 8)), POSE_RESET, 2).culled == 0
+
+    reversed_prims = [([v[0]] + v[:0:-1], rgba) for v, rgba in prims]
+    assert render_strip(reversed_prims, (8, 2, mirror(H_SCREEN, 8)), POSE_RESET, 0).active == 6
+
+
+def test_perspective_mirror_under_a_pose_culls_every_primitive():
+    h = [[4600, 300, 2000], [-200, 4200, -1500], [0, 120, 300]]
+    pose = (16000, 900, 40, -25, 8)
+    prims = [(square(x, y, x + 300, y + 120), (90, 90, 90, 200)) for x in range(0, 3000, 500)
+             for y in range(-40, 400, 110)]
+    assert render_strip(prims, (10, 40, h), pose, 0).active > 4
+    for index in (0, 1, 3):
+        strip = render_strip(prims, (10, 40, mirror(h, 10)), pose, index)
+        assert (strip.active, strip.culled) == (0, len(prims))
+        assert all(w["data"] == 0 for w in strip.words)
 
 
 def test_word_packing_and_sideband():
@@ -461,6 +504,40 @@ def test_two_waiting_frames_shown_in_order():
     assert model.waiting_banks() == [0, 1]
     assert first_pixel(model.accept_strip(0)) == [255, 0, 0, 255]
     assert first_pixel(model.accept_strip(0)) == [0, 255, 0, 255]
+
+
+BLUE_PRIM = [(square(0, 0, 160, 64), (0, 0, 255, 255))]
+
+
+@pytest.mark.parametrize("drop_length", [1, 2])
+def test_header_right_after_a_drop_takes_the_other_bank(drop_length):
+    # drop_length 1 is a header with N = 1 and tlast, 2 ends on the vertex beat
+    model = OlcModel()
+    dropped = olc.truncated(frame_packet(ONE_PRIM), drop_length)
+    model.push_beats(olc.flush_packet() + config_packet(4, 2, H_SCREEN) + dropped + frame_packet(OTHER_PRIM),
+                     back_to_back=True)
+    assert model.bank_state == [olc.EMPTY, olc.WAITING]
+    model.push_beats(frame_packet(BLUE_PRIM))
+    assert model.bank_state == [olc.WAITING, olc.WAITING]
+    assert first_pixel(model.accept_strip(0)) == [0, 255, 0, 255]
+    assert model.front_bank() == 1
+    assert first_pixel(model.accept_strip(0)) == [0, 0, 255, 255]
+    assert model.front_bank() == 0
+
+
+def test_header_after_a_drop_takes_the_same_bank_when_not_back_to_back():
+    model = ready_model()
+    model.push_beats(olc.truncated(frame_packet(ONE_PRIM), 2) + frame_packet(OTHER_PRIM))
+    assert model.bank_state == [olc.WAITING, olc.EMPTY]
+
+
+def test_header_right_after_a_drop_waits_for_the_only_free_bank():
+    model = ready_model()
+    model.push_beats(frame_packet(ONE_PRIM))
+    model.accept_strip(0)
+    model.strip_finished()
+    model.push_beats(olc.truncated(frame_packet(BLUE_PRIM), 2) + frame_packet(OTHER_PRIM), back_to_back=True)
+    assert not model.stalled and model.bank_state == [olc.FRONT, olc.WAITING]
 
 
 def test_malformed_packets():

@@ -151,12 +151,24 @@ class Case:
 
     # Resets, checks and figures
 
-    def reset(self, core=False, fab=False, core_cycles=0, fab_cycles=0):
+    def reset(self, core=False, fab=False, core_cycles=0, fab_cycles=0, queued=()):
+        """Reset pulse. Beats in queued are offered from its start, so with the core alone in reset
+        the FIFO fills, and the parser takes the first FIFO_HELD_BEATS of them in consecutive cycles
+        after the release."""
+        queued = list(queued)
+        if queued:
+            check(core and not fab and core_cycles >= 2.5 * (FIFO_HELD_BEATS + 6),
+                  "queued beats need a core reset alone, long enough to fill the FIFO")
+        for data, last in queued:
+            self.emit(OP_BEAT, int(bool(last)), data)
+            self.estimate += 2.5
         self.emit(OP_RESET, int(core) | (int(fab) << 1) | (core_cycles << 8) | (fab_cycles << 16))
         if fab:
             self.model.reset_fab()
         if core:
             self.model.reset_core()
+        self.model.push_beats(queued[:FIFO_HELD_BEATS], back_to_back=True)
+        self.model.push_beats(queued[FIFO_HELD_BEATS:])
         self.estimate += 40 + core_cycles + 2.5 * fab_cycles
 
     def arm(self):
@@ -798,6 +810,26 @@ def case_reset_core():
     check([p[1] for p in first.prims] == [p[1] for p in older]
           and [p[1] for p in second.prims] == [p[1] for p in newer]
           and first.words != second.words, "waiting frames not shown oldest first")
+
+    # The same with the older frame in bank 1. A frame cut short by an early tlast empties bank 0
+    # a cycle before its free flag returns, so the header queued right behind it takes bank 1.
+    dropped = olc.truncated(olc.frame_packet(small_frame(10)), 2)
+    older = small_frame(11)
+    newer = small_frame(12)
+    queued = olc.flush_packet() + olc.config_packet(16, 4, H_SCREEN) + dropped + olc.frame_packet(older)
+    check(len(queued) - len(olc.frame_packet(older)) < FIFO_HELD_BEATS, "the header is not queued in the FIFO")
+    c.reset(core=True, core_cycles=60, queued=queued)
+    c.send(olc.frame_packet(newer))
+    c.settle()
+    check(c.model.waiting_banks() == [0, 1] and c.model.bank_age[1] < c.model.bank_age[0],
+          "the older waiting frame is not in bank 1")
+    first = c.request(0)
+    c.request(1)
+    second = c.request(0)
+    c.idle()
+    check(first.bank == 1 and [p[1] for p in first.prims] == [p[1] for p in older]
+          and [p[1] for p in second.prims] == [p[1] for p in newer]
+          and first.words != second.words, "waiting frames in banks 1 and 0 not shown oldest first")
     c.write()
 
 
@@ -969,6 +1001,23 @@ def case_malformed():
 H_CULL = ((3840, 270, 900), (-210, 3900, 450), (1, 8, 300))
 
 
+def mirrored(h, width_words):
+    """Homography that mirrors h's screen image about the centre of a display width_words wide.
+
+    Row 0 becomes 8 * width_words * row 2 - row 0, so that u/w turns into 128 * width_words - u/w.
+    """
+    row = tuple(8 * width_words * h[2][j] - h[0][j] for j in range(3))
+    return (row, tuple(h[1]), tuple(h[2]))
+
+
+def anticlockwise(verts):
+    """The same primitive with its vertices listed the other way round, a triangle still ending in
+    its repeated vertex."""
+    if verts[2] == verts[3]:
+        return (verts[0], verts[2], verts[1], verts[1])
+    return (verts[0],) + tuple(reversed(verts[1:]))
+
+
 def find_vertex(m, rng, wanted):
     """A road-plane vertex that projects to None, either through w < W_MIN or through range."""
     while True:
@@ -1039,7 +1088,60 @@ def case_culling():
     exact = c.request(0)
     c.idle()
     check(exact.overflow == 0 and exact.active == 64, "64 survivors overflow")
+
+    c.ready(READY_HIGH)
+    vertex_order(c)
+    mirror_culls_frame(c, [p for p in prims[-80:] if outcome(p, 0) == "on"][:40], width)
     c.write()
+
+
+def vertex_order(c):
+    """One frame with half its primitives clockwise on the screen and half anticlockwise, shown
+    under the screen homography and under its mirror image, where the other half is drawn."""
+    rng = random.Random(63)
+    width = 16
+    h_mirror = mirrored(H_SCREEN, width)
+    m = olc.compose(h_mirror, *POSE_RESET)
+    shapes = [((300, 4), (900, 4), (900, 28), (300, 28)), ((1200, 2), (1900, 30), (1200, 30), (1200, 30))]
+    while len(shapes) < 14:
+        verts = random_quad(rng, 100, 16 * 8 * width - 100, -10, 40, size=(60, 500))
+        if olc.setup(list(verts), 0, width)[0] == "on":
+            shapes.append(verts)
+    frame = [(verts if i % 2 == 0 else anticlockwise(verts), colour(rng, alpha_low=128))
+             for i, verts in enumerate(shapes)]
+    check(any(v[2] != v[3] for v, _ in frame[0::2]) and any(v[2] == v[3] for v, _ in frame[0::2])
+          and any(v[2] == v[3] for v, _ in frame[1::2]), "orders case lacks quads or triangles")
+
+    shown = []
+    for h in (H_SCREEN, h_mirror):
+        c.send(olc.config_packet(width, 2, h))
+        c.send(olc.frame_packet(frame))
+        c.settle()
+        shown.append(c.request(0))
+        c.request(1)
+        c.idle()
+    mirror_outcome = [olc.setup(projected(m, prim), 0, width)[0] for prim in frame]
+    check([olc.setup(list(v), 0, width)[0] for v, _ in frame] == ["on", "culled"] * 7
+          and mirror_outcome == ["culled", "on"] * 7, f"vertex order outcomes {mirror_outcome}")
+    check(shown[0].culled == 7 and shown[1].culled == 7 and shown[0].frame_indices == list(range(0, 14, 2))
+          and shown[1].frame_indices == list(range(1, 14, 2)), "the mirror does not swap drawn and culled")
+
+
+def mirror_culls_frame(c, prims, width):
+    """Primitives drawn under H_CULL, sent under its mirror image: every one is culled and counted,
+    and the strips are transparent."""
+    h_mirror = mirrored(H_CULL, width)
+    m = olc.compose(h_mirror, *POSE_RESET)
+    check(len(prims) == 40 and all(olc.setup(projected(m, p), 0, width)[0] == "culled" for p in prims),
+          "mirrored primitives are not all culled")
+    c.send(olc.config_packet(width, 4, h_mirror))
+    c.send(olc.frame_packet(prims))
+    c.settle()
+    strips = [c.request(index) for index in (0, 1, 3, 4)]
+    c.idle()
+    check(strips[0].bank is not None and [s.culled for s in strips] == [40, 40, 40, 0]
+          and all(w["data"] == 0 and w["overflow"] == 0 for s in strips for w in s.words),
+          "mirrored frame is not transparent with every primitive counted")
 
 
 # Transform arithmetic across homographies and poses
