@@ -35,6 +35,8 @@ step model python3 -m pytest -q -p no:cacheprovider model
 
 step floorplan python3 scripts/check_floorplan.py "$placed"
 
+step pin-table make pins-test
+
 step floorplan-test env FLOORPLAN_DEF="$placed" python3 -m pytest -q -p no:cacheprovider scripts/test_check_floorplan.py
 
 step vt-share make vt-check
