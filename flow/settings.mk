@@ -126,3 +126,15 @@ EQUIV_BUDGET     ?= 900
 # The unit picture shows the placed design, before the clock tree and fill.
 PICTURE_UNITS       ?= doc/layout_units.png
 PICTURE_UNITS_STAGE ?= 3_3_place
+
+# Hand-off views
+# One Liberty view and one SPEF per corner. Obstructions are kept on the
+# signal layers only. The via resistances, in ohms per cut, are those that
+# sign-off sets before its extraction.
+VIEWS_CORNERS        ?= ss tt ff
+VIEWS_OBS_LAYERS     ?= M1 M2 M3 M4 M5 M6 M7
+VIEWS_CUT_RESISTANCE ?= V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+VIEWS_MODEL_SDC      ?= constraints/func.sdc
+VIEWS_MODES          ?= func shift
+# Early and late derates of the constraints, applied to the clock-to-output arcs
+VIEWS_OUTPUT_DERATE  ?= 0.95 1.05

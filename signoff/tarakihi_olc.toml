@@ -59,3 +59,28 @@ reason = "FIFO Gray pointers into two-flop synchronizers of the other domain, an
 scheme = "qualified"
 from = ["u_fifo.entry_q*"]
 reason = "FIFO words are read into clk_core only below the synchronized write pointer, so they have settled"
+
+# Hand-off views, committed as make views writes them from the signed-off layout
+[[rebuilt]]
+committed = "views/tarakihi_olc.lef"
+built = "build/tarakihi_olc/views/tarakihi_olc.lef"
+
+[[rebuilt]]
+committed = "views/tarakihi_olc_ss.lib"
+built = "build/tarakihi_olc/views/tarakihi_olc_ss.lib"
+
+[[rebuilt]]
+committed = "views/tarakihi_olc_tt.lib"
+built = "build/tarakihi_olc/views/tarakihi_olc_tt.lib"
+
+[[rebuilt]]
+committed = "views/tarakihi_olc_ff.lib"
+built = "build/tarakihi_olc/views/tarakihi_olc_ff.lib"
+
+[[rebuilt]]
+committed = "views/tarakihi_olc_func.sdc"
+built = "build/tarakihi_olc/views/tarakihi_olc_func.sdc"
+
+[[rebuilt]]
+committed = "views/tarakihi_olc_shift.sdc"
+built = "build/tarakihi_olc/views/tarakihi_olc_shift.sdc"
