@@ -16,8 +16,13 @@ refreshed after the next layout.
 Hand-off views
 ==============
 
-``make views`` builds the abstract and timing views into ``build/views/``, and
-the flow leaves the rest in the design's build folder.
+``make views`` builds every view of the signed-off layout into
+``build/tarakihi_olc/views/``. The text views that the top level reads (the
+LEF, the three Liberty files and the two SDC files) are committed in
+``views/``, where their own notes explain the timing model and the virtual
+clocks of the port constraints. The GDS, the netlists and the SPEF files are
+built but not committed, and the release notes give their sizes and SHA-256
+sums.
 
 .. list-table::
    :header-rows: 1
@@ -25,21 +30,28 @@ the flow leaves the rest in the design's build folder.
    * - view
      - content
    * - GDS
-     - routed block, with the SRAM macros as empty cells (see SRAM views)
+     - routed block. The SRAMs are empty cells of the macro names, because
+       the kit has no layout for them (see SRAM views)
    * - LEF
-     - abstract with the signal pins on M4 along the west and east edges, and
-       VDD and VSS on M8 and M9
+     - abstract with the signal pins on M4 along the west and east edges,
+       VDD and VSS on M8 and M9, and M1 to M7 obstructed over the outline
    * - Liberty
-     - timing model of the block
+     - timing model at SS, TT and FF, one corner per session, carrying the
+       block's 5% on-chip variation
    * - Verilog netlist
-     - routed, with the scan chains stitched
+     - routed and scan-stitched, with and without the tap and fill cells
    * - SPEF
-     - extracted parasitics of the routed block
+     - extracted parasitics of the routed block, one file per corner
    * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the port
-       budgets below
+     - ``func`` and ``shift`` port constraints with the budgets below and the
+       reason of every exception
    * - path report
-     - the ``compositor_loop`` path group at SS, showing the one-cycle loop
+     - the worst ``compositor_loop`` path at SS (``doc/compositor_loop.rpt``)
+
+``make views-check`` runs inside ``make signoff``. It compares the LEF's pins
+with the routed DEF and with the edge rules, and the port slack through each
+Liberty view with the flat slack of the routed netlist, port group by port
+group, within 5 ps.
 
 Outline and pins
 ================
