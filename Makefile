@@ -87,11 +87,12 @@ $(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/place.t
 	$(RUN_LAYOUT) $(FLOW_DIR)/place.tcl > $(LOG_DIR)/3_3_place.log 2>&1 || (tail -20 $(LOG_DIR)/3_3_place.log; false)
 	@grep -E "^Place" $(LOG_DIR)/3_3_place.log
 
-# Clock tree, SRAM clock taps, repair at both corners
+# Clock tree, scan chains in tree order, SRAM clock taps, repair at both corners
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
 	$(RUN_LAYOUT) $(FLOW_DIR)/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || (tail -20 $(LOG_DIR)/4_cts.log; false)
+	@grep -E "^Scan:" $(LOG_DIR)/4_cts.log
 	@grep -E "^(Clock|Hold):" $(LOG_DIR)/4_cts.log | grep -v "tapped\|fed from" | grep "4_cts"
 
 # Global route with repair, then detailed route and fill

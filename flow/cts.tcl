@@ -1,4 +1,4 @@
-# Clock trees, SRAM clock taps, setup and hold repair
+# Clock trees, scan chain order, SRAM clock taps, setup and hold repair
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
 load_stage 3_3_place load_corners
@@ -24,6 +24,8 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
+
+source $::env(FLOW_DIR)/scan_order.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -1,4 +1,4 @@
-# Scan chains by location, each running west to east
+# Scan chains by location, ordered again along the clock tree in cts.tcl
 source $::env(FLOW_DIR)/load.tcl
 load_stage 3_1_place_gp
 
@@ -56,7 +56,8 @@ proc inst_x {inst} { lindex [$inst getLocation] 0 }
 
 # Chains
 # A domain's flops are cut into bands of equal count from south to north, and
-# each band is one chain ordered from west to east.
+# each band is one chain ordered from west to east. The bands stay, and the
+# order within each is redone once the clock tree stands.
 set chains {}
 foreach {domain count} [list clk_core $::env(SCAN_CHAINS_CORE) clk_fab $::env(SCAN_CHAINS_FAB)] {
   set total [llength $flops($domain)]
