@@ -106,12 +106,60 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(COM
 	$(RUN_LAYOUT) $(FLOW_DIR)/route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_route.log; false)
 	@grep -E "$(ROUTE_SUMMARY)" $(LOG_DIR)/5_2_route.log | tail -3
 
-# Final database, netlist and parasitics; the GDS from the final DEF
-final: $(BUILD_DIR)/final.def
+# Final database, netlist and parasitics, then timing in each sign-off mode and
+# corner; the GDS from the final DEF
+# OpenROAD extracts and times the final layout, as sign-off does. The layout
+# tool's extraction reads about 8% more wire capacitance, and its port budgets
+# can count from another register than sign-off's (20 ps on strip_ready at TT).
+# Each timing session takes one thread, so -j spreads them over THREADS.
+export VIA_RESISTANCE TIMING_MODES ROUTED_HOLD_MARGIN
+RUN_OPENROAD ?= openroad -no_splash -no_init
+TIMING_SDCS  := $(foreach mode,$(TIMING_MODES),constraints/$(mode).sdc)
+TIMING_LOGS  := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(LOG_DIR)/6_final_$(mode)_$(corner).log))
+
+final: $(BUILD_DIR)/final.def $(REPORT_DIR)/6_final_timing.rpt
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v &: $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
 	$(RUN_LAYOUT) $(FLOW_DIR)/final.tcl > $(LOG_DIR)/6_final.log 2>&1 || (tail -20 $(LOG_DIR)/6_final.log; false)
-	@grep -E "^(Final|Hold):" $(LOG_DIR)/6_final.log
+	@grep -E "^Final:" $(LOG_DIR)/6_final.log
+
+$(BUILD_DIR)/final.spef $(BUILD_DIR)/final_openroad.odb &: $(BUILD_DIR)/final.def $(FLOW_DIR)/extract.tcl
+	$(RUN_OPENROAD) -threads $(THREADS) -exit $(FLOW_DIR)/extract.tcl > $(LOG_DIR)/6_extract.log 2>&1 || (tail -20 $(LOG_DIR)/6_extract.log; false)
+
+# Clock gates for timing
+# The kit's ICG passes its falling output edge only under a condition on ENA
+# and SE, and a timer that holds SE at 1 by case analysis (shift mode) then
+# stops the clock at every gate. The copies drop that condition, as sign-off's
+# own copies do, so that the registers behind the gates stay clocked.
+TIMING_LIB_DIR  := $(BUILD_DIR)/liberty
+TIMING_SEQ_LIBS := $(addprefix $(TIMING_LIB_DIR)/,$(notdir $(foreach lib,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib)))))
+export TIMING_LIB_DIR
+
+$(TIMING_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	awk '/timing_type : combinational_fall;/ {fall = NR} \
+	  /when : "\(ENA\) \+ \(!ENA \* SE\)";/ && fall == NR - 1 {sub(/when : .*/, ""); dropped++} \
+	  {print} END {exit dropped == 0}' $< > $@.part || (echo "no gate condition found in $<"; false)
+	mv $@.part $@
+
+$(LOG_DIR)/6_final_%.log: $(BUILD_DIR)/final.spef $(BUILD_DIR)/final_openroad.odb $(FLOW_DIR)/final_timing.tcl $(FLOW_DIR)/reports.tcl $(COMMON) $(TIMING_SDCS) $(TIMING_SEQ_LIBS)
+	TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(RUN_OPENROAD) -threads 1 -exit $(FLOW_DIR)/final_timing.tcl > $@.part 2>&1 || (tail -20 $@.part; false)
+	mv $@.part $@
+
+$(REPORT_DIR)/6_final_timing.rpt: $(TIMING_LOGS)
+	grep -hE "^(Final|Hold):" $^ > $@
+	@cat $@
+
+# Path report of the compositor loop, from sign-off's own layout and parasitics
+LOOP_REPORT ?= doc/compositor_loop.rpt
+
+.PHONY: loop-report
+loop-report: $(TIMING_SEQ_LIBS) $(FLOW_DIR)/loop_report.tcl constraints/func.sdc
+	@mkdir -p $(LOG_DIR)
+	SIGNOFF_OUT=$(SIGNOFF_OUT) LOOP_REPORT=$(LOOP_REPORT) $(RUN_OPENROAD) -threads $(THREADS) -exit $(FLOW_DIR)/loop_report.tcl \
+	  > $(LOG_DIR)/loop_report.log 2>&1 || (tail -20 $(LOG_DIR)/loop_report.log; false)
+	@grep -E "^Loop:" $(LOG_DIR)/loop_report.log
 
 gds: $(BUILD_DIR)/final.gds
 
@@ -178,7 +226,7 @@ $(PICTURE_UNITS): $(BUILD_DIR)/$(PICTURE_UNITS_STAGE).odb $(FLOW_DIR)/picture_un
 # Sign-off of the final layout, then the project's own checks on it: floorplan
 # and scan, equivalence of the routed netlist, the hand-off views against the
 # flat layout. All run, and any failing fails the target.
-signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(NETLIST)
+signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(NETLIST) $(REPORT_DIR)/6_final_timing.rpt
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
@@ -218,11 +266,9 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physi
 # The layout tool's own extraction put port slacks up to 11 ps away from
 # sign-off's, so the parasitics come from OpenROAD on the final DEF, as in
 # sign-off.
-RUN_OPENROAD ?= openroad -threads $(THREADS) -no_splash -exit
-
 $(VIEWS_SPEF) &: $(BUILD_DIR)/final.def $(FLOW_DIR)/views_spef.tcl
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	$(RUN_OPENROAD) $(FLOW_DIR)/views_spef.tcl > $(LOG_DIR)/views_spef.log 2>&1 || (tail -20 $(LOG_DIR)/views_spef.log; false)
+	$(RUN_OPENROAD) -threads $(THREADS) -exit $(FLOW_DIR)/views_spef.tcl > $(LOG_DIR)/views_spef.log 2>&1 || (tail -20 $(LOG_DIR)/views_spef.log; false)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/clock_arrival_%.tsv: $(VIEWS_DIR)/$(DESIGN)_%.spef $(BUILD_DIR)/final.odb \
     $(FLOW_DIR)/views_liberty.tcl $(VIEWS_MODEL_SDC) $(COMMON)
@@ -275,7 +321,7 @@ $(CHECK_DIR)/flat_%.tsv: $(VIEWS_DIR)/$(DESIGN)_%.spef $(BUILD_DIR)/final.def co
     scripts/check_views_flat.tcl scripts/views_port_slack.tcl
 	@mkdir -p $(CHECK_DIR)
 	CHECK_LIBS="$(VIEWS_LIBS_$*)" CHECK_SPEF=$< CHECK_FLAT_SDC=constraints/func.sdc CHECK_FLAT_SLACK=$@.part \
-	  $(RUN_OPENROAD) scripts/check_views_flat.tcl > $(LOG_DIR)/views_flat_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_flat_$*.log; false)
+	  $(RUN_OPENROAD) -threads $(THREADS) -exit scripts/check_views_flat.tcl > $(LOG_DIR)/views_flat_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_flat_$*.log; false)
 	mv $@.part $@
 
 # Timing through the views at one corner, against the flat slack

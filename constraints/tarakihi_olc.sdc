@@ -61,11 +61,16 @@ set_output_delay {*}$outside -max 400 [get_ports {pix_data* pix_valid pix_first 
 set_output_delay {*}$outside -min 0 [get_ports {pix_data* pix_valid pix_first pix_last pix_strip* pix_overflow pix_culled*}]
 
 # Scan enable, both domains
-set_input_delay {*}$outside -max 500 [get_ports scan_en]
+# scan_en is left free here so that the shift paths get hold repair, and it
+# changes only between shift and capture at the 100 MHz test clock. Its paths
+# therefore keep the shift mode's 3,000 ps outside budget within one 10,000 ps
+# test period, in place of the functional periods and the crossing bounds.
+set_input_delay {*}$outside -max 3000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set outside [at_mean_arrival clk_fab]
-set_input_delay {*}$outside -max 500 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+set_max_delay 10000 -from [get_ports scan_en]
 
 # Scan chains 30 and 31 (clk_fab)
 set_input_delay {*}$outside -max 500 [get_ports {scan_in[30] scan_in[31]}]

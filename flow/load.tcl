@@ -48,6 +48,14 @@ proc load_corner {} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
 
+# The technology LEF gives the cut layers no resistance, and extraction takes
+# it from the database, so each cut gets the platform's value first.
+proc set_via_resistance {} {
+  foreach {layer ohms} $::env(VIA_RESISTANCE) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # Placement density: the share of the free rows that the movable cells take, plus a margin
 proc place_density {} {
   set block [ord::get_db_block]

@@ -45,10 +45,10 @@ proc path_group_names {} {
 }
 
 # Setup slack of every endpoint in a group
+# Reports are captured from commands built as lists, because OpenROAD runs the
+# body of with_output_to_variable outside the calling procedure.
 proc report_group_ends {group} {
-  with_output_to_variable text {
-    report_checks -path_delay max -path_group $group -group_path_count 1000000 -format end -digits 1
-  }
+  with_output_to_variable text [list report_checks -path_delay max -path_group $group -group_path_count 1000000 -format end -digits 1]
   set slacks {}
   foreach line [split $text "\n"] {
     if {[regexp {\s(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> slack]} {
@@ -60,7 +60,7 @@ proc report_group_ends {group} {
 
 # Clock arrival at a pin, midway between early and late, of the rising edge
 proc clock_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }
@@ -69,7 +69,7 @@ proc clock_arrival {pin corner} {
 
 # Worst clock slew at a pin, in one corner
 proc clock_slew {pin corner} {
-  with_output_to_variable text {report_slews -corner $corner -digits 3 $pin}
+  with_output_to_variable text [list report_slews -corner $corner -digits 3 $pin]
   set worst 0.0
   foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
     set worst [expr {max($worst, $value)}]
@@ -107,12 +107,12 @@ proc register_mean {clock corner} {
 
 # Insertion delay, skew and slew at the register clock pins of each clock, and
 # how far each SRAM clock pin runs ahead of the clk_core registers
-proc report_clock_tree {stage} {
+proc report_clock_tree {stage {corners {ss tt ff}}} {
   set summary [open $::env(REPORT_DIR)/${stage}_clock.rpt w]
   puts $summary [format "%-10s %-7s %9s %9s %9s %9s %9s" clock corner min_ps mean_ps max_ps skew_ps slew_ps]
   foreach clock {clk_core clk_fab} {
     set pins [register_clock_pins $clock]
-    foreach corner {ss tt ff} {
+    foreach corner $corners {
       set arrivals {}
       set slew 0.0
       foreach pin $pins {
@@ -136,30 +136,28 @@ proc report_clock_tree {stage} {
   }
 
   puts $summary ""
-  puts $summary [format "%-48s %9s %9s %9s" sram_clock_pin lead_ss lead_tt lead_ff]
+  puts $summary [format "%-48s[string repeat " %9s" [llength $corners]]" sram_clock_pin {*}[lmap corner $corners {string cat lead_ $corner}]]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![$inst isBlock]} continue
     set pin [$inst getName]/$::env(SRAM_CLOCK_PIN)
-    set leads [lmap corner {ss tt ff} {expr {$::clock_mean(clk_core,$corner) - [clock_arrival $pin $corner]}}]
-    puts $summary [format "%-48s %9.1f %9.1f %9.1f" $pin {*}$leads]
-    puts [format "Clock: %s SRAM %s ahead of the registers by %.1f ps (ss), %.1f (tt), %.1f (ff)" $stage $pin {*}$leads]
+    set leads [lmap corner $corners {expr {$::clock_mean(clk_core,$corner) - [clock_arrival $pin $corner]}}]
+    puts $summary [format "%-48s[string repeat " %9.1f" [llength $corners]]" $pin {*}$leads]
+    puts "Clock: $stage SRAM $pin ahead of the registers by [join [lmap corner $corners lead $leads {format "%.1f ps (%s)" $lead $corner}] ", "]"
   }
   close $summary
 }
 
-# Worst hold slack of each group, at the fast corner
-proc report_hold {stage} {
+# Worst hold slack of each group, at the fast corner unless another is named
+proc report_hold {stage {corner ff}} {
   set summary [open $::env(REPORT_DIR)/${stage}_hold.rpt w]
   puts $summary [format "%-16s %10s" group wns_ps]
   foreach group [concat [lmap clock [all_clocks] {get_name $clock}] [path_group_names]] {
-    with_output_to_variable text {
-      report_checks -path_delay min -corner ff -path_group $group -format end -digits 1
-    }
+    with_output_to_variable text [list report_checks -path_delay min -corner $corner -path_group $group -format end -digits 1]
     if {[regexp {\s(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $text -> slack]} {
       puts $summary [format "%-16s %10.1f" $group $slack]
-      puts [format "Hold: %s %s wns %.1f ps at ff" $stage $group $slack]
+      puts [format "Hold: %s %s wns %.1f ps at %s" $stage $group $slack $corner]
     }
   }
   close $summary
-  report_checks -path_delay min -corner ff -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/${stage}_hold_paths.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/${stage}_hold_paths.rpt
 }

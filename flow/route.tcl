@@ -6,14 +6,19 @@ load_stage 5_1_grt load_corners
 detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
 
 # Hold on extracted wires
-# The routed clock tree comes out about 100 ps shorter at SS than its
-# estimate, and skew at FF moves with it, so hold is repaired again on the
-# extracted wires and the changed nets are routed once more. The SDC is read
-# again first, so that the port budgets count from the routed tree's mean.
+# The detailed routes differ from the global ones, so hold is repaired again
+# on extracted wires and the changed nets are routed once more. Extraction
+# hands the timer nothing by itself, so its result is read back from a SPEF
+# file, before and after the SDC as in the final timing. The port budgets then
+# count from the routed tree's mean.
+set_via_resistance
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/5_2_route.spef
+read_spef $::env(BUILD_DIR)/5_2_route.spef
 read_sdc $::env(SDC_FILE)
+read_spef $::env(BUILD_DIR)/5_2_route.spef
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1

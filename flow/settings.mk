@@ -122,6 +122,21 @@ SIGNOFF_JOBS     ?= 4
 EQUIV_STAGE      ?= 3_3_place
 EQUIV_BUDGET     ?= 900
 
+# Final timing
+# Each mode is timed with its own sign-off SDC, one corner per session, on
+# parasitics extracted from final.def as sign-off extracts them.
+TIMING_MODES     ?= func shift
+TIMING_CORNERS   ?= ss tt ff
+# Ohms per cut, from the platform's setRC.tcl (given there in kohm for
+# estimates only). V9 takes V8's value.
+VIA_RESISTANCE   ?= V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
+# Hold on extracted wires
+# HOLD_MARGIN covers the step from estimated to extracted wires, so the repair
+# after detailed routing aims at zero. With the margin there, 25 endpoints
+# between 8 and 10 ps took 2,202 buffers.
+ROUTED_HOLD_MARGIN ?= 0
+
 # Pictures
 # The unit picture shows the placed design, before the clock tree and fill.
 PICTURE_UNITS       ?= doc/layout_units.png
@@ -133,7 +148,7 @@ PICTURE_UNITS_STAGE ?= 3_3_place
 # sign-off sets before its extraction.
 VIEWS_CORNERS        ?= ss tt ff
 VIEWS_OBS_LAYERS     ?= M1 M2 M3 M4 M5 M6 M7
-VIEWS_CUT_RESISTANCE ?= V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+VIEWS_CUT_RESISTANCE ?= V0 0.0 $(VIA_RESISTANCE)
 VIEWS_MODEL_SDC      ?= constraints/func.sdc
 VIEWS_MODES          ?= func shift
 # Early and late derates of the constraints, applied to the clock-to-output arcs
