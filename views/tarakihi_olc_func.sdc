@@ -41,9 +41,9 @@ if {[info exists ::SIGNOFF_CORNER]} {
   set corner [string tolower $::SIGNOFF_CORNER]
 }
 set register_arrival [dict get {
-  ss {clk_core {226.689 267.683} clk_fab {106.793 133.309}}
-  tt {clk_core {171.239 201.130} clk_fab {80.355 98.752}}
-  ff {clk_core {140.344 163.700} clk_fab {65.971 79.925}}
+  ss {clk_core {228.388 268.845} clk_fab {106.024 132.416}}
+  tt {clk_core {171.630 201.449} clk_fab {79.815 98.064}}
+  ff {clk_core {140.402 162.913} clk_fab {65.218 79.582}}
 } $corner]
 create_clock -name clk_core_early -period 1000
 set_clock_uncertainty -setup 30 [get_clocks clk_core_early]
