@@ -229,7 +229,7 @@ $(PICTURE_UNITS): $(BUILD_DIR)/$(PICTURE_UNITS_STAGE).odb $(FLOW_DIR)/picture_un
 signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(NETLIST) $(REPORT_DIR)/6_final_timing.rpt
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def 2>&1 | tee $(LOG_DIR)/check_floorplan.log || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \

@@ -117,6 +117,9 @@ GDS_ALLOW_EMPTY  ?= fakeram.*
 SIGNOFF_CONFIG   ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT      ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS     ?= 4
+# --record writes the run's figures to runs/signoff.csv; --release applies the
+# release bars, which compare them with that file.
+SIGNOFF_FLAGS    ?=
 
 # Equivalence
 EQUIV_STAGE      ?= 3_3_place
