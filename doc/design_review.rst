@@ -2,9 +2,8 @@
 Design review
 ====================
 
-The architecture plan was reviewed against the requirements by reviewers who
-had no part in it, working concrete cases through it. DR-01 to DR-11 are their
-findings. DR-12 to DR-16 were found later, in the specification and the first
+DR-01 to DR-11 are the findings of the architecture plan's review against the
+requirements, each worked through a concrete case. DR-12 to DR-16 were found later, in the specification and the first
 RTL, and got the same treatment. Every later change to the architecture gets a
 row as well, and DR-17 records the first, which came from the first synthesis.
 Rules are numbered as in the Tarakihi-OLC specification (Arithmetic), and the
@@ -216,3 +215,43 @@ stated otherwise.
        late as the RTL does.
      - The A, B, C case queued behind a core reset (``+test=reset_core``);
        the mutant of the register stuck at 0 is caught there.
+   * - DR-20
+     - serious
+     - The flow's final report read setup +53.2 ps on clk_core and hold
+       -15.1 ps at FF on the layout of run 004, where sign-off read +11.6 and
+       +8.9 ps. The report timed no extracted wires (the layout tool's
+       extraction reaches its timer only through a SPEF read back), its
+       extraction gave 8% more wire capacitance than sign-off's, its port
+       budgets counted from another register, and the shift SDC stopped the
+       clock at every gate, because the kit's ICG passes its falling edge
+       only under a condition on SE.
+     - The final layout is extracted from its DEF as sign-off extracts it, and
+       each sign-off mode is timed at SS, TT and FF in a session of its own,
+       with copies of the ICG's Liberty without the condition. The routed hold
+       repair reads its extraction back first and aims at 0 ps.
+     - Run 005: the flow's final figures against sign-off's, per mode, clock,
+       corner and ``compositor_loop``.
+   * - DR-21
+     - medium
+     - The scan chains, stitched by position before the clock tree, joined
+       consecutive flops on different leaf nets behind different clock gates,
+       so 2,600 shift links missed hold at FF before repair, and run 003
+       added about 6,100 hold buffers, most on shift paths.
+     - Each chain is ordered again after the tree by its flops' clock paths
+       (one leaf net together, nearest flop next), keeping 32 chains of at
+       most 600 flops, one domain each, and ``scan_in[k]`` paired with
+       ``scan_out[k]``.
+     - Run 005 (hold buffers, cells, area, power before and after); the
+       floorplan and scan check and ``make scan-shift``.
+   * - DR-22
+     - medium
+     - The flow SDC gave ``scan_en`` a clk_core input delay of 500 ps that the
+       1,000 ps clk_core to clk_fab bound then limited, so repair built and
+       sped up a ``scan_en`` tree for a path that neither sign-off mode times
+       in that form.
+     - The flow SDC gives ``scan_en`` the shift mode's 3,000 ps outside budget
+       on both clocks and bounds its paths by one 10,000 ps test period. The
+       sign-off SDCs are unchanged: func holds ``scan_en`` at 0, and shift
+       times it at 100 MHz.
+     - Run 005 (``scan_en`` repeaters, cells and SLVT share before and
+       after); sign-off ``slack`` in both modes.

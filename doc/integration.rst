@@ -9,7 +9,8 @@ edge) and the warp stage, which abuts it on the east. Field formats and the
 arithmetic are in the Tarakihi-OLC specification, and cycle-level port
 behaviour in the Tarakihi-OLC interface.
 
-The figures below come from run 004, the layout that signed off. The last
+The figures below come from run 005, the layout that signed off (commit
+ad4fb13). The last
 section says which report each of them comes from, so that the tables can be
 refreshed after the next layout.
 
@@ -46,7 +47,9 @@ sums.
      - ``func`` and ``shift`` port constraints with the budgets below and the
        reason of every exception
    * - path report
-     - the worst ``compositor_loop`` path at SS (``doc/compositor_loop.rpt``)
+     - the worst ``compositor_loop`` path at SS with every stage, its derate
+       and the clock arrivals (``doc/compositor_loop.rpt``, +147.7 ps of
+       slack), beside the bench's rate of one composite per cycle
 
 ``make views-check`` runs inside ``make signoff``. It compares the LEF's pins
 with the routed DEF and with the edge rules, and the port slack through each
@@ -163,12 +166,13 @@ within them.
 The top level must balance its tree so that the neighbours' flops see the
 clock together with the block's port registers. In other words, the block's
 clock pin must be reached earlier by the block's insertion delay. The table
-gives the insertion delay from the clock pin to the register clock pins, taken
-from the flow's final clock report of run 004, and the mean arrival at the
-port registers that sign-off measured on the same layout, which is what the
-budgets count from.
+gives the insertion delay from the clock pin to the register clock pins, from
+the flow's final clock report of run 005 (one OpenROAD session a corner on the
+extracted layout, as sign-off times it), and the mean arrival at the port
+registers and their spread that sign-off measured on the same layout, which is
+what the budgets count from. The two agree to 0.1 ps on the means.
 
-.. list-table:: Clock insertion delay and skew (ps)
+.. list-table:: Clock insertion delay and skew (ps), run 005
    :header-rows: 1
 
    * - clock
@@ -181,63 +185,56 @@ budgets count from.
      - sign-off port skew
    * - ``clk_core``
      - SS
-     - 144.6
-     - 170.5
-     - 189.2
-     - 44.6
-     - 257.0
-     - 14.9
+     - 242.9
+     - 258.2
+     - 276.6
+     - 33.7
+     - 258.2
+     - 18.4
    * - ``clk_core``
      - TT
-     - 107.0
-     - 125.6
-     - 139.0
-     - 32.0
-     - 192.8
-     - 10.7
+     - 180.8
+     - 193.0
+     - 207.8
+     - 26.9
+     - 193.0
+     - 14.7
    * - ``clk_core``
      - FF
-     - 85.5
-     - 100.1
-     - 110.3
-     - 24.8
-     - 156.7
-     - 8.7
+     - 145.3
+     - 156.2
+     - 169.5
+     - 24.2
+     - 156.2
+     - 13.3
    * - ``clk_fab``
      - SS
-     - 104.1
-     - 106.5
-     - 112.6
-     - 8.5
-     - 135.0
-     - 4.2
+     - 132.8
+     - 134.8
+     - 139.4
+     - 6.6
+     - 134.8
+     - 4.6
    * - ``clk_fab``
      - TT
-     - 76.1
-     - 77.9
-     - 81.5
-     - 5.4
-     - 99.4
+     - 96.6
+     - 99.2
+     - 102.9
+     - 6.3
+     - 99.2
      - 3.6
    * - ``clk_fab``
      - FF
-     - 60.5
-     - 61.9
-     - 64.1
-     - 3.6
-     - 79.6
-     - 3.6
+     - 76.1
+     - 79.3
+     - 82.8
+     - 6.7
+     - 79.3
+     - 3.5
 
-The two sources disagree by about 85 ps on ``clk_core`` at SS, and the flow's
-figures are the low ones. They agree with a timing run that leaves the
-extracted parasitics out. OpenROAD's timer on the final DEF with
-``constraints/func.sdc`` puts the clock pin of the compositor accumulator at
-172 ps at SS without the SPEF and at 257 ps with it (midway between early and
-late arrival). The final stage of the flow extracts the parasitics and writes
-the SPEF, but its reports come from a timer that has not read them. Until that
-changes, balance against the sign-off columns. The port registers are 416 flops
-on ``clk_core`` and 1,033 on ``clk_fab``. The worst register clock slew at TT
-is 32.2 ps by sign-off.
+The port registers are 414 flops on ``clk_core`` and 1,034 on ``clk_fab``.
+The worst register clock slew at TT is 34.2 ps by sign-off. The Liberty views
+carry the same insertion delay as their clock tree paths.
 
 Resets
 ======
@@ -296,7 +293,7 @@ The kit's scan flop (``SDFH``) has only an inverting output, so every stage of
 a chain inverts. A chain of odd length returns its input inverted, and one of
 even length returns it true.
 
-.. list-table:: Scan chains (flow scan chain report, run 004)
+.. list-table:: Scan chains (flow scan chain report, run 005)
    :header-rows: 1
    :widths: 45 15 12 28
 
@@ -318,9 +315,11 @@ even length returns it true.
      - the input bit, inverted
 
 The chain lengths and the flop order can change with every layout, because the
-chains are stitched by placement. The test program must take them from the
-scan chain report of the released layout. The scan shift simulation of run 004
-passed a pattern through all 32 chains of the routed netlist.
+chains are stitched by placement and then ordered along the clock tree, so
+that consecutive flops share a leaf net where they can. The test program must
+take them from the scan chain report of the released layout. The scan shift
+simulation of run 005 passed a pattern through all 32 chains of the routed
+netlist.
 
 Power
 =====
@@ -330,29 +329,29 @@ the testbench, 7,536 ns with ``clk_core`` at 1.0 GHz and ``clk_fab`` at
 400 MHz). The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
-.. list-table:: Power at TT, bench workload (sign-off, run 004)
+.. list-table:: Power at TT, bench workload (sign-off, run 005)
    :header-rows: 1
 
    * - part
      - mW
    * - clock network (buffers and gates)
-     - 7.4
+     - 7.3
    * - registers
      - 6.0
    * - other logic
-     - 4.9
+     - 5.2
    * - SRAM macros, fakeram views
      - 25.5
    * - SRAM macros, estimates
      - 31.0
    * - total
-     - 74.8
+     - 75.0
 
 The SRAM estimates are 5 mW per ``fakeram7_256x256``, 3 mW per
 ``fakeram_256x128`` or ``fakeram7_64x256`` and 2 mW per ``fakeram_256x64``.
 Sign-off adds them to what the fakeram views themselves report (about 2.8 mW
 per macro). If the estimates alone are to stand for the memories, the block
-takes 49.3 mW. Either way the SRAM share is an estimate.
+takes 49.5 mW. Either way the SRAM share is an estimate.
 
 Power grid and IR drop
 ======================
@@ -363,9 +362,9 @@ shape of both nets, because the analysis feeds all of them.
 
 Static IR drop inside the block is held to the specification's 3% of the
 supply per rail, counted from the M9 pins. Sign-off analysed it at TT with an
-ideal supply at every M9 shape and the power above. The worst drop was
-0.61% (4.29 mV) on VDD at the north attribute memory and 0.57% (4.0 mV) on VSS
-at the south attribute memory. The drop of the chip's grid down to the M9 pins
+ideal supply at every M9 shape and the power above. The worst drop in run 005
+was 0.66% (4.64 mV) on VDD at (198.2, 111.5) um and 0.58% (4.07 mV) on VSS at
+(113.7, 102.6) um, both at SRAM clock feed buffers in the core. The drop of the chip's grid down to the M9 pins
 comes on top of the block's own, so the top level must hold its share to what
 remains of the chip's budget after the 3% granted to the block.
 
@@ -443,7 +442,7 @@ other run figures are copied from these reports.
      - ``make pins``, from the abstract LEF, or from the final DEF before the
        views exist
    * - insertion delay and skew, flow columns
-     - ``reports/6_final_clock.rpt`` of the flow
+     - ``reports/6_final_func_CORNER_clock.rpt`` of the flow (``make final``)
    * - port register arrival, port skew, clock slew
      - sign-off ``report.json``, figures ``clock_arrival_*`` and
        ``clock_slew_ps``, and the ``clocks`` check for the port skew

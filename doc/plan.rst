@@ -858,10 +858,10 @@ Span width
 ``SPAN_PX`` (package constant) sets the pixels rasterized per cycle. The sample
 tests grow as 32 x ``SPAN_PX``, the blend lanes as 4 x ``SPAN_PX`` and there is
 one 8-sample popcount per pixel, while raster cycles scale roughly as
-1/``SPAN_PX``. We planned 8, where one span is exactly one ring word, but the
-first full synthesis at 8 counted 69,080 cells against our first estimate of
-50,000.
-Since the span logic is the part that scales, we moved to 6, the smallest width
+1/``SPAN_PX``. The first plan was 8, where one span is exactly one ring word,
+but the first full synthesis at 8 counted 69,080 cells against the first
+estimate of 50,000.
+Since the span logic is the part that scales, the width moved to 6, the smallest width
 considered. At 6 there are 192 sample tests, 24 blend lanes and six popcounts,
 and the bench strip still fits its budget (the throughput table above).
 
@@ -987,7 +987,7 @@ History of the estimate
 The plan first estimated about 50,000 cells, of them about 12,000 flops
 (10,800 on ``clk_core`` and 1,200 on ``clk_fab``), and about 7,300 um\ :sup:`2`
 of standard cells with every flop a scan flop (``SDFHx1``,
-0.36 um\ :sup:`2`). By unit we expected 6,000 cells for the ingress, parser,
+0.36 um\ :sup:`2`). By unit the estimate was 6,000 cells for the ingress, parser,
 frame store, pose and strip control, 19,000 for ``geometry`` and 25,000 for
 ``raster_back``. The estimate left out the registers of the SRAM wrappers
 (every macro input and output is registered) and the pipeline registers of
@@ -1185,7 +1185,7 @@ latch is needed, and no chain holds more than 600 flops.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` also opens
 every clock gate. A chain of 600 flops shifts in 6 us at 100 MHz.
 
-We first planned 24 chains (22 on ``clk_core``) for about 12,000 flops. The
+The first plan had 24 chains (22 on ``clk_core``) for about 12,000 flops. The
 first synthesis had 17,451, and 22 chains of 600 hold only 13,200 of the 16,397
 ``clk_core`` flops (the first stitch made chains of 746). The scan ports
 therefore grew from 24 to 32 bits before RTL freeze (DR-17 in the design

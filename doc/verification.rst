@@ -63,8 +63,8 @@ until the power-on reset has acted.
 Results
 =======
 
-These figures come from the sign-off command's function checks
-(``--only bench,mutants,coverage``).
+These figures come from the function checks of run 005's whole sign-off
+(``signoff run ... --record`` on commit ad4fb13).
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +82,8 @@ These figures come from the sign-off command's function checks
    * - mutants, control logic
      - 19 of 20 caught (bar 14)
 
-Two mutants survive. We found no port-level test that can see them, and we
-list them as weaknesses of the design rather than change the design:
+Two mutants survive. No port-level test found so far can see them, and they
+are listed as weaknesses of the design; the design is unchanged:
 
 * ``u_frames.attr_req_d2`` stuck at 1 changes the attribute bank select only
   in cycles when no read returns. The compositor takes attribute data exactly
@@ -119,4 +119,4 @@ Other simulations
      - pass on the RTL; it failed on the pixel sideband before that register
        was reset
    * - Vt share (``make vt-check``)
-     - 6.96% SLVT cells against 35%; a planted 45% fails
+     - 12.76% SLVT cells against 35% (run 005); a planted 45% fails

@@ -9,7 +9,7 @@ and 12,000 flops. The same netlist was placed on the planned core of
 clk_core missed by 18.4 ps in three multiplier product bits, clk_fab had
 918.5 ps to spare and the compositor loop 51.1 ps.
 
-We then made two changes and synthesized after each.
+Two changes followed, each synthesized on its own.
 
 Tables
 ------
@@ -61,7 +61,7 @@ widths, and the compositor still takes one primitive per span per cycle.
 The block stays about 27% above the planned 50,000 cells. The estimate
 counted neither the registers of the SRAM wrappers (every macro input and
 output is registered) nor the pipeline registers of the sample array and the
-transform. We have not padded or cut any function to move the count.
+transform. No function was padded or cut to move the count.
 
 The registers also break the scan plan: 16,397 flops on clk_core do not fit
 22 chains of at most 600. That is taken up in run 002.

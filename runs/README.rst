@@ -8,8 +8,9 @@ the global router's at its end and DRC the sign-off deck's marker count (the
 detailed router's own count was 0 in run 003). Area is the standard-cell area
 at synthesis, before the scan swap and without the 15,704 um2 of macros. For
 run 003 the sign-off command, timing one corner at a time, read setup +14.9 ps
-and hold +7.0 ps where the flow read +40.6 ps and -16.3 ps. Run 004's slack is
-the sign-off command's. The record of each run that decided something is beside this file
+and hold +7.0 ps where the flow read +40.6 ps and -16.3 ps. The slack of runs
+004 and 005 is the sign-off command's; from run 005 on, the flow's final
+figures agree with it (run 005 gives the table). The record of each run that decided something is beside this file
 under its number.
 
 =====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================
@@ -28,4 +29,8 @@ Run    Commit    Stage reached   Setup WNS (ps)   TNS (ps)   Hold    Overflow  D
                                                                                               buffers
 004    7927fc9   GDS, sign-off   +11.6            0          +8.9    0         0    10,203    grid via stacks and SRAM
                                                                                               straps to M8; SIGNOFF PASS
+005    ad4fb13   GDS, sign-off   +27.6            0          +5.5    0         0    10,302    scan chains in clock-tree
+                                                                                              order, final timing as
+                                                                                              sign-off, ``scan_en``
+                                                                                              budget; SIGNOFF PASS
 =====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================

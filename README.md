@@ -10,54 +10,86 @@ configuration arrive over a 128-bit AXI4-Stream on their own 400 MHz clock.
 The core runs at 1.0 GHz with nine single-port SRAMs. The specification is
 `doc/plan.rst`, the port behaviour `doc/interface.rst`.
 
-![Routed layout](doc/layout.png)
+![Placed design, standard cells coloured by unit](doc/layout_units.png)
 
-The picture is the routed design of run 004 (macros in pale green: vertex
-memories west, edge-coefficient and attribute memories on the north and south
-edges, the strip ring in a column near the east edge with the third ring
-memory across a channel).
+The placed design of run 005, drawn by KLayout from the placement
+(`make picture-units`): macros outlined and named, standard cells coloured by
+the unit that owns them. Data flows from west to east: the ingress FIFO and
+parser with the vertex memories on the west edge, the transform and setup with
+the attribute and edge-coefficient memories on the north and south edges, then
+the rasterizer and compositor, and the strip ring and scanout with the ring
+memories on the east. The flat netlist keeps the unit in the names of its
+17,607 registers and named cells only; the other 52,017 placed cells take the
+unit of the cells they connect to, by a vote over their nets, so the colours
+of logic between two units are inferred. The 1,374 cells that reach no named
+cell (scan and port buffers) are grey. The routed design is in
+`doc/layout.png` (`make picture`).
 
 ## Targets and results
 
-The block is signed off: the whole sign-off run of run 004 (`make gds` and
-`signoff run ... --record` on commit 7927fc9, the frozen RTL) ended with
-SIGNOFF PASS. Figures are from that run unless a bench run or script is named.
+The block is signed off: the whole sign-off of run 005 (`make final gds` and
+`signoff run signoff/tarakihi_olc.toml -j 8 --record` on commit ad4fb13)
+ended with SIGNOFF PASS at all 29 checks that apply, with both locked goals
+(`bench_compositor_cycles_per_primitive` and `die_area_um2`). Figures are from
+that run unless another run or script is named; `runs/005_scan_order_and_flow_timing.rst`
+holds its record and report excerpts.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, both modes | clk_core 1.0 GHz, clk_fab 400 MHz | +11.6 ps worst (func, SS); shift +699.8 ps | sign-off `slack` |
-| Hold, every corner, both modes | met | +8.9 ps worst (FF) | sign-off `slack` |
-| Compositor loop in one cycle | own path group, no multicycle | met (in `slack`) | sign-off `slack` |
-| Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | bench `workload`, sign-off `goals` |
-| One primitive per span per cycle | sustained | 1.00 cycle per extra composite | bench `rate` |
-| Size | about 50,000 cells (100,000 ceiling) | 63,964 synthesized, 77,171 placed | sign-off `size`, `placement` |
-| Utilization | 56% at the floorplan | 57.1% placed, 59.1% routed (core 262.0 x 187.4 um) | runs 002, 004 |
-| Outline | about 1.4:1, long side east-west | 1.40:1, die 266.3 x 191.7 um | run 002 |
-| Pins | west and east edges only | pass | floorplan check |
-| Layers | signals M1 to M7, M8 and M9 power only | pass | sign-off `routing`, floorplan check |
-| Scan | full scan | 32 chains, 30 x 547 (clk_core), 2 x 527 (clk_fab); shift simulation passes | `make scan-shift` |
-| Clocks | slew at most 60 ps at TT; port registers within 30 ps | 32.2 ps; port skew 14.9 ps; skew 26.1 ps | sign-off `clocks`, `make clock-check` |
-| SLVT share | at most 35% of cells | 7.00% | `make vt-check` |
-| Static IR drop | 3% per rail | 0.61% VDD, 0.57% VSS | sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's | pass, pass | sign-off `drc`, `lvs` |
-| Power (TT, bench workload) | reported | 74.8 mW, of it 56.5 mW the SRAM estimates | sign-off `power` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 004 |
+| Setup, SS 0.63 V 100 C, 5% OCV, both modes | clk_core 1.0 GHz, clk_fab 400 MHz | +27.6 ps worst (func, SS); shift +693.4 ps | sign-off `slack`, run 005 |
+| Hold, every corner, both modes | met | +5.5 ps worst (FF, into an SRAM data pin) | sign-off `slack`, run 005 |
+| Compositor loop in one cycle | own path group, no multicycle | +147.7 ps slack at SS (`doc/compositor_loop.rpt`) | sign-off `slack`, run 005 |
+| Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | bench `workload`, sign-off `goals`, run 005 |
+| One primitive per span per cycle | sustained, goal exactly 1.0 | 1.00 cycle per extra composite | bench `rate`, sign-off `goals`, run 005 |
+| Size | about 50,000 cells (100,000 ceiling) | 64,586 synthesized, 72,807 placed | sign-off `size`, `placement`, run 005 |
+| Outline | about 1.4:1, long side east-west; frozen die at most 51,060 um2 | 1.39:1, die 266.3 x 191.7 um, 51,055 um2 | sign-off `goals`, run 005 |
+| Utilization | 56% at the floorplan | 58.4% routed (core 262.0 x 187.4 um) | sign-off, run 005 |
+| Pins | west and east edges only | pass | floorplan check, views check, run 005 |
+| Layers | signals M1 to M7, M8 and M9 power only | pass | sign-off `routing`, floorplan check, run 005 |
+| Scan | full scan | 32 chains, 30 x 546 or 547 (clk_core), 2 x 527 (clk_fab); shift simulation passes | `make scan-shift`, run 005 |
+| Clocks | slew at most 60 ps at TT; port registers within 30 ps | 34.2 ps; port skew 18.4 ps (SS); skew 33.7 ps | sign-off `clocks`, `make clock-check`, run 005 |
+| SLVT share | at most 35% of cells | 12.76% | `make vt-check`, run 005 |
+| Static IR drop | 3% per rail | 0.66% VDD, 0.58% VSS | sign-off `ir`, run 005 |
+| DRC and LVS | no class beyond a stock block's | pass, pass | sign-off `drc`, `lvs`, run 005 |
+| Equivalence, routed netlist with the RTL | proven | exit 0, x values of the RTL free | `make equivalence-final`, run 005 |
+| Hand-off views | time as the flat layout | every port group within 5 ps at SS, TT, FF | `make views-check`, run 005 |
+| Power (TT, bench workload) | reported | 75.0 mW, of it 56.5 mW the SRAMs (31.0 mW estimates) | sign-off `power`, run 005 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 005 |
 
 Power and IR drop rest on the locked SRAM power estimates, and paths through
 the SRAMs on their typical-only timing views, so those figures are estimates.
 `runs/README.rst` has the table of runs and a record of each, and
-`doc/verification.rst` the bench, coverage and mutant results.
+`doc/verification.rst` the bench, coverage and mutant results. The flow's own
+final timing (`make final`) agrees with sign-off's to 0.1 ps per mode, clock
+and corner (run 005).
 
 ## Status
 
-The RTL is frozen at commit 8b719ce, and the outline is sized from that
-netlist (11,748 um2 of scan-netlist cells and 15,705 um2 of macros at 56% give
-a core of 262.0 x 187.4 um). A later RTL change needs a reason from a report,
-a review or a failing test. The block signs off at its targets inside that
-outline. Known weaknesses are listed in `doc/verification.rst`: three mutants
-survive in logic that no port-level test can see, and two pieces of code are
-unreachable. The block is about 28% above the planned 50,000 cells (run 000
-explains why). The hand-off views (LEF, Liberty) are not written yet.
+Closed: the RTL is frozen at commit 8b719ce; the outline is frozen at
+266.3 x 191.7 um and is a locked goal; the block signs off at its targets
+inside it (run 005). The hand-off views (GDS, LEF, Liberty at SS, TT and FF,
+netlists, SPEF, func and shift SDC) are built by `make views` from the
+signed-off layout, the text ones are committed in `views/`, and both of their
+checks pass. `doc/release_notes.rst` lists the release.
+
+Open or weak, each with its reason in the named document:
+
+- Two mutants survive in logic that no port-level test can see (the attribute
+  bank select in idle cycles, idle ring reads), and two pieces of code are
+  unreachable (`doc/verification.rst`).
+- Power, IR drop and every path through an SRAM rest on the locked SRAM power
+  estimates and the typical-only fakeram timing views; the SRAMs are empty
+  cells in the GDS (`doc/integration.rst`, SRAM views).
+- The LEF abstract carries no antenna data, because the kit has no antenna
+  rules.
+- The views check compares the func mode only; shift-mode port timing through
+  the views is not compared.
+- In the unit picture, 52,017 of the 69,624 placed cells carry no unit name
+  and are coloured by a vote over their nets; 1,374 stay grey.
+
+The block has 64,586 cells at synthesis against the first estimate of 50,000;
+`doc/plan.rst` (Size) states the planned size at `SPAN_PX` = 6 with its
+breakdown, and run 000 gives the history.
 
 ## How to test
 
@@ -69,8 +101,9 @@ checks, the equivalence check of the placed netlist, the early sign-off on the
 placed DEF, the model's self-test, the floorplan check, the Vt share check, the
 scan shift simulation and the four-state reset check, each own check with its
 failing-input test. It takes about fifteen minutes on this machine.
-`make signoff` rebuilds the design from synthesis to GDS and runs the whole
-sign-off (about 45 minutes). `make place` alone builds the placed design in
+`make signoff` rebuilds the design from synthesis to GDS, builds the views and
+runs the whole sign-off and the project's own checks on the layout (about 35
+minutes on 8 cores with `SIGNOFF_JOBS=8`). `make place` alone builds the placed design in
 about a minute, and `make -f tools/sim.mk tb-run` runs the bench.
 
 ## Tools
