@@ -16,8 +16,8 @@ scripts and committed views are those of ad4fb13.
 The release bar is ``signoff run signoff/tarakihi_olc.toml --release`` on the
 release commit, after ``make signoff`` from a clean clone has rebuilt the
 block from synthesis. It compares the main figures with ``runs/signoff.csv``
-within 2% and fails on any open item. ``runs/README.rst`` records the result
-of that run.
+within 2% and fails on any open item. Its result is recorded after the tag,
+in ``runs/README.rst``.
 
 Views
 =====

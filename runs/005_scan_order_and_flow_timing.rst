@@ -53,7 +53,7 @@ cell and macro area (flow), um2      29,037      28,881      28,657
 SLVT cells                           5,405       7,349       9,292
 SLVT share                           7.00%       9.82%       12.76%
 ``scan_en`` repeaters                1,699       3,684       1,363
-power at TT, bench workload, mW      74.80       POWER_B     75.01
+power at TT, bench workload, mW      74.80       74.72       75.01
 ===================================  ==========  ==========  ==========
 
 The order cost 1.7% more routed wire, as measured when it was added. The
