@@ -9,9 +9,10 @@ Version 1.0 is the first release of ``tarakihi_olc`` as a hard block for the
 display processor's top level. It is tagged ``v1.0`` in the repository. The
 layout, the views and every figure below come from run 005: ``make final gds``
 and the whole sign-off with ``--record`` on commit ad4fb13, which ended with
-SIGNOFF PASS. The release commit adds only documents, the run record and
-``doc/compositor_loop.rpt`` on top of that commit; the RTL, constraints, flow
-scripts and committed views are those of ad4fb13.
+SIGNOFF PASS. The release commit adds documents, the run record,
+``doc/compositor_loop.rpt`` and the ``SIGNOFF_FLAGS`` setting of ``make
+signoff`` on top of that commit; the RTL, constraints, flow scripts and
+committed views are those of ad4fb13.
 
 The release bar is ``signoff run signoff/tarakihi_olc.toml --release`` on the
 release commit, after ``make signoff`` from a clean clone has rebuilt the
