@@ -34,3 +34,22 @@ Run    Commit    Stage reached   Setup WNS (ps)   TNS (ps)   Hold    Overflow  D
                                                                                               sign-off, ``scan_en``
                                                                                               budget; SIGNOFF PASS
 =====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================
+
+Release 1.0
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` from a clean
+clone of the release commit 57bd9e7 (tag ``v1.0``) rebuilt the block from
+synthesis and ran the whole sign-off with the release bars and the project's
+own checks, in 38 minutes on this machine. It ended with::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tarakihi_olc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check found every main figure within 2% of run 005's
+``runs/signoff.csv``. The floorplan and scan check, the equivalence of the
+routed netlist (exit 0) and both view checks passed. The rebuilt text views,
+netlists and SPEF contents equal run 005's byte for byte; the GDS differs from
+run 005's only in its library and structure date records, and the SPEF files
+only in their ``*DATE`` lines.
+

@@ -70,7 +70,10 @@ Closed: the RTL is frozen at commit 8b719ce; the outline is frozen at
 inside it (run 005). The hand-off views (GDS, LEF, Liberty at SS, TT and FF,
 netlists, SPEF, func and shift SDC) are built by `make views` from the
 signed-off layout, the text ones are committed in `views/`, and both of their
-checks pass. `doc/release_notes.rst` lists the release.
+checks pass. Version 1.0 is tagged `v1.0`: `make signoff` with the release
+bars from a clean clone of that commit ended with SIGNOFF PASS and reproduced
+run 005's figures (`runs/README.rst`, Release 1.0). `doc/release_notes.rst`
+lists the release.
 
 Open or weak, each with its reason in the named document:
 
