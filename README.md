@@ -105,8 +105,8 @@ placed DEF, the model's self-test, the floorplan check, the Vt share check, the
 scan shift simulation and the four-state reset check, each own check with its
 failing-input test. It takes about fifteen minutes on this machine.
 `make signoff` rebuilds the design from synthesis to GDS, builds the views and
-runs the whole sign-off and the project's own checks on the layout (about 35
-minutes on 8 cores with `SIGNOFF_JOBS=8`). `make place` alone builds the placed design in
+runs the whole sign-off and the project's own checks on the layout (38
+minutes on this machine with `THREADS=8 SIGNOFF_JOBS=8`, from a clean clone). `make place` alone builds the placed design in
 about a minute, and `make -f tools/sim.mk tb-run` runs the bench.
 
 ## Tools
