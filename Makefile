@@ -317,31 +317,49 @@ views-check-lef-fault: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/final.def scripts
 # output delays, where sign-off takes the late one (strip_ready had 146 ps
 # against 175 ps with the same parasitics), so the flat port slack is timed in
 # OpenROAD as in sign-off.
-$(CHECK_DIR)/flat_%.tsv: $(VIEWS_DIR)/$(DESIGN)_%.spef $(BUILD_DIR)/final.def constraints/func.sdc \
+# Each file is one mode at one corner: flat_MODE_CORNER.tsv.
+check_mode   = $(word 1,$(subst _, ,$(1)))
+check_corner = $(word 2,$(subst _, ,$(1)))
+
+$(CHECK_DIR)/flat_%.tsv: $(VIEWS_SPEF) $(BUILD_DIR)/final.def $(foreach mode,$(VIEWS_MODES),constraints/$(mode).sdc) \
     scripts/check_views_flat.tcl scripts/views_port_slack.tcl
 	@mkdir -p $(CHECK_DIR)
-	CHECK_LIBS="$(VIEWS_LIBS_$*)" CHECK_SPEF=$< CHECK_FLAT_SDC=constraints/func.sdc CHECK_FLAT_SLACK=$@.part \
+	CHECK_LIBS="$(VIEWS_LIBS_$(call check_corner,$*))" CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(call check_corner,$*).spef \
+	  CHECK_FLAT_SDC=constraints/$(call check_mode,$*).sdc CHECK_FLAT_SLACK=$@.part \
 	  $(RUN_OPENROAD) -threads $(THREADS) -exit scripts/check_views_flat.tcl > $(LOG_DIR)/views_flat_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_flat_$*.log; false)
 	mv $@.part $@
 
-# Timing through the views at one corner, against the flat slack
-view_timing = CHECK_CORNER=$(1) CHECK_LIBERTY=$(2) CHECK_LIBS="$(VIEWS_LIBS_$(1))" CHECK_LEF=$(VIEWS_DIR)/$(DESIGN).lef \
-  CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc CHECK_FLAT_SLACK=$(CHECK_DIR)/flat_$(1).tsv CHECK_WORK=$(CHECK_DIR) \
-  $(RUN_LAYOUT) scripts/check_views_timing.tcl > $(3) 2>&1
+# Timing through the views at one corner in one mode, against the flat slack
+# $(1) mode, $(2) corner, $(3) Liberty view, $(4) log
+view_timing = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(3) CHECK_LIBS="$(VIEWS_LIBS_$(2))" CHECK_LEF=$(VIEWS_DIR)/$(DESIGN).lef \
+  CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1).sdc CHECK_FLAT_SLACK=$(CHECK_DIR)/flat_$(1)_$(2).tsv CHECK_WORK=$(CHECK_DIR) \
+  $(RUN_LAYOUT) scripts/check_views_timing.tcl > $(4) 2>&1
 
-views-check-timing: $(VIEWS_TEXT) $(foreach corner,$(VIEWS_CORNERS),$(CHECK_DIR)/flat_$(corner).tsv) \
-    scripts/check_views_timing.tcl scripts/views_port_slack.tcl
-	@status=0; \
-	$(foreach corner,$(VIEWS_CORNERS),\
-	  $(call view_timing,$(corner),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib,$(LOG_DIR)/views_timing_$(corner).log) || status=1; \
-	  grep -E "^Views|Error" $(LOG_DIR)/views_timing_$(corner).log;) \
+# $(1) modes, each at every corner
+views_timing_modes = status=0; \
+	$(foreach mode,$(1),$(foreach corner,$(VIEWS_CORNERS),\
+	  $(call view_timing,$(mode),$(corner),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib,$(LOG_DIR)/views_timing_$(mode)_$(corner).log) || status=1; \
+	  grep -E "^Views|Error" $(LOG_DIR)/views_timing_$(mode)_$(corner).log;)) \
 	exit $$status
 
-views-check-timing-fault: $(VIEWS_TEXT) $(CHECK_DIR)/flat_ss.tsv scripts/check_views_timing.tcl scripts/plant_view_fault.py
+views-check-timing: $(VIEWS_TEXT) $(foreach corner,$(VIEWS_CORNERS),$(CHECK_DIR)/flat_func_$(corner).tsv) \
+    scripts/check_views_timing.tcl scripts/views_port_slack.tcl
+	@$(call views_timing_modes,func)
+
+# The shift mode through the same views. It is a listed miss and stays out of
+# views-check: the views hold the functional arcs, which the flat shift timing
+# turns off with scan_en at 1, so their hold and scan setup slack read lower,
+# and at SS the pix setup slack reads 5.0 ps higher than the flat layout's.
+.PHONY: views-check-timing-shift
+views-check-timing-shift: $(VIEWS_TEXT) $(foreach corner,$(VIEWS_CORNERS),$(CHECK_DIR)/flat_shift_$(corner).tsv) \
+    scripts/check_views_timing.tcl scripts/views_port_slack.tcl
+	@$(call views_timing_modes,shift)
+
+views-check-timing-fault: $(VIEWS_TEXT) $(CHECK_DIR)/flat_func_ss.tsv scripts/check_views_timing.tcl scripts/plant_view_fault.py
 	python3 scripts/plant_view_fault.py liberty $(VIEWS_DIR)/$(DESIGN)_ss.lib $(CHECK_DIR)/fault.lib --pin $(CHECK_FAULT_PIN)
-	@if $(call view_timing,ss,$(CHECK_DIR)/fault.lib,$(CHECK_DIR)/fault_timing.log); then \
+	@if $(call view_timing,func,ss,$(CHECK_DIR)/fault.lib,$(CHECK_DIR)/fault_timing.log); then \
 	  grep -E "^Views" $(CHECK_DIR)/fault_timing.log; echo "timing check passed with a setup arc 40 ps too long"; false; fi
-	grep -E "^Views: ss .* setup .*MISS" $(CHECK_DIR)/fault_timing.log
+	grep -E "^Views: func +ss .* setup .*MISS" $(CHECK_DIR)/fault_timing.log
 
 clean:
 	rm -rf $(BUILD_DIR)

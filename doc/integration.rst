@@ -54,7 +54,11 @@ sums.
 ``make views-check`` runs inside ``make signoff``. It compares the LEF's pins
 with the routed DEF and with the edge rules, and the port slack through each
 Liberty view with the flat slack of the routed netlist, port group by port
-group, within 5 ps.
+group, within 5 ps in the func mode. The shift mode through the views does
+not meet that rule: the views read hold up to 75 ps lower than the flat
+layout in shift, because each view keeps the functional arcs, and pix setup
+at SS 5.0 ps higher (``views/README.rst``, Shift mode through the views).
+Time shift at the top with that in mind.
 
 Outline and pins
 ================

@@ -2,6 +2,7 @@
 source scripts/views_port_slack.tcl
 
 set liberty $::env(CHECK_LIBERTY)
+set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set tolerance $::env(CHECK_TOLERANCE_PS)
 
@@ -48,7 +49,7 @@ link_design wrapper
 set ::SIGNOFF_CORNER $corner
 read_sdc $::env(CHECK_SDC)
 
-set view_slack $::env(CHECK_WORK)/view_$corner.tsv
+set view_slack $::env(CHECK_WORK)/view_${mode}_$corner.tsv
 write_port_slack $view_slack
 
 # Comparison
@@ -65,7 +66,7 @@ proc read_slack {file} {
 set flat [read_slack $::env(CHECK_FLAT_SLACK)]
 set view [read_slack $view_slack]
 set misses 0
-puts [format "Views: %-6s %-6s %-5s %9s %9s %7s" corner group check flat view gap]
+puts [format "Views: %-5s %-6s %-6s %-5s %9s %9s %7s" mode corner group check flat view gap]
 foreach {group patterns} $port_groups {
   foreach side {max min} check {setup hold} {
     if {![dict exists $flat $group $side] || ![dict exists $view $group $side]} {
@@ -79,11 +80,11 @@ foreach {group patterns} $port_groups {
       set verdict MISS
       incr misses
     }
-    puts [format "Views: %-6s %-6s %-5s %9.2f %9.2f %7.2f %s" $corner $group $check $flat_slack $view_slack $gap $verdict]
+    puts [format "Views: %-5s %-6s %-6s %-5s %9.2f %9.2f %7.2f %s" $mode $corner $group $check $flat_slack $view_slack $gap $verdict]
   }
 }
 if {$misses} {
-  puts "Views: $misses checks of the port groups differ from the flat layout by more than $tolerance ps at $corner"
+  puts "Views: $misses checks of the port groups differ from the flat layout by more than $tolerance ps in $mode at $corner"
   exit 1
 }
-puts "Views: every port group within $tolerance ps of the flat layout at $corner"
+puts "Views: every port group within $tolerance ps of the flat layout in $mode at $corner"

@@ -85,8 +85,10 @@ Open or weak, each with its reason in the named document:
   cells in the GDS (`doc/integration.rst`, SRAM views).
 - The LEF abstract carries no antenna data, because the kit has no antenna
   rules.
-- The views check compares the func mode only; shift-mode port timing through
-  the views is not compared.
+- The views check compares the func mode. The shift mode through the views
+  (`make views-check-timing-shift`) fails and is a listed miss: hold reads up
+  to 75 ps pessimistic, because each view keeps the functional arcs, and pix
+  setup at SS 5.01 ps optimistic, against the 5 ps rule (`views/README.rst`).
 - In the unit picture, 52,017 of the 69,624 placed cells carry no unit name
   and are coloured by a vote over their nets; 1,374 stay grey.
 
