@@ -17,11 +17,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Drivers and loads
+# The same in every mode and constraint file, from what sits at each edge (the interface's port table): BUFx4 drives
+# every input; the abutting warp stage loads each east output with 5 fF; s_axis_tready sees 10 fF of wire towards
+# the render fabric across the die.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [get_ports s_axis_tready]
-set_load 5 [get_ports strip_ready]
-set_load 4 [get_ports {pix_data* pix_valid pix_first pix_last pix_strip* pix_overflow pix_culled*}]
-set_load 5 [get_ports scan_out*]
+set_load 5 [get_ports {strip_ready scan_out* pix_data* pix_valid pix_first pix_last pix_strip* pix_overflow pix_culled*}]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

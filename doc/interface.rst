@@ -20,7 +20,7 @@ every port has 3 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 5 7 9 35 22
+   :widths: 18 5 7 9 25 18 18
 
    * - port
      - dir
@@ -28,91 +28,128 @@ every port has 3 ns.
      - clock
      - registered where
      - budget
+     - load or driver
    * - ``s_axis_tdata``, ``s_axis_tlast``
      - in
      - 128, 1
      - ``clk_fab``
      - FIFO entry, written on ``tvalid`` and ``tready``
      - input 1.1 ns
+     - driven by BUFx4: fabric repeater
    * - ``s_axis_tvalid``
      - in
      - 1
      - ``clk_fab``
      - FIFO write pointer and entry enables
      - input 1.1 ns
+     - driven by BUFx4: fabric repeater
    * - ``s_axis_tready``
      - out
      - 1
      - ``clk_fab``
      - FIFO write side
-     - output 1.2 ns, 10 fF
+     - output 1.2 ns
+     - 10 fF: wire to the fabric side
    * - ``pose_valid``, ``pose_*``
      - in
      - 1, 5 x 16
      - ``clk_core``
      - pose register, enabled by ``pose_valid``
      - input 550 ps
+     - driven by BUFx4: sensor-fusion repeater
    * - ``strip_req``
      - in
      - 1
      - ``clk_core``
      - acceptance flop and ``strip_ready`` next state
      - input 450 ps
+     - driven by BUFx4: east neighbour
    * - ``strip_index``
      - in
      - 9
      - ``clk_core``
      - index register, enabled on acceptance
      - input 450 ps
+     - driven by BUFx4: east neighbour
    * - ``strip_ready``
      - out
      - 1
      - ``clk_core``
      - strip control
-     - output 500 ps, 5 fF
+     - output 500 ps
+     - 5 fF: warp stage abuts
    * - ``pix_data``, ``pix_valid``, ``pix_first``, ``pix_last``,
        ``pix_strip``, ``pix_overflow``, ``pix_culled``
      - out
      - 256, 1, 1, 1, 9, 1, 9
      - ``clk_core``
      - output register of the two-entry skid buffer
-     - output 400 ps, 4 fF
+     - output 400 ps
+     - 5 fF: warp stage abuts
    * - ``pix_ready``
      - in
      - 1
      - ``clk_core``
      - output register load enable and the next state of the valid flops
      - input 400 ps
+     - driven by BUFx4: warp stage abuts
    * - ``scan_en``
      - in
      - 1
      - both
      - scan flop selects, clock gate test enables
      - input 500 ps
+     - driven by BUFx4: test control
    * - ``scan_in[29:0]``, ``scan_out[29:0]``
      - in, out
      - 30
      - ``clk_core``
      - first and last flop of each chain
      - 500 ps
+     - in: driven by BUFx4; out: 5 fF, east neighbour
    * - ``scan_in[31:30]``, ``scan_out[31:30]``
      - in, out
      - 2
      - ``clk_fab``
      - first and last flop of each chain
      - 500 ps
+     - in: driven by BUFx4; out: 5 fF, east neighbour
    * - ``rst_core_n``, ``rst_fab_n``
      - in
      - 1
      - async
      - first stage of each two-flop reset synchronizer
      - at most 1 ns to the synchronizers
+     - driven by BUFx4: reset tree
    * - ``clk_core``, ``clk_fab``
      - in
      - 1
      -
      - clock tree roots
      -
+     - driven by BUFx4 in sign-off, none in the views
+
+A port's load and driver are those of what sits at its edge, and they are the
+same in every mode and in every constraint file: the flow's, both sign-off
+modes and both hand-off files. BUFx4 stands for ``BUFx4_ASAP7_75t_L``.
+
+* East outputs (``pix_*``, ``strip_ready``, ``scan_out``): 5 fF. The warp
+  stage abuts the east edge and registers what it takes at its pins, as this
+  block does, so each output sees one register or buffer input (about 0.6 fF)
+  and at most about 23 um of M4 at the kit's 0.19 fF/um.
+* ``s_axis_tready``: 10 fF. The render fabric is across the die, so the top
+  level repeats the net; the block sees the wire to the first repeater, about
+  50 um of M4 or M5, and that repeater's input.
+* Inputs: driven by BUFx4, the register or repeater at the far end of each
+  net (the fabric's and the sensor-fusion block's repeaters on the west, the
+  warp stage on the east, the top's test control and reset trees). A weaker
+  driver at the top level spends part of the budget.
+* ``clk_core``, ``clk_fab``: the top's clock tree drives them. Sign-off
+  gives them a BUFx4 as well, so that the tree's root sees a real slew. The
+  Liberty views are written with no driver on them, because the timing model
+  would count its delay into every arc; each view's arcs start at the clock
+  pin, and the port budgets, which count from the registers' mean clock
+  arrival, are the same either way.
 
 Ingress stream
 ==============
