@@ -146,13 +146,13 @@ PICTURE_UNITS       ?= doc/layout_units.png
 PICTURE_UNITS_STAGE ?= 3_3_place
 
 # Hand-off views
-# One Liberty view and one SPEF per corner. Obstructions are kept on the
-# signal layers only. The via resistances, in ohms per cut, are those that
-# sign-off sets before its extraction.
+# One Liberty view per mode and corner, each written with that mode's sign-off
+# constraints, and one SPEF per corner. Obstructions are kept on the signal
+# layers only. The via resistances, in ohms per cut, are those that sign-off
+# sets before its extraction.
 VIEWS_CORNERS        ?= ss tt ff
 VIEWS_OBS_LAYERS     ?= M1 M2 M3 M4 M5 M6 M7
 VIEWS_CUT_RESISTANCE ?= V0 0.0 $(VIA_RESISTANCE)
-VIEWS_MODEL_SDC      ?= constraints/func.sdc
 VIEWS_MODES          ?= func shift
 # Early and late derates of the constraints, applied to the clock-to-output arcs
 VIEWS_OUTPUT_DERATE  ?= 0.95 1.05

@@ -1,38 +1,44 @@
-# Liberty view of the signed-off layout at one corner
+# Liberty view of the signed-off layout in one mode at one corner
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(BUILD_DIR)/final.odb
 
 set views $::env(VIEWS_DIR)
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set design $::env(DESIGN)
 
 # One corner per session, because with several loaded every view would take
-# the slow clock-to-output.
+# the slow clock-to-output. The sequential cells come from the clock gates'
+# timing copies, so that the registers behind the gates stay clocked where
+# the mode holds scan_en at 1.
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
 read_spef $views/${design}_$corner.spef
 
 # Constraints
-# No port gets a driving cell. On a clock port its delay would be counted into
-# every arc, and the other arcs are tables over the input slew anyway. scan_en
-# is left free so that the view keeps its arcs for shift.
-set input [open $::env(VIEWS_MODEL_SDC)]
+# The mode's sign-off constraints, scan_en held as the mode holds it, without
+# the driving cells: on a clock port the driver's delay would be counted into
+# every arc, and the other arcs are tables over the input slew anyway.
+set input [open constraints/$mode.sdc]
 set text [read $input]
 close $input
-set sdc $views/model_$corner.sdc
+set sdc $views/model_${mode}_$corner.sdc
 set output [open $sdc w]
 foreach line [split $text \n] {
-  if {[regexp {^\s*(set_driving_cell|set_case_analysis)\s} $line]} continue
+  if {[regexp {^\s*set_driving_cell\s} $line]} continue
   puts $output $line
 }
 close $output
 set ::clock_tree_built 1
 read_sdc $sdc
+# The constraints ask for clock arrivals, after which a net keeps its reduced
+# model, so the parasitics are read again once the loads are set.
+read_spef $views/${design}_$corner.spef
 
 # Timing model
-set model $views/model_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $model
+set model $views/model_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $model
 set input [open $model]
 set lines [split [string trimright [read $input] \n] \n]
 close $input
@@ -42,8 +48,9 @@ close $input
 # derate, so the output delays are scaled by it: early for the arcs that hold
 # the early times (those with an sdf_cond), late for the others.
 lassign $::env(VIEWS_OUTPUT_DERATE) early_derate late_derate
-set output [open $views/${design}_$corner.lib w]
+set output [open $views/${design}_${mode}_$corner.lib w]
 puts $output "/* $::env(VIEWS_HEADER) */"
+puts $output "/* $design in $mode mode at [string toupper $corner], timed with constraints/$mode.sdc. */"
 set is_output 0
 set in_delay 0
 set scaled 0
@@ -80,7 +87,7 @@ file delete $model $sdc
 # Clock arrival at the registers
 # The port budgets count from the mean clock arrival at the registers. The
 # register nearest that mean stands for it, with its early and late arrival.
-set output [open $views/clock_arrival_$corner.tsv w]
+set output [open $views/clock_arrival_${mode}_$corner.tsv w]
 foreach clock [lmap object [all_clocks] {get_name $object}] {
   set reference [lindex [at_mean_arrival $clock] end]
   with_output_to_variable report {report_arrival -digits 3 $reference}
@@ -89,6 +96,6 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
   }
   set mean [format %.3f [mean_clock_arrival $clock]]
   puts $output [join [list $clock $mean $early $late [get_full_name $reference]] \t]
-  puts "Views: $corner $clock mean $mean, early $early, late $late at [get_full_name $reference]"
+  puts "Views: $mode $corner $clock mean $mean, early $early, late $late at [get_full_name $reference]"
 }
 close $output
