@@ -66,16 +66,28 @@ committed = "views/tarakihi_olc.lef"
 built = "build/tarakihi_olc/views/tarakihi_olc.lef"
 
 [[rebuilt]]
-committed = "views/tarakihi_olc_ss.lib"
-built = "build/tarakihi_olc/views/tarakihi_olc_ss.lib"
+committed = "views/tarakihi_olc_func_ss.lib"
+built = "build/tarakihi_olc/views/tarakihi_olc_func_ss.lib"
 
 [[rebuilt]]
-committed = "views/tarakihi_olc_tt.lib"
-built = "build/tarakihi_olc/views/tarakihi_olc_tt.lib"
+committed = "views/tarakihi_olc_shift_ss.lib"
+built = "build/tarakihi_olc/views/tarakihi_olc_shift_ss.lib"
 
 [[rebuilt]]
-committed = "views/tarakihi_olc_ff.lib"
-built = "build/tarakihi_olc/views/tarakihi_olc_ff.lib"
+committed = "views/tarakihi_olc_func_tt.lib"
+built = "build/tarakihi_olc/views/tarakihi_olc_func_tt.lib"
+
+[[rebuilt]]
+committed = "views/tarakihi_olc_shift_tt.lib"
+built = "build/tarakihi_olc/views/tarakihi_olc_shift_tt.lib"
+
+[[rebuilt]]
+committed = "views/tarakihi_olc_func_ff.lib"
+built = "build/tarakihi_olc/views/tarakihi_olc_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/tarakihi_olc_shift_ff.lib"
+built = "build/tarakihi_olc/views/tarakihi_olc_shift_ff.lib"
 
 [[rebuilt]]
 committed = "views/tarakihi_olc_func.sdc"

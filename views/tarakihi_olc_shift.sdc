@@ -16,12 +16,13 @@ set_clock_uncertainty -hold 10 [get_clocks clk_fab]
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
+# The same in every mode and constraint file, from what sits at each edge (the interface's port table): BUFx4 drives
+# every input; the abutting warp stage loads each east output with 5 fF; s_axis_tready sees 10 fF of wire towards
+# the render fabric across the die.
 # The clock ports have no driving cell, because the views' clock arcs begin at the pins.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [get_ports s_axis_tready]
-set_load 5 [get_ports strip_ready]
-set_load 5 [get_ports {pix_data* pix_valid pix_first pix_last pix_strip* pix_overflow pix_culled*}]
-set_load 5 [get_ports scan_out*]
+set_load 5 [get_ports {strip_ready scan_out* pix_data* pix_valid pix_first pix_last pix_strip* pix_overflow pix_culled*}]
 
 # Derates
 # The views carry the block's own on-chip variation, so no derate is set here.
@@ -34,16 +35,17 @@ set_propagated_clock [get_clocks {clk_core clk_fab}]
 # Port budgets count from the mean clock arrival at the block's registers.
 # Sign-off takes the late arrival of the register nearest that mean for every
 # setup check and its early arrival for every hold check, so each domain has
-# two virtual clocks (ps, measured on the signed-off layout). SIGNOFF_CORNER
+# two virtual clocks (ps, measured on the signed-off layout in this mode, in
+# the session that wrote the mode's Liberty view at that corner). SIGNOFF_CORNER
 # chooses the corner, and SS is taken when it is unset.
 set corner ss
 if {[info exists ::SIGNOFF_CORNER]} {
   set corner [string tolower $::SIGNOFF_CORNER]
 }
 set register_arrival [dict get {
-  ss {clk_core {228.388 268.845} clk_fab {106.024 132.416}}
-  tt {clk_core {171.630 201.449} clk_fab {79.815 98.064}}
-  ff {clk_core {140.402 162.913} clk_fab {65.218 79.582}}
+  ss {clk_core {234.027 280.053} clk_fab {109.708 136.519}}
+  tt {clk_core {178.872 208.930} clk_fab {82.327 101.038}}
+  ff {clk_core {146.354 170.879} clk_fab {67.545 82.301}}
 } $corner]
 create_clock -name clk_core_early -period 10000
 set_clock_uncertainty -setup 30 [get_clocks clk_core_early]
