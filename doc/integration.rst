@@ -9,8 +9,8 @@ edge) and the warp stage, which abuts it on the east. Field formats and the
 arithmetic are in the Tarakihi-OLC specification, and cycle-level port
 behaviour in the Tarakihi-OLC interface.
 
-The figures below come from run 005, the layout that signed off (commit
-ad4fb13). The last
+The figures below come from run 006, the layout that signed off (layout from
+commit 77006d6, whole sign-off on commit fbba3dc). The last
 section says which report each of them comes from, so that the tables can be
 refreshed after the next layout.
 
@@ -19,11 +19,10 @@ Hand-off views
 
 ``make views`` builds every view of the signed-off layout into
 ``build/tarakihi_olc/views/``. The text views that the top level reads (the
-LEF, the three Liberty files and the two SDC files) are committed in
-``views/``, where their own notes explain the timing model and the virtual
-clocks of the port constraints. The GDS, the netlists and the SPEF files are
-built but not committed, and the release notes give their sizes and SHA-256
-sums.
+LEF, six Liberty files and two SDC files) are committed in ``views/``, where
+their own notes explain the timing model and the virtual clocks of the port
+constraints. The GDS, the netlists and the SPEF files are built but not
+committed, and the release notes give their sizes and SHA-256 sums.
 
 .. list-table::
    :header-rows: 1
@@ -37,28 +36,48 @@ sums.
      - abstract with the signal pins on M4 along the west and east edges,
        VDD and VSS on M8 and M9, and M1 to M7 obstructed over the outline
    * - Liberty
-     - timing model at SS, TT and FF, one corner per session, carrying the
-       block's 5% on-chip variation
+     - timing model of each mode (func, shift) at SS, TT and FF, one mode and
+       one corner per session, with ``scan_en`` held as the mode holds it and
+       the block's 5% on-chip variation
    * - Verilog netlist
      - routed and scan-stitched, with and without the tap and fill cells
    * - SPEF
      - extracted parasitics of the routed block, one file per corner
    * - SDC
-     - ``func`` and ``shift`` port constraints with the budgets below and the
-       reason of every exception
+     - ``func`` and ``shift`` port constraints with the budgets below, the
+       register arrivals measured in that mode and the reason of every
+       exception
    * - path report
      - the worst ``compositor_loop`` path at SS with every stage, its derate
-       and the clock arrivals (``doc/compositor_loop.rpt``, +147.7 ps of
-       slack), beside the bench's rate of one composite per cycle
+       and the clock arrivals (``doc/compositor_loop.rpt``), beside the
+       bench's rate of one composite per cycle
+
+Each top-level scenario reads the view of its own mode and corner with that
+mode's SDC, and sets ``SIGNOFF_CORNER`` to the corner first:
+
+=============================  ==============================  ==========================
+top-level scenario             Liberty view                    port constraints
+=============================  ==============================  ==========================
+func, setup at SS              ``tarakihi_olc_func_ss.lib``    ``tarakihi_olc_func.sdc``
+func, hold at FF               ``tarakihi_olc_func_ff.lib``    ``tarakihi_olc_func.sdc``
+func, power and IR at TT       ``tarakihi_olc_func_tt.lib``    ``tarakihi_olc_func.sdc``
+shift, setup at SS             ``tarakihi_olc_shift_ss.lib``   ``tarakihi_olc_shift.sdc``
+shift, hold at FF              ``tarakihi_olc_shift_ff.lib``   ``tarakihi_olc_shift.sdc``
+shift at TT                    ``tarakihi_olc_shift_tt.lib``   ``tarakihi_olc_shift.sdc``
+=============================  ==============================  ==========================
+
+``scan_en`` is a constant in both views, so neither has an arc on it. Its
+change between shift and capture is timed inside the block against the
+3,000 ps shift budget within the 10 ns test period (see Scan), and the top
+level brings it to the pin within that budget.
 
 ``make views-check`` runs inside ``make signoff``. It compares the LEF's pins
 with the routed DEF and with the edge rules, and the port slack through each
-Liberty view with the flat slack of the routed netlist, port group by port
-group, within 5 ps in the func mode. The shift mode through the views does
-not meet that rule: the views read hold up to 75 ps lower than the flat
-layout in shift, because each view keeps the functional arcs, and pix setup
-at SS 5.0 ps higher (``views/README.rst``, Shift mode through the views).
-Time shift at the top with that in mind.
+mode's Liberty views with the flat slack of the routed netlist in the same
+mode, port group by port group, setup and hold, at SS, TT and FF, within
+5 ps. In run 006 every one of the 60 comparisons passed, the largest gap
+being 3.6 ps (``pose`` hold at SS, in both modes), and a view with one setup
+arc 40 ps too long failed in each mode (``views/README.rst``, Checks).
 
 Outline and pins
 ================
@@ -125,8 +144,8 @@ path between its ports.
        ``pix_strip``, ``pix_overflow``, ``pix_culled``
      - east
      - ``clk_core``
-     - output 400 ps, 4 fF
-     - 3 ns, 5 fF
+     - output 400 ps, 5 fF
+     - 3 ns
    * - ``pix_ready``
      - east
      - ``clk_core``
@@ -153,8 +172,12 @@ path between its ports.
      - at most 1 ns from the pin to the synchronizers, no hold check
      - same
 
-The constraints drive every input from a ``BUFx4_ASAP7_75t_L``. A weaker
-driver at the top level spends part of the budget.
+A load or driver does not change with the mode: the constraints drive every
+input from a ``BUFx4_ASAP7_75t_L`` and load each east output with 5 fF and
+``s_axis_tready`` with 10 fF, in the flow, in both sign-off modes and in both
+hand-off SDC files, as the interface's port table gives them with their
+reasons. A weaker driver or a larger load at the top level spends part of the
+budget.
 
 Clocks
 ======
@@ -171,12 +194,12 @@ The top level must balance its tree so that the neighbours' flops see the
 clock together with the block's port registers. In other words, the block's
 clock pin must be reached earlier by the block's insertion delay. The table
 gives the insertion delay from the clock pin to the register clock pins, from
-the flow's final clock report of run 005 (one OpenROAD session a corner on the
+the flow's final clock report of run 006 (one OpenROAD session a corner on the
 extracted layout, as sign-off times it), and the mean arrival at the port
 registers and their spread that sign-off measured on the same layout, which is
 what the budgets count from. The two agree to 0.1 ps on the means.
 
-.. list-table:: Clock insertion delay and skew (ps), run 005
+.. list-table:: Clock insertion delay and skew (ps), run 006
    :header-rows: 1
 
    * - clock
@@ -189,55 +212,55 @@ what the budgets count from. The two agree to 0.1 ps on the means.
      - sign-off port skew
    * - ``clk_core``
      - SS
-     - 242.9
-     - 258.2
-     - 276.6
-     - 33.7
-     - 258.2
-     - 18.4
+     - 251.2
+     - 266.4
+     - 280.1
+     - 28.9
+     - 266.4
+     - 11.1
    * - ``clk_core``
      - TT
-     - 180.8
-     - 193.0
-     - 207.8
-     - 26.9
-     - 193.0
-     - 14.7
+     - 187.2
+     - 200.3
+     - 210.3
+     - 23.1
+     - 200.3
+     - 8.4
    * - ``clk_core``
      - FF
-     - 145.3
-     - 156.2
-     - 169.5
-     - 24.2
-     - 156.2
-     - 13.3
+     - 151.3
+     - 163.1
+     - 172.4
+     - 21.1
+     - 163.1
+     - 7.2
    * - ``clk_fab``
      - SS
      - 132.8
-     - 134.8
-     - 139.4
-     - 6.6
-     - 134.8
-     - 4.6
+     - 137.5
+     - 143.6
+     - 10.9
+     - 137.5
+     - 6.1
    * - ``clk_fab``
      - TT
      - 96.6
-     - 99.2
-     - 102.9
-     - 6.3
-     - 99.2
-     - 3.6
+     - 101.2
+     - 106.3
+     - 9.6
+     - 101.2
+     - 5.1
    * - ``clk_fab``
      - FF
-     - 76.1
-     - 79.3
-     - 82.8
-     - 6.7
-     - 79.3
-     - 3.5
+     - 76.8
+     - 81.5
+     - 85.9
+     - 9.1
+     - 81.5
+     - 4.7
 
-The port registers are 414 flops on ``clk_core`` and 1,034 on ``clk_fab``.
-The worst register clock slew at TT is 34.2 ps by sign-off. The Liberty views
+The port registers are 419 flops on ``clk_core`` and 1,034 on ``clk_fab``.
+The worst register clock slew at TT is 32.4 ps by sign-off. The Liberty views
 carry the same insertion delay as their clock tree paths.
 
 Resets
@@ -291,13 +314,16 @@ The block has 32 full-scan chains, and chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. Each chain stays in one clock domain, so no lockup latches are
 needed and both domains can shift at once. With ``scan_en`` high, every scan
 flop takes its scan input and every clock gate is held open. Both clocks shift
-at 100 MHz, and the longest chain loads in 5.47 us.
+at 100 MHz, and the longest chain loads in 5.47 us. ``scan_en`` changes only
+between shift and capture: the block times its paths against 3,000 ps after
+the mean register arrival of each domain, within one 10 ns test period, and
+the Liberty views hold it constant (Hand-off views).
 
 The kit's scan flop (``SDFH``) has only an inverting output, so every stage of
 a chain inverts. A chain of odd length returns its input inverted, and one of
 even length returns it true.
 
-.. list-table:: Scan chains (flow scan chain report, run 005)
+.. list-table:: Scan chains (flow scan chain report, run 006)
    :header-rows: 1
    :widths: 45 15 12 28
 
@@ -322,7 +348,7 @@ The chain lengths and the flop order can change with every layout, because the
 chains are stitched by placement and then ordered along the clock tree, so
 that consecutive flops share a leaf net where they can. The test program must
 take them from the scan chain report of the released layout. The scan shift
-simulation of run 005 passed a pattern through all 32 chains of the routed
+simulation of run 006 passed a pattern through all 32 chains of the routed
 netlist.
 
 Power
@@ -333,29 +359,29 @@ the testbench, 7,536 ns with ``clk_core`` at 1.0 GHz and ``clk_fab`` at
 400 MHz). The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
-.. list-table:: Power at TT, bench workload (sign-off, run 005)
+.. list-table:: Power at TT, bench workload (sign-off, run 006)
    :header-rows: 1
 
    * - part
      - mW
    * - clock network (buffers and gates)
-     - 7.3
+     - 7.5
    * - registers
      - 6.0
    * - other logic
-     - 5.2
+     - 4.9
    * - SRAM macros, fakeram views
      - 25.5
    * - SRAM macros, estimates
      - 31.0
    * - total
-     - 75.0
+     - 74.9
 
 The SRAM estimates are 5 mW per ``fakeram7_256x256``, 3 mW per
 ``fakeram_256x128`` or ``fakeram7_64x256`` and 2 mW per ``fakeram_256x64``.
 Sign-off adds them to what the fakeram views themselves report (about 2.8 mW
 per macro). If the estimates alone are to stand for the memories, the block
-takes 49.5 mW. Either way the SRAM share is an estimate.
+takes 49.4 mW. Either way the SRAM share is an estimate.
 
 Power grid and IR drop
 ======================
@@ -366,9 +392,10 @@ shape of both nets, because the analysis feeds all of them.
 
 Static IR drop inside the block is held to the specification's 3% of the
 supply per rail, counted from the M9 pins. Sign-off analysed it at TT with an
-ideal supply at every M9 shape and the power above. The worst drop in run 005
-was 0.66% (4.64 mV) on VDD at (198.2, 111.5) um and 0.58% (4.07 mV) on VSS at
-(113.7, 102.6) um, both at SRAM clock feed buffers in the core. The drop of the chip's grid down to the M9 pins
+ideal supply at every M9 shape and the power above. The worst drop in run 006
+was 0.61% (4.29 mV) on VDD at (80.1, 168.7) um and 0.57% (4.0 mV) on VSS at
+(80.1, 23.4) um, both at the attribute memories' pins
+(``u_frames.g_bank[0].u_attr`` and ``g_bank[1].u_attr``). The drop of the chip's grid down to the M9 pins
 comes on top of the block's own, so the top level must hold its share to what
 remains of the chip's budget after the 3% granted to the block.
 

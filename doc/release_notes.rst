@@ -2,11 +2,182 @@
 Tarakihi-OLC release notes
 ===========================
 
+Version 1.1
+===========
+
+Version 1.1 hands the top level a timing model of each mode and a single load
+and driver per port. The layout, the views and every figure below come from
+run 006: ``make final gds`` on commit 77006d6 and ``make signoff`` with
+``--record`` on commit fbba3dc, which ended with SIGNOFF PASS. The release
+commit adds documents and the run record on top of fbba3dc; the RTL, the
+floorplan, the outline and the locked limits are those of version 1.0, and
+version 1.0 stays buildable from its commit, 57bd9e7. The release bar is the
+same as for 1.0: ``make signoff`` with ``SIGNOFF_FLAGS=--release`` from a
+clean clone of the release commit, recorded in a later commit in
+``runs/README.rst`` (Release 1.1).
+
+What changed, and why
+---------------------
+
+* One load and one driver per port. Version 1.0 gave the ``pix_*`` outputs
+  4 fF in func and in the flow but 5 fF in shift. Each output now has the load
+  of what sits at its edge, 5 fF on the east outputs (the abutting warp
+  stage) and 10 fF on ``s_axis_tready`` (wire towards the render fabric), and
+  every input a BUFx4 driver, the same in the flow SDC, both sign-off modes
+  and both hand-off SDCs; the interface's port table gives each figure with
+  its reason. On run 005's layout this moved only the ``pix_*`` outputs in
+  func (setup at SS -6.0 ps, hold +4.6 ps).
+* Liberty views per mode. Six views (func and shift at SS, TT and FF) replace
+  the three of 1.0, each written in a session of its own with one corner and
+  that mode's sign-off constraints, ``scan_en`` held as the mode holds it, no
+  driving cell, and the clock gates' timing copies, so that the registers
+  behind the gates stay clocked in shift. Each mode's SDC carries the
+  register arrivals measured in that mode. Neither view has an arc on
+  ``scan_en``.
+* The views check in both modes. ``make views-check`` compares every port
+  group, setup and hold, at each corner, in func and in shift, with the flat
+  timing of the same mode, within 5 ps; the planted arc is run on a func and
+  a shift view. The 5.01 ps ``pix`` gap of 1.0 was a fault of the flat shift
+  reference: without the clock gates' timing copies the timer stopped the
+  clock at every gate with ``scan_en`` at 1, so the budgets counted from an
+  ungated register whose late arrival was 3.1 ps after sign-off's reference
+  (``views/README.rst``). The check now passes in both modes.
+* Rebuilt from synthesis: the new flow SDC load changed the netlist, so every
+  layout figure below is new (run 006).
+
+Views of 1.1
+------------
+
+``make views`` writes the sums below to ``manifest.txt``; they are those of
+run 006's build. The text views are committed in ``views/``. The GDS and the
+SPEF files hold the date they were written in their headers, so a rebuild
+gives them other sums; their content is otherwise that of the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - file
+     - bytes
+     - SHA-256
+   * - ``tarakihi_olc.lef``
+     - 93,291
+     - ``98f10e777de55a16c76bc59dd62476dda0b22a64259140b809dce4f3244d76ec``
+   * - ``tarakihi_olc_func_ss.lib``
+     - 1,524,073
+     - ``a064c11ef3001029aaf126361cb28dc7bf55d92c374cccd0c889092ef1a0e14d``
+   * - ``tarakihi_olc_func_tt.lib``
+     - 1,589,250
+     - ``d535bf23de87341d3375fcd937c9d05f7d073a332e286a6585edc4728750e693``
+   * - ``tarakihi_olc_func_ff.lib``
+     - 1,576,762
+     - ``43176fb5c95bf0b7a4a500e8ff93c8fd9af8b2c4335bcb7667c633cf538099ba``
+   * - ``tarakihi_olc_shift_ss.lib``
+     - 1,524,076
+     - ``476172e2610c15a39070e19a5012101fbb51c2e4cad27fd9fe1aa81d2a9834c7``
+   * - ``tarakihi_olc_shift_tt.lib``
+     - 1,589,253
+     - ``1bca8913bea564c9ae38832901612ea54c35a5e2f07563372b131eddafd4e216``
+   * - ``tarakihi_olc_shift_ff.lib``
+     - 1,576,773
+     - ``4e1ffb9c60410701b79c2ad4be8a54dfa020cb673bca4efff8df2e207a9b62f2``
+   * - ``tarakihi_olc_func.sdc``
+     - 9,288
+     - ``9b2fd7052ec4baa2a7de64cab2ce8d5ed3c1bd506f7792bb22ea51c23e445484``
+   * - ``tarakihi_olc_shift.sdc``
+     - 8,580
+     - ``5b719beebf5aa3dc6cbbec535c47037a1de205cdeda48c9e4331e3b69b09610a``
+   * - ``tarakihi_olc.gds`` (built)
+     - 127,680,356
+     - ``2e84e0868796a0fd075c24425c43cba1086f0500fc9f188ae85cf3dcbf6b142c``
+   * - ``tarakihi_olc.v`` (built)
+     - 9,787,069
+     - ``289e319cb7152546b2d9a683ef04c7553b55c6f7fa73a39a9a7198ff83b26c86``
+   * - ``tarakihi_olc_physical.v`` (built)
+     - 41,666,685
+     - ``f19cf369280f46cb37515b5422c9092e2efc279475decaa5158968b32c6cad7c``
+   * - ``tarakihi_olc_ss.spef`` (built)
+     - 134,543,398
+     - ``6c3ffbe3686a84511e5e5ad12ac599c7cc58a92e3437b1ccb827813a9659ff9a``
+   * - ``tarakihi_olc_tt.spef`` (built)
+     - 134,543,398
+     - ``2c7a3faf6f1aa5534ddc56107145d0dc6662cab8c53c1b8669d3fe10b5d42a0f``
+   * - ``tarakihi_olc_ff.spef`` (built)
+     - 134,543,398
+     - ``326ff6c0041cec7addeb7cb940206391f2bb4133487569f5060b2ba7c7a34d35``
+
+The three SPEF files hold the same extraction and differ only in their date
+lines. ``tarakihi_olc.v`` is the routed, scan-stitched netlist without tap
+and fill cells, ``tarakihi_olc_physical.v`` the same with them.
+``views/README.rst`` says which view each top-level scenario reads.
+
+Checks of the views, run 006 (``make views-check``, inside ``make signoff``):
+
+* The LEF's 571 signal pins agree with the routed DEF (west 249, east 322),
+  VDD and VSS on M8 and M9; a copy with ``pose_valid`` on the north edge
+  fails.
+* In func and in shift, at SS, TT and FF, every port group's setup and hold
+  slack through the views is within 5 ps of the flat layout's: 60 of 60
+  comparisons, largest gap 3.58 ps (``pose`` hold at SS). A func and a shift
+  view with one ``pose_valid`` setup arc 40 ps too long each fail by
+  38.89 ps.
+
+Figures of 1.1
+--------------
+
+All from run 006 (sign-off unless another check is named).
+
+================================  ====================================
+Figure                            value
+================================  ====================================
+setup slack, worst (func, SS)     +48.8 ps (clk_core)
+compositor loop (func, SS)        +80.8 ps
+setup slack, shift (SS)           +677.0 ps
+hold slack, worst (FF)            +8.7 ps
+compositor rate (bench ``rate``)  1.00 cycle per extra composite
+bench strip (``workload``)        6,343 cycles (at most 8,000)
+die                               266.3 x 191.7 um, 51,055 um2
+synthesized / placed cells        64,831 / 73,067
+utilization                       58.4%
+clock skew / pin slew (TT)        28.9 ps / 32.4 ps
+port skew (SS)                    11.1 ps
+static IR drop VDD / VSS          0.61% / 0.57%
+power at TT, bench workload       74.9 mW (56.5 mW SRAMs)
+DRC / LVS                         pass / pass
+equivalence, routed netlist       exit 0 (``make equivalence-final``)
+SLVT share                        10.90% (``make vt-check``)
+scan                              32 chains pass (``make scan-shift``)
+views check                       60 of 60 within 5 ps, both modes
+================================  ====================================
+
+Open list of 1.1
+----------------
+
+* Two mutants survive (``u_frames.attr_req_d2`` stuck at 1, ring bank 2's
+  request stuck at 1), and two pieces of code cannot be reached from the
+  ports (``doc/verification.rst``).
+* The nine SRAMs are fakeram macros with typical-only timing views, a 10%
+  derate and no layout; every path through an SRAM, the SRAM power (31.0 mW
+  of it the locked estimates) and with it the IR drop are estimates.
+* The LEF abstract has no antenna data, because the kit has no antenna rules.
+* Neither Liberty view has an arc on ``scan_en``; the top level must bring
+  its change between shift and capture within the 3,000 ps shift budget.
+* The views read hold up to 3.6 ps above the flat layout, within the 5 ps
+  rule, because their register reference is measured by the layout tool with
+  no driver on the clock pins.
+* The compositor loop's slack fell from +147.7 ps to +80.8 ps with the new
+  synthesis netlist; its worst path starts at an ``SDFHx1`` driving nine
+  loads.
+* Power comes from an activity run without cell delays, so glitch power is
+  left out.
+* In the picture by unit, most logic cells carry no unit name and are
+  coloured by a vote over their nets.
+
 Version 1.0
 ===========
 
 Version 1.0 is the first release of ``tarakihi_olc`` as a hard block for the
-display processor's top level. It is tagged ``v1.0`` in the repository. The
+display processor's top level. Its release commit is 57bd9e7. The
 layout, the views and every figure below come from run 005: ``make final gds``
 and the whole sign-off with ``--record`` on commit ad4fb13, which ended with
 SIGNOFF PASS. The release commit adds documents, the run record,
@@ -17,11 +188,11 @@ committed views are those of ad4fb13.
 The release bar is ``signoff run signoff/tarakihi_olc.toml --release`` on the
 release commit, after ``make signoff`` from a clean clone has rebuilt the
 block from synthesis. It compares the main figures with ``runs/signoff.csv``
-within 2% and fails on any open item. Its result is recorded after the tag,
-in ``runs/README.rst``.
+within 2% and fails on any open item. Its result is recorded in a later
+commit, in ``runs/README.rst`` (Release 1.0).
 
-Views
-=====
+Views of 1.0
+------------
 
 ``make views`` builds every view into ``build/tarakihi_olc/views/`` and writes
 ``manifest.txt`` with the SHA-256 sum and size of each. The text views are
@@ -94,8 +265,8 @@ Checks of the views, run 005 (``make views-check``, inside ``make signoff``):
   gap is 4.5 ps (``strip`` hold at SS). A copy of the SS view with one wrong
   ``pose_valid`` arc fails by 29.9 ps.
 
-Figures
-=======
+Figures of 1.0
+--------------
 
 All from run 005 (sign-off unless another check is named).
 
@@ -121,8 +292,8 @@ SLVT share                        12.76% (``make vt-check``)
 scan                              32 chains pass (``make scan-shift``)
 ================================  ====================================
 
-Open list
-=========
+Open list of 1.0
+----------------
 
 * Two mutants survive: ``u_frames.attr_req_d2`` stuck at 1, which changes the
   attribute bank select only in cycles without a returning read, and ring bank

@@ -9,7 +9,7 @@ detailed router's own count was 0 in run 003). Area is the standard-cell area
 at synthesis, before the scan swap and without the 15,704 um2 of macros. For
 run 003 the sign-off command, timing one corner at a time, read setup +14.9 ps
 and hold +7.0 ps where the flow read +40.6 ps and -16.3 ps. The slack of runs
-004 and 005 is the sign-off command's; from run 005 on, the flow's final
+004 to 006 is the sign-off command's; from run 005 on, the flow's final
 figures agree with it (run 005 gives the table). The record of each run that decided something is beside this file
 under its number.
 
@@ -33,13 +33,16 @@ Run    Commit    Stage reached   Setup WNS (ps)   TNS (ps)   Hold    Overflow  D
                                                                                               order, final timing as
                                                                                               sign-off, ``scan_en``
                                                                                               budget; SIGNOFF PASS
+006    fbba3dc   GDS, sign-off   +48.8            0          +8.7    0         0    10,331    one load per port, views
+                                                                                              by mode, views check in
+                                                                                              both modes; SIGNOFF PASS
 =====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================
 
 Release 1.0
 -----------
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` from a clean
-clone of the release commit 57bd9e7 (tag ``v1.0``) rebuilt the block from
+clone of the release commit 57bd9e7 rebuilt the block from
 synthesis and ran the whole sign-off with the release bars and the project's
 own checks, in 38 minutes on this machine. It ended with::
 

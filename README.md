@@ -12,68 +12,72 @@ The core runs at 1.0 GHz with nine single-port SRAMs. The specification is
 
 ![Placed design, standard cells coloured by unit](doc/layout_units.png)
 
-The placed design of run 005, drawn by KLayout from the placement
+The placed design of run 006, drawn by KLayout from the placement
 (`make picture-units`): macros outlined and named, standard cells coloured by
 the unit that owns them. Data flows from west to east: the ingress FIFO and
 parser with the vertex memories on the west edge, the transform and setup with
 the attribute and edge-coefficient memories on the north and south edges, then
 the rasterizer and compositor, and the strip ring and scanout with the ring
 memories on the east. The flat netlist keeps the unit in the names of its
-17,607 registers and named cells only; the other 52,017 placed cells take the
-unit of the cells they connect to, by a vote over their nets, so the colours
-of logic between two units are inferred. The 1,374 cells that reach no named
-cell (scan and port buffers) are grey. The routed design is in
+registers and named cells only; the other placed cells take the unit of the
+cells they connect to, by a vote over their nets, so the colours of logic
+between two units are inferred. The 1,397 of the 69,626 cells drawn that reach
+no named cell (scan and port buffers) are grey. The routed design is in
 `doc/layout.png` (`make picture`).
 
 ## Targets and results
 
-The block is signed off: the whole sign-off of run 005 (`make final gds` and
-`signoff run signoff/tarakihi_olc.toml -j 8 --record` on commit ad4fb13)
-ended with SIGNOFF PASS at all 29 checks that apply, with both locked goals
+The block is signed off: the whole sign-off of run 006 (`make final gds`
+on commit 77006d6, then `make signoff` with `SIGNOFF_FLAGS=--record` on commit
+fbba3dc, which changes only the view steps and commits the views) ended with
+SIGNOFF PASS at all 29 checks that apply, with both locked goals
 (`bench_compositor_cycles_per_primitive` and `die_area_um2`). Figures are from
-that run unless another run or script is named; `runs/005_scan_order_and_flow_timing.rst`
-holds its record and report excerpts.
+that run unless another run or script is named;
+`runs/006_loads_and_views_by_mode.rst` holds its record and report excerpts.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, both modes | clk_core 1.0 GHz, clk_fab 400 MHz | +27.6 ps worst (func, SS); shift +693.4 ps | sign-off `slack`, run 005 |
-| Hold, every corner, both modes | met | +5.5 ps worst (FF, into an SRAM data pin) | sign-off `slack`, run 005 |
-| Compositor loop in one cycle | own path group, no multicycle | +147.7 ps slack at SS (`doc/compositor_loop.rpt`) | sign-off `slack`, run 005 |
-| Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | bench `workload`, sign-off `goals`, run 005 |
-| One primitive per span per cycle | sustained, goal exactly 1.0 | 1.00 cycle per extra composite | bench `rate`, sign-off `goals`, run 005 |
-| Size | about 50,000 cells (100,000 ceiling) | 64,586 synthesized, 72,807 placed | sign-off `size`, `placement`, run 005 |
-| Outline | about 1.4:1, long side east-west; frozen die at most 51,060 um2 | 1.39:1, die 266.3 x 191.7 um, 51,055 um2 | sign-off `goals`, run 005 |
-| Utilization | 56% at the floorplan | 58.4% routed (core 262.0 x 187.4 um) | sign-off, run 005 |
-| Pins | west and east edges only | pass | floorplan check, views check, run 005 |
-| Layers | signals M1 to M7, M8 and M9 power only | pass | sign-off `routing`, floorplan check, run 005 |
-| Scan | full scan | 32 chains, 30 x 546 or 547 (clk_core), 2 x 527 (clk_fab); shift simulation passes | `make scan-shift`, run 005 |
-| Clocks | slew at most 60 ps at TT; port registers within 30 ps | 34.2 ps; port skew 18.4 ps (SS); skew 33.7 ps | sign-off `clocks`, `make clock-check`, run 005 |
-| SLVT share | at most 35% of cells | 12.76% | `make vt-check`, run 005 |
-| Static IR drop | 3% per rail | 0.66% VDD, 0.58% VSS | sign-off `ir`, run 005 |
-| DRC and LVS | no class beyond a stock block's | pass, pass | sign-off `drc`, `lvs`, run 005 |
-| Equivalence, routed netlist with the RTL | proven | exit 0, x values of the RTL free | `make equivalence-final`, run 005 |
-| Hand-off views | time as the flat layout | every port group within 5 ps at SS, TT, FF | `make views-check`, run 005 |
-| Power (TT, bench workload) | reported | 75.0 mW, of it 56.5 mW the SRAMs (31.0 mW estimates) | sign-off `power`, run 005 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 005 |
+| Setup, SS 0.63 V 100 C, 5% OCV, both modes | clk_core 1.0 GHz, clk_fab 400 MHz | +48.8 ps worst (func, SS); shift +677.0 ps | sign-off `slack`, run 006 |
+| Hold, every corner, both modes | met | +8.7 ps worst (FF) | sign-off `slack`, run 006 |
+| Compositor loop in one cycle | own path group, no multicycle | +80.8 ps slack at SS (`doc/compositor_loop.rpt`) | sign-off `slack`, run 006 |
+| Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | bench `workload`, sign-off `goals`, run 006 |
+| One primitive per span per cycle | sustained, goal exactly 1.0 | 1.00 cycle per extra composite | bench `rate`, sign-off `goals`, run 006 |
+| Size | about 50,000 cells (100,000 ceiling) | 64,831 synthesized, 73,067 placed | sign-off `size`, `placement`, run 006 |
+| Outline | about 1.4:1, long side east-west; frozen die at most 51,060 um2 | 1.39:1, die 266.3 x 191.7 um, 51,055 um2 | sign-off `goals`, run 006 |
+| Utilization | 56% at the floorplan | 58.4% routed (core 262.0 x 187.4 um) | sign-off, run 006 |
+| Pins | west and east edges only | pass | floorplan check, views check, run 006 |
+| Layers | signals M1 to M7, M8 and M9 power only | pass | sign-off `routing`, floorplan check, run 006 |
+| Scan | full scan | 32 chains, 30 x 546 or 547 (clk_core), 2 x 527 (clk_fab); shift simulation passes | `make scan-shift`, run 006 |
+| Clocks | slew at most 60 ps at TT; port registers within 30 ps | 32.4 ps; port skew 11.1 ps (SS); skew 28.9 ps | sign-off `clocks`, `make clock-check`, run 006 |
+| SLVT share | at most 35% of cells | 10.90% | `make vt-check`, run 006 |
+| Static IR drop | 3% per rail | 0.61% VDD, 0.57% VSS | sign-off `ir`, run 006 |
+| DRC and LVS | no class beyond a stock block's | pass, pass | sign-off `drc`, `lvs`, run 006 |
+| Equivalence, routed netlist with the RTL | proven | exit 0, x values of the RTL free | `make equivalence-final`, run 006 |
+| Hand-off views | time as the flat layout | every port group, setup and hold, within 5 ps at SS, TT, FF in func and in shift (largest gap 3.6 ps) | `make views-check`, run 006 |
+| Power (TT, bench workload) | reported | 74.9 mW, of it 56.5 mW the SRAMs (31.0 mW estimates) | sign-off `power`, run 006 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 006 |
 
 Power and IR drop rest on the locked SRAM power estimates, and paths through
 the SRAMs on their typical-only timing views, so those figures are estimates.
 `runs/README.rst` has the table of runs and a record of each, and
 `doc/verification.rst` the bench, coverage and mutant results. The flow's own
 final timing (`make final`) agrees with sign-off's to 0.1 ps per mode, clock
-and corner (run 005).
+and corner (run 005 gives the table; in run 006 the flow read +48.8 ps setup
+and +8.7 ps hold, as sign-off did).
 
 ## Status
 
 Closed: the RTL is frozen at commit 8b719ce; the outline is frozen at
 266.3 x 191.7 um and is a locked goal; the block signs off at its targets
-inside it (run 005). The hand-off views (GDS, LEF, Liberty at SS, TT and FF,
-netlists, SPEF, func and shift SDC) are built by `make views` from the
-signed-off layout, the text ones are committed in `views/`, and both of their
-checks pass. Version 1.0 is tagged `v1.0`: `make signoff` with the release
-bars from a clean clone of that commit ended with SIGNOFF PASS and reproduced
-run 005's figures (`runs/README.rst`, Release 1.0). `doc/release_notes.rst`
-lists the release.
+inside it (run 006). The hand-off views (GDS, LEF, Liberty for the func and
+shift modes at SS, TT and FF, netlists, SPEF, func and shift SDC) are built by
+`make views` from the signed-off layout, the text ones are committed in
+`views/`, and both of their checks pass in both modes. Each port's load and
+driver are the same in every mode and constraint file. Releases are named by
+their commits: version 1.0 is commit 57bd9e7, whose `make signoff` with the
+release bars from a clean clone ended with SIGNOFF PASS and reproduced run
+005's figures (`runs/README.rst`, Release 1.0); version 1.1 is described in
+`doc/release_notes.rst`.
 
 Open or weak, each with its reason in the named document:
 
@@ -85,14 +89,20 @@ Open or weak, each with its reason in the named document:
   cells in the GDS (`doc/integration.rst`, SRAM views).
 - The LEF abstract carries no antenna data, because the kit has no antenna
   rules.
-- The views check compares the func mode. The shift mode through the views
-  (`make views-check-timing-shift`) fails and is a listed miss: hold reads up
-  to 75 ps pessimistic, because each view keeps the functional arcs, and pix
-  setup at SS 5.01 ps optimistic, against the 5 ps rule (`views/README.rst`).
-- In the unit picture, 52,017 of the 69,624 placed cells carry no unit name
-  and are coloured by a vote over their nets; 1,374 stay grey.
+- Neither Liberty view carries an arc on `scan_en`, because each mode holds
+  it constant; its change between shift and capture is timed inside the
+  block against the shift budget, and the top level must bring it within that
+  budget (`doc/integration.rst`, Hand-off views).
+- The views read hold up to 3.6 ps higher than the flat layout (run 006),
+  within the 5 ps rule: their register reference is measured by the layout
+  tool with no driver on the clock pins (`views/README.rst`, Checks).
+- The loop's slack fell from +147.7 ps (run 005) to +80.8 ps with the new
+  synthesis netlist; its worst path starts at an `SDFHx1` driving nine loads
+  (`runs/006_loads_and_views_by_mode.rst`).
+- In the unit picture most logic cells carry no unit name and are coloured by
+  a vote over their nets; 1,397 stay grey.
 
-The block has 64,586 cells at synthesis against the first estimate of 50,000;
+The block has 64,831 cells at synthesis against the first estimate of 50,000;
 `doc/plan.rst` (Size) states the planned size at `SPAN_PX` = 6 with its
 breakdown, and run 000 gives the history.
 
@@ -107,8 +117,9 @@ placed DEF, the model's self-test, the floorplan check, the Vt share check, the
 scan shift simulation and the four-state reset check, each own check with its
 failing-input test. It takes about fifteen minutes on this machine.
 `make signoff` rebuilds the design from synthesis to GDS, builds the views and
-runs the whole sign-off and the project's own checks on the layout (38
-minutes on this machine with `THREADS=8 SIGNOFF_JOBS=8`, from a clean clone). `make place` alone builds the placed design in
+runs the whole sign-off and the project's own checks on the layout (about
+an hour on this machine with `THREADS=8 SIGNOFF_JOBS=8` from a clean clone:
+17 minutes to GDS and 38 for the rest in run 006). `make place` alone builds the placed design in
 about a minute, and `make -f tools/sim.mk tb-run` runs the bench.
 
 ## Tools
