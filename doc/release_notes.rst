@@ -13,8 +13,9 @@ commit adds documents and the run record on top of fbba3dc; the RTL, the
 floorplan, the outline and the locked limits are those of version 1.0, and
 version 1.0 stays buildable from its commit, 57bd9e7. The release bar is the
 same as for 1.0: ``make signoff`` with ``SIGNOFF_FLAGS=--release`` from a
-clean clone of the release commit, recorded in a later commit in
-``runs/README.rst`` (Release 1.1).
+clean clone of the release commit. The release commit of 1.1 is 7e4b926; its
+release run ended with SIGNOFF PASS at 30 checks, the record within 2% of run
+006, and is recorded in a later commit in ``runs/README.rst`` (Release 1.1).
 
 What changed, and why
 ---------------------

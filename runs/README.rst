@@ -56,3 +56,21 @@ netlists and SPEF contents equal run 005's byte for byte; the GDS differs from
 run 005's only in its library and structure date records, and the SPEF files
 only in their ``*DATE`` lines.
 
+Release 1.1
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` from a clean
+clone of the release commit 7e4b926 rebuilt the block from synthesis and ran
+the whole sign-off with the release bars and the project's own checks, in
+50 minutes on this machine. It ended with::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tarakihi_olc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check found every main figure within 2% of run 006's
+``runs/signoff.csv``. The floorplan and scan check, the equivalence of the
+routed netlist (exit 0) and both view checks passed (60 of 60 comparisons in
+func and shift within 5 ps, both planted faults failing). The final DEF, the
+text views and the netlists equal run 006's byte for byte; the GDS equals run
+006's record for record apart from its library and structure dates, and the
+SPEF files apart from their ``*DATE`` lines.

@@ -76,8 +76,11 @@ shift modes at SS, TT and FF, netlists, SPEF, func and shift SDC) are built by
 driver are the same in every mode and constraint file. Releases are named by
 their commits: version 1.0 is commit 57bd9e7, whose `make signoff` with the
 release bars from a clean clone ended with SIGNOFF PASS and reproduced run
-005's figures (`runs/README.rst`, Release 1.0); version 1.1 is described in
-`doc/release_notes.rst`.
+005's figures (`runs/README.rst`, Release 1.0); version 1.1 is commit
+7e4b926, whose `make signoff` with the release bars from a clean clone ended
+with SIGNOFF PASS at 30 checks and reproduced run 006's figures, the record
+within 2% (`runs/README.rst`, Release 1.1). `doc/release_notes.rst` describes
+both releases.
 
 Open or weak, each with its reason in the named document:
 
@@ -115,11 +118,11 @@ bench, mutant and coverage checks, synthesis through placement with its
 checks, the equivalence check of the placed netlist, the early sign-off on the
 placed DEF, the model's self-test, the floorplan check, the Vt share check, the
 scan shift simulation and the four-state reset check, each own check with its
-failing-input test. It takes about fifteen minutes on this machine.
+failing-input test. It took 8 minutes on this machine (clean clone of 7e4b926).
 `make signoff` rebuilds the design from synthesis to GDS, builds the views and
 runs the whole sign-off and the project's own checks on the layout (about
-an hour on this machine with `THREADS=8 SIGNOFF_JOBS=8` from a clean clone:
-17 minutes to GDS and 38 for the rest in run 006). `make place` alone builds the placed design in
+50 minutes on this machine with `THREADS=8 SIGNOFF_JOBS=8` from a clean clone
+of 7e4b926). `make place` alone builds the placed design in
 about a minute, and `make -f tools/sim.mk tb-run` runs the bench.
 
 ## Tools
