@@ -18,8 +18,15 @@ set_register_policy keep
 set_keep_registers
 set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 
-# Unit tops may be kept for a count of cells by unit. That netlist is for the
-# report only, because the flat one is smaller and faster.
+# Every module is kept while logic is optimised across the borders, so that
+# the flat netlist written below names each cell after the instance path of
+# its module (u_back.u_compositor._123_). Path reports, the ECO stage and the
+# unit picture read the unit from that name. Cells that the optimisation puts
+# between modules stay at the top with plain names.
+set_keep_hierarchy -all -across
+
+# Unit tops may be kept with fixed borders for a count of cells by unit. That
+# netlist is for the report only, because the optimised one is smaller and faster.
 if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) ne ""} {
   set_keep_hierarchy $::env(SYNTH_KEEP_UNITS)
 }
@@ -31,7 +38,7 @@ read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 synthesize -seed $::env(SYNTH_SEED) -stages $out_dir/stages
 write_hints $out_dir/stages
 
-write_netlist $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
