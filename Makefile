@@ -18,14 +18,14 @@ NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 LOG_DIR   := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
 
-export DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS
+export CLK_CORE_PERIOD DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS
 export DONT_USE_CELLS LAYOUT_DONT_USE CLOCK_GATE_CELL SYNTH_SEED
 export PLACE_SITE CORE_UTIL CORE_ASPECT CORE_CELL_AREA CORE_MARGIN EDGE_STRIP RING_CHANNEL
 export STACK_GAP MACRO_HALO PIN_CHANNEL PIN_CHANNEL_DENSITY TAP_CELL TAP_DISTANCE ROW_MIN_WIDTH
 export MIN_CHANNEL PIN_LAYER_H PIN_LAYER_V GRID_PITCH_CORE GRID_PITCH_TOP
 export SIGNAL_LAYERS CLOCK_LAYERS
-export SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_MAX_LENGTH SCAN_OUT_BUFFER PLACE_DENSITY_MARGIN PLACE_SEED_ARGS MAX_FANOUT
-export EQUIV_STAGE EQUIV_BUDGET CONSTRAINT_WARNINGS
+export SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_MAX_LENGTH SCAN_OUT_BUFFER SCAN_DRIVE_FANOUT PLACE_DENSITY_MARGIN PLACE_SEED_ARGS MAX_FANOUT
+export EQUIV_STAGE EQUIV_BUDGET CONSTRAINT_WARNINGS ECO_SETUP_MARGIN
 export TYPICAL_LIBS FAST_LIBS CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN
 export SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_TAP_BUFFER SRAM_TAP_DELAY SRAM_TAP_TOLERANCE SRAM_TAP_TRIES
 export SRAM_TAP_REACH SRAM_TAP_COST GRT_ITERATIONS ROUTE_SEED FILL_CELLS
@@ -34,14 +34,16 @@ export BUILD_DIR FLOW_DIR SDC_DIR SDC_FILE RTL_FILES SYNTH_DIR NETLIST REPORT_DI
 COMMON        := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk
 FLOOR_SCRIPTS := $(COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/io_place.tcl
 
-.PHONY: all synth synth-units floorplan place cts route final gds flow-ci equivalence picture signoff clean
+.PHONY: all synth synth-units floorplan place cts route eco final gds flow-ci equivalence picture signoff clean
 all: flow-ci
 
 # Synthesis
 # The list of sources is kept in a file that changes only with the list, so that
-# another RTL_FILES or SDC_FILE also starts synthesis again.
+# another RTL_FILES, SDC_FILE or CLK_CORE_PERIOD also starts synthesis again.
 SOURCE_LIST := $(SYNTH_DIR)/sources.txt
-$(shell mkdir -p $(SYNTH_DIR); echo "$(RTL_FILES) $(SDC_FILE)" | cmp -s - $(SOURCE_LIST) || echo "$(RTL_FILES) $(SDC_FILE)" > $(SOURCE_LIST))
+# The clk_core period is part of it, since the constraints read it.
+SOURCE_KEY  := $(RTL_FILES) $(SDC_FILE) CLK_CORE_PERIOD=$(CLK_CORE_PERIOD)
+$(shell mkdir -p $(SYNTH_DIR); echo "$(SOURCE_KEY)" | cmp -s - $(SOURCE_LIST) || echo "$(SOURCE_KEY)" > $(SOURCE_LIST))
 
 synth: $(NETLIST)
 $(NETLIST): $(RTL_FILES) $(SDC_FILE) $(SOURCE_LIST) tools/synth.tcl flow/settings.mk
@@ -106,6 +108,20 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(COM
 	$(RUN_LAYOUT) $(FLOW_DIR)/route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_route.log; false)
 	@grep -E "$(ROUTE_SUMMARY)" $(LOG_DIR)/5_2_route.log | tail -3
 
+# ECO on the routed database
+# OpenROAD extracts the routed layout as sign-off does, and the ECO stage
+# repairs what still misses on those parasitics: threshold swaps first, then
+# sizing, buffering and hold with incremental routing.
+eco: $(BUILD_DIR)/5_3_eco.odb
+
+$(BUILD_DIR)/5_2_route_openroad.spef: $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/extract.tcl
+	EXTRACT_STAGE=5_2_route $(RUN_OPENROAD) -threads $(THREADS) -exit $(FLOW_DIR)/extract.tcl > $(LOG_DIR)/5_3_extract.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/5_3_extract.log; false)
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route_openroad.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
+	$(RUN_LAYOUT) $(FLOW_DIR)/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; false)
+	@grep -E "^ECO:" $(LOG_DIR)/5_3_eco.log
+
 # Final database, netlist and parasitics, then timing in each sign-off mode and
 # corner; the GDS from the final DEF
 # OpenROAD extracts and times the final layout, as sign-off does. The layout
@@ -115,11 +131,14 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(COM
 export VIA_RESISTANCE TIMING_MODES ROUTED_HOLD_MARGIN
 RUN_OPENROAD ?= openroad -no_splash -no_init
 TIMING_SDCS  := $(foreach mode,$(TIMING_MODES),constraints/$(mode).sdc)
-TIMING_LOGS  := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(LOG_DIR)/6_final_$(mode)_$(corner).log))
+# Each speed grade is timed at its own period: MODE_CORNER_GRADE.
+GRADE_NAMES  := $(foreach grade,$(GRADES),$(word 1,$(subst :, ,$(grade))))
+grade_period  = $(word 2,$(subst :, ,$(filter $(1):%,$(GRADES))))
+TIMING_LOGS  := $(foreach grade,$(GRADE_NAMES),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(LOG_DIR)/6_final_$(mode)_$(corner)_$(grade).log)))
 
 final: $(BUILD_DIR)/final.def $(REPORT_DIR)/6_final_timing.rpt
 
-$(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v &: $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v &: $(BUILD_DIR)/5_3_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
 	$(RUN_LAYOUT) $(FLOW_DIR)/final.tcl > $(LOG_DIR)/6_final.log 2>&1 || (tail -20 $(LOG_DIR)/6_final.log; false)
 	@grep -E "^Final:" $(LOG_DIR)/6_final.log
 
@@ -143,7 +162,8 @@ $(TIMING_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	mv $@.part $@
 
 $(LOG_DIR)/6_final_%.log: $(BUILD_DIR)/final.spef $(BUILD_DIR)/final_openroad.odb $(FLOW_DIR)/final_timing.tcl $(FLOW_DIR)/reports.tcl $(COMMON) $(TIMING_SDCS) $(TIMING_SEQ_LIBS)
-	TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_GRADE=$(word 3,$(subst _, ,$*)) \
+	  CLK_CORE_PERIOD=$(call grade_period,$(word 3,$(subst _, ,$*))) \
 	  $(RUN_OPENROAD) -threads 1 -exit $(FLOW_DIR)/final_timing.tcl > $@.part 2>&1 || (tail -20 $@.part; false)
 	mv $@.part $@
 
@@ -151,15 +171,37 @@ $(REPORT_DIR)/6_final_timing.rpt: $(TIMING_LOGS)
 	grep -hE "^(Final|Hold):" $^ > $@
 	@cat $@
 
-# Path report of the compositor loop, from sign-off's own layout and parasitics
-LOOP_REPORT ?= doc/compositor_loop.rpt
+# Path report of the compositor loop at each speed grade, from that grade's
+# sign-off layout and parasitics: doc/compositor_loop.rpt at 1.0 GHz and
+# doc/compositor_loop_GRADE.rpt at the others
+LOOP_REPORT_DIR ?= doc
 
 .PHONY: loop-report
 loop-report: $(TIMING_SEQ_LIBS) $(FLOW_DIR)/loop_report.tcl constraints/func.sdc
 	@mkdir -p $(LOG_DIR)
-	SIGNOFF_OUT=$(SIGNOFF_OUT) LOOP_REPORT=$(LOOP_REPORT) $(RUN_OPENROAD) -threads $(THREADS) -exit $(FLOW_DIR)/loop_report.tcl \
-	  > $(LOG_DIR)/loop_report.log 2>&1 || (tail -20 $(LOG_DIR)/loop_report.log; false)
-	@grep -E "^Loop:" $(LOG_DIR)/loop_report.log
+	$(foreach grade,$(GRADE_NAMES),\
+	  CLK_CORE_PERIOD=$(call grade_period,$(grade)) SIGNOFF_OUT=$(SIGNOFF_DIR)/$(DESIGN)$(call grade_suffix,$(grade)) \
+	  LOOP_REPORT=$(LOOP_REPORT_DIR)/compositor_loop$(call grade_suffix,$(grade)).rpt \
+	  $(RUN_OPENROAD) -threads $(THREADS) -exit $(FLOW_DIR)/loop_report.tcl > $(LOG_DIR)/loop_report_$(grade).log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/loop_report_$(grade).log; false); \
+	  grep -E "^Loop:" $(LOG_DIR)/loop_report_$(grade).log;)
+
+# Setup slack of every clk_core endpoint at SS in func mode, sorted into path
+# classes, at each speed grade's period (one OpenROAD session a grade)
+PATH_CLASS_DIR := $(REPORT_DIR)/path_classes
+PATH_CLASS_ODB  ?= $(BUILD_DIR)/final_openroad.odb
+PATH_CLASS_SPEF ?= $(BUILD_DIR)/final.spef
+
+.PHONY: path-classes
+path-classes: $(foreach grade,$(GRADE_NAMES),$(PATH_CLASS_DIR)/func_ss_$(grade).tsv) scripts/path_classes.py
+	python3 scripts/path_classes.py $(filter %.tsv,$^) | tee $(PATH_CLASS_DIR)/path_classes.txt
+
+$(PATH_CLASS_DIR)/func_ss_%.tsv: $(PATH_CLASS_ODB) $(PATH_CLASS_SPEF) $(FLOW_DIR)/path_classes.tcl constraints/func.sdc $(TIMING_SEQ_LIBS)
+	@mkdir -p $(@D) $(LOG_DIR)
+	CLK_CORE_PERIOD=$(call grade_period,$*) PATH_CLASS_ODB=$(PATH_CLASS_ODB) PATH_CLASS_SPEF=$(PATH_CLASS_SPEF) PATH_CLASS_OUT=$@.part \
+	  $(RUN_OPENROAD) -threads $(THREADS) -exit $(FLOW_DIR)/path_classes.tcl > $(LOG_DIR)/path_classes_$*.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/path_classes_$*.log; false)
+	mv $@.part $@
 
 gds: $(BUILD_DIR)/final.gds
 
@@ -217,19 +259,23 @@ pins-test:
 # Placed block with the standard cells coloured by unit, drawn by KLayout
 .PHONY: picture-units
 picture-units: $(PICTURE_UNITS)
-$(PICTURE_UNITS): $(BUILD_DIR)/$(PICTURE_UNITS_STAGE).odb $(FLOW_DIR)/picture_units.py
+$(PICTURE_UNITS): $(BUILD_DIR)/$(PICTURE_UNITS_STAGE).odb $(NETLIST) $(FLOW_DIR)/picture_units.py
 	klayout -zz -r $(FLOW_DIR)/picture_units.py -rd def_file=$(BUILD_DIR)/$(PICTURE_UNITS_STAGE).def \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd picture=$@ -rd width=$(PICTURE_WIDTH) \
+	  -rd netlist=$(NETLIST) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd picture=$@ -rd width=$(PICTURE_WIDTH) \
 	  > $(LOG_DIR)/picture_units.log 2>&1 || (tail -20 $(LOG_DIR)/picture_units.log; false)
 	@grep -E "^Picture:" $(LOG_DIR)/picture_units.log
 
 # Sign-off of the final layout, then the project's own checks on it: floorplan
 # and scan, equivalence of the routed netlist, the hand-off views against the
 # flat layout. All run, and any failing fails the target.
+# Each speed grade's configuration is run in turn on the one layout.
 signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(NETLIST) $(REPORT_DIR)/6_final_timing.rpt
-	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$name 2>&1 \
+	    | tee $(LOG_DIR)/signoff_$$name.log || status=1; \
+	done; \
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def 2>&1 | tee $(LOG_DIR)/check_floorplan.log || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
@@ -257,7 +303,11 @@ VIEWS_CASES    := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS
 VIEWS_SPEF     := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS_LIBERTY  := $(foreach case,$(VIEWS_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case).lib)
 VIEWS_ARRIVALS := $(foreach case,$(VIEWS_CASES),$(VIEWS_DIR)/clock_arrival_$(case).tsv)
-VIEWS_SDC      := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+# Hand-off constraints for each mode and speed grade: DESIGN_MODE.sdc at
+# 1.0 GHz, DESIGN_MODE_GRADE.sdc at the others.
+grade_suffix    = $(if $(filter 1000,$(1)),,_$(1))
+VIEWS_SDC_CASES := $(foreach mode,$(VIEWS_MODES),$(foreach grade,$(GRADE_NAMES),$(mode)$(call grade_suffix,$(grade))))
+VIEWS_SDC      := $(foreach case,$(VIEWS_SDC_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case).sdc)
 VIEWS_TEXT     := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_LIBERTY) $(VIEWS_SDC)
 VIEWS_BUILT    := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v $(VIEWS_SPEF)
 
@@ -287,10 +337,14 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/clock_arrival_%.tsv &: $(BUILD_DIR)/fi
 	  $(RUN_LAYOUT) $(FLOW_DIR)/views_liberty.tcl > $(LOG_DIR)/views_liberty_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_liberty_$*.log; false)
 	@grep -E "^Views:" $(LOG_DIR)/views_liberty_$*.log
 
-# Each mode's constraints carry the register arrivals measured in that mode.
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(FLOW_DIR)/views_sdc.tcl \
-    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/clock_arrival_%_$(corner).tsv)
-	tclsh $(FLOW_DIR)/views_sdc.tcl $< $@ "$(VIEWS_HEADER)" $(filter %.tsv,$^)
+# Each mode's constraints carry the register arrivals measured in that mode,
+# with clk_core at the grade's period.
+define views_sdc_rule
+$(VIEWS_DIR)/$(DESIGN)_$(1)$(call grade_suffix,$(2)).sdc: constraints/$(1).sdc $(FLOW_DIR)/views_sdc.tcl \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/clock_arrival_$(1)_$(corner).tsv)
+	CLK_CORE_PERIOD=$(call grade_period,$(2)) tclsh $(FLOW_DIR)/views_sdc.tcl $$< $$@ "$(VIEWS_HEADER)" $$(filter %.tsv,$$^)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach grade,$(GRADE_NAMES),$(eval $(call views_sdc_rule,$(mode),$(grade)))))
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
@@ -330,27 +384,33 @@ views-check-lef-fault: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/final.def scripts
 # output delays, where sign-off takes the late one (strip_ready had 146 ps
 # against 175 ps with the same parasitics), so the flat port slack is timed in
 # OpenROAD as in sign-off, with the clock gates' timing copies.
-# Each file is one mode at one corner: flat_MODE_CORNER.tsv.
+# Each file is one mode at one corner: flat_MODE_CORNER.tsv at 1.0 GHz, and
+# flat_MODE_CORNER_GRADE.tsv at another grade's period.
+view_grade = $(or $(word 3,$(subst _, ,$(1))),1000)
 $(CHECK_DIR)/flat_%.tsv: $(VIEWS_SPEF) $(BUILD_DIR)/final.def $(TIMING_SDCS) $(TIMING_SEQ_LIBS) \
     scripts/check_views_flat.tcl scripts/views_port_slack.tcl
 	@mkdir -p $(CHECK_DIR)
+	CLK_CORE_PERIOD=$(call grade_period,$(call view_grade,$*)) \
 	CHECK_LIBS="$(VIEWS_LIBS_$(call view_corner,$*))" CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(call view_corner,$*).spef \
 	  CHECK_FLAT_SDC=constraints/$(call view_mode,$*).sdc CHECK_FLAT_SLACK=$@.part \
 	  $(RUN_OPENROAD) -threads $(THREADS) -exit scripts/check_views_flat.tcl > $(LOG_DIR)/views_flat_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_flat_$*.log; false)
 	mv $@.part $@
 
 # Timing through the views at one corner in one mode, against the flat slack
-# $(1) mode, $(2) corner, $(3) Liberty view, $(4) log
+# $(1) mode, $(2) corner, $(3) Liberty view, $(4) log, $(5) grade
 view_timing = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(3) CHECK_LIBS="$(VIEWS_LIBS_$(2))" CHECK_LEF=$(VIEWS_DIR)/$(DESIGN).lef \
-  CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1).sdc CHECK_FLAT_SLACK=$(CHECK_DIR)/flat_$(1)_$(2).tsv CHECK_WORK=$(CHECK_DIR) \
+  CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$(1)$(call grade_suffix,$(5)).sdc \
+  CHECK_FLAT_SLACK=$(CHECK_DIR)/flat_$(1)_$(2)$(call grade_suffix,$(5)).tsv CHECK_WORK=$(CHECK_DIR) \
   $(RUN_LAYOUT) scripts/check_views_timing.tcl > $(4) 2>&1
 
-# Every mode at every corner, each through its own view
-views-check-timing: $(VIEWS_TEXT) $(foreach case,$(VIEWS_CASES),$(CHECK_DIR)/flat_$(case).tsv) \
+# Every mode at every corner at 1.0 GHz, each through its own view, and func
+# at SS at each other grade's period
+VIEWS_CHECK_CASES ?= $(VIEWS_CASES) $(foreach grade,$(filter-out 1000,$(GRADE_NAMES)),func_ss_$(grade))
+views-check-timing: $(VIEWS_TEXT) $(foreach case,$(VIEWS_CHECK_CASES),$(CHECK_DIR)/flat_$(case).tsv) \
     scripts/check_views_timing.tcl scripts/views_port_slack.tcl
 	@status=0; \
-	$(foreach case,$(VIEWS_CASES),\
-	  $(call view_timing,$(call view_mode,$(case)),$(call view_corner,$(case)),$(VIEWS_DIR)/$(DESIGN)_$(case).lib,$(LOG_DIR)/views_timing_$(case).log) || status=1; \
+	$(foreach case,$(VIEWS_CHECK_CASES),\
+	  $(call view_timing,$(call view_mode,$(case)),$(call view_corner,$(case)),$(VIEWS_DIR)/$(DESIGN)_$(call view_mode,$(case))_$(call view_corner,$(case)).lib,$(LOG_DIR)/views_timing_$(case).log,$(call view_grade,$(case))) || status=1; \
 	  grep -E "^Views|Error" $(LOG_DIR)/views_timing_$(case).log;) \
 	exit $$status
 
@@ -361,7 +421,7 @@ views-check-timing-fault: $(VIEWS_TEXT) $(foreach case,$(CHECK_FAULT_CASES),$(CH
 	@status=0; \
 	$(foreach case,$(CHECK_FAULT_CASES),\
 	  python3 scripts/plant_view_fault.py liberty $(VIEWS_DIR)/$(DESIGN)_$(case).lib $(CHECK_DIR)/fault_$(case).lib --pin $(CHECK_FAULT_PIN) || status=1; \
-	  if $(call view_timing,$(call view_mode,$(case)),$(call view_corner,$(case)),$(CHECK_DIR)/fault_$(case).lib,$(CHECK_DIR)/fault_timing_$(case).log); then \
+	  if $(call view_timing,$(call view_mode,$(case)),$(call view_corner,$(case)),$(CHECK_DIR)/fault_$(case).lib,$(CHECK_DIR)/fault_timing_$(case).log,1000); then \
 	    grep -E "^Views" $(CHECK_DIR)/fault_timing_$(case).log; echo "timing check passed on $(case) with a setup arc 40 ps too long"; status=1; \
 	  else \
 	    grep -E "^Views: $(call view_mode,$(case)) +$(call view_corner,$(case)) .* setup .*MISS" $(CHECK_DIR)/fault_timing_$(case).log || status=1; \

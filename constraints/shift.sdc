@@ -1,5 +1,11 @@
 # Tarakihi-OLC sign-off, scan shift mode
 
+# Speed grade
+# The clk_core period in ps is the one figure that differs between the 1.0 GHz grade (1000) and the 1.1 GHz grade
+# (909). Each sign-off configuration sets CLK_CORE_PERIOD for its grade, and the flow sets it for the period it
+# implements; every clk_core period below, and the bounds of one functional clk_core period, read it.
+set clk_core_period $::env(CLK_CORE_PERIOD)
+
 # clk_core
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
@@ -92,19 +98,19 @@ set_output_delay {*}$outside -min 0 [get_ports {pix_data* pix_valid pix_first pi
 # Reset pins
 # rst_core_n and rst_fab_n are asynchronous and meet only the first stages of two-flop reset synchronizers
 # (rst_fab_n in both domains). Their delay keeps the functional bound of one clk_core period.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] 1000
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] $clk_core_period
 # The synchronizers take any arrival time, so no hold check applies to the pins.
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 
 # clk_fab to clk_core
 # The clocks stay asynchronous in shift. Chains never cross, so only the ingress FIFO pointers, its words and the
 # fab reset copy reach the other domain, and they keep their functional bound.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core] $clk_core_period
 # Hold is meaningless between asynchronous clocks, and the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
 # clk_core to clk_fab
 # The read Gray pointer and the core-side copy of the fab reset keep their functional bound.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab] $clk_core_period
 # Hold is meaningless between asynchronous clocks, and the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]

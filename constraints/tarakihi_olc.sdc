@@ -1,7 +1,13 @@
 # Tarakihi-OLC constraints for synthesis and layout (functional clocks, scan_en free)
 
+# Speed grade
+# The clk_core period in ps is the one figure that differs between the 1.0 GHz grade (1000) and the 1.1 GHz grade
+# (909). Each sign-off configuration sets CLK_CORE_PERIOD for its grade, and the flow sets it for the period it
+# implements; every clk_core period below, and the bounds of one functional clk_core period, read it.
+set clk_core_period $::env(CLK_CORE_PERIOD)
+
 # clk_core
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -105,7 +111,7 @@ set_input_delay {*}$outside -min 0 [get_ports rst_fab_n]
 # rst_core_n and rst_fab_n are asynchronous and meet only the first stages of two-flop reset synchronizers
 # (rst_fab_n in both domains). Their delay is bounded to one clk_core period so both copies of the fab reset
 # release within a cycle of each other.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] 1000
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] $clk_core_period
 # The synchronizers take any arrival time, so no hold check applies to the pins.
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 
@@ -113,14 +119,14 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 # Only the ingress FIFO crosses (the write Gray pointer into two-flop synchronizers, and FIFO words read once the
 # synchronized pointer has passed them) with the fab reset copy. One clk_core period bounds the skew between
 # pointer bits, so the synchronized pointer never shows a value that was not written.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core] $clk_core_period
 # Hold is meaningless between asynchronous clocks, and the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
 # clk_core to clk_fab
 # The read Gray pointer and the core-side copy of the fab reset return through two-flop synchronizers. The bound
 # of one clk_core period keeps the pointer bits within one capture cycle of each other.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab] $clk_core_period
 # Hold is meaningless between asynchronous clocks, and the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 

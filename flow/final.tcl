@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 
 write_db $::env(BUILD_DIR)/final.odb
 write_def $::env(BUILD_DIR)/final.def

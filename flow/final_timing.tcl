@@ -1,10 +1,11 @@
-# Timing of the final layout in one mode and one corner
+# Timing of the final layout in one mode and one corner, at one speed grade's clk_core period
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
-set stage 6_final_${mode}_$corner
+set grade $::env(TIMING_GRADE)
+set stage 6_final_${mode}_${corner}_$grade
 
 define_corners $corner
 set libs [dict get {ss SLOW_LIBS tt TYPICAL_LIBS ff FAST_LIBS} $corner]

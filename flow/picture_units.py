@@ -1,7 +1,7 @@
 # Picture of the placed block with the standard cells coloured by unit
 #
-# Run as: klayout -zz -r flow/picture_units.py -rd def_file=D -rd lefs="LEF..."
-#   -rd picture=PNG -rd width=PIXELS
+# Run as: klayout -zz -r flow/picture_units.py -rd def_file=D -rd netlist=V
+#   -rd lefs="LEF..." -rd picture=PNG -rd width=PIXELS
 import collections
 import re
 
@@ -9,7 +9,7 @@ import pya
 
 # Units in data-flow order, each with its instance-name prefixes and colour
 UNITS = [
-    ("ingress FIFO", ["u_fifo", "u_fab_reset"], "#8c564b"),
+    ("ingress FIFO", ["u_fifo", "u_fab_reset", "u_fab_reset_core"], "#8c564b"),
     ("parser and frame store", ["u_parser", "u_frames"], "#e377c2"),
     ("pose latch and strip control", ["u_pose", "u_ctrl", "u_core_reset"], "#9467bd"),
     ("transform", ["u_geometry.u_transform"], "#1f77b4"),
@@ -27,13 +27,12 @@ ROLES = [
     ("u_back.u_ring.", "", "strip ring"),
 ]
 
-OTHER_COLOUR = "#d9d9d9"
+# Cells without a unit prefix
+BETWEEN_UNITS = ("glue between units", "#7f7f7f")
+LAYOUT_ADDED = ("layout additions", "#d9d9d9")
+
 MACRO_COLOUR = "#f4f4f4"
 INK = "#000000"
-
-# Pins that carry no data between units. Scan stitching joins flops by
-# location, and clocks and scan_en reach everything.
-SKIPPED_PINS = {"SI", "SE", "CLK"}
 
 
 def read_sizes(lef_files):
@@ -67,16 +66,21 @@ def read_def(path):
             raise RuntimeError(f"picture: component not placed: {entry.split()[1]}")
         name, cell, x, y, orient = match.groups()
         components[name.replace("\\", "")] = (cell, int(x), int(y), orient)
+    return scale, die, components
 
-    nets = []
-    section = text[text.index("\nNETS"):text.index("\nEND NETS")]
-    for entry in section.split(";")[1:]:
-        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
-        members = sorted({name.replace("\\", "") for name, pin in pins
-                          if name != "PIN" and pin not in SKIPPED_PINS})
-        if len(members) > 1:
-            nets.append(members)
-    return scale, die, components, nets
+
+def read_instances(path):
+    # Escaped names end at the first blank, so the space before "(" is
+    # not part of the name
+    instances = set()
+    with open(path) as verilog:
+        for line in verilog:
+            match = re.match(r"  (\S+) +(\S+) +\($", line)
+            if match:
+                instances.add(match.group(2).lstrip("\\"))
+    if not instances:
+        raise RuntimeError(f"picture: no instance in netlist {path}")
+    return instances
 
 
 def unit_of(name):
@@ -85,40 +89,6 @@ def unit_of(name):
             if name == prefix or name.startswith(prefix + ".") or name.startswith(prefix + "["):
                 return index
     return None
-
-
-def assign_units(components, nets):
-    unit = {}
-    for name in sorted(components):
-        index = unit_of(name)
-        if index is not None:
-            unit[name] = index
-
-    nets_of = collections.defaultdict(list)
-    for net, members in enumerate(nets):
-        for name in members:
-            nets_of[name].append(net)
-
-    # Cells without a unit prefix take the unit of their nearest named
-    # neighbours, one ring of nets at a time. A net votes with weight
-    # 1 / (pins - 1), so that wide nets such as resets decide little.
-    frontier = sorted(unit)
-    while frontier:
-        votes = collections.defaultdict(collections.Counter)
-        touched = sorted({net for name in frontier for net in nets_of[name]})
-        newly = set(frontier)
-        for net in touched:
-            members = nets[net]
-            weight = 1.0 / (len(members) - 1)
-            tally = collections.Counter(unit[name] for name in members if name in newly)
-            for other in members:
-                if other not in unit:
-                    for index, count in tally.items():
-                        votes[other][index] += count * weight
-        for name, counts in votes.items():
-            unit[name] = max(counts, key=lambda index: (counts[index], -index))
-        frontier = sorted(votes)
-    return unit
 
 
 def placed_box(x, y, orient, size, scale):
@@ -153,8 +123,10 @@ def fitting_height(label, box, scale, vertical):
 
 def main():
     sizes = read_sizes(lefs)
-    scale, die, components, nets = read_def(def_file)
-    unit = assign_units(components, nets)
+    scale, die, components = read_def(def_file)
+    instances = read_instances(netlist)
+    if not instances & set(components):
+        raise RuntimeError(f"picture: no placed cell of {def_file} is named in {netlist}")
 
     layout = pya.Layout()
     layout.dbu = 1.0 / scale
@@ -166,8 +138,9 @@ def main():
         styles.append((index, fill, frame, solid, line))
         return top.shapes(index)
 
-    other = layer(OTHER_COLOUR, OTHER_COLOUR)
     unit_shapes = [layer(colour, colour) for _, _, colour in UNITS]
+    between_shapes = layer(BETWEEN_UNITS[1], BETWEEN_UNITS[1])
+    added_shapes = layer(LAYOUT_ADDED[1], LAYOUT_ADDED[1])
     macro_shapes = layer(MACRO_COLOUR, INK, line=2)
     die_shapes = layer(None, INK, solid=False)
     ink = layer(INK, INK)
@@ -181,14 +154,18 @@ def main():
         if cell not in sizes:
             raise RuntimeError(f"picture: no LEF size for {cell}")
         box = placed_box(x, y, orient, sizes[cell], scale)
+        unit = unit_of(name)
         if cell.startswith("fakeram"):
             macros.append((name, box))
-        elif name in unit:
-            unit_shapes[unit[name]].insert(box)
-            counts[unit[name]] += 1
+        elif unit is not None:
+            unit_shapes[unit].insert(box)
+            counts[unit] += 1
+        elif name in instances:
+            between_shapes.insert(box)
+            counts[BETWEEN_UNITS[0]] += 1
         else:
-            other.insert(box)
-            counts[None] += 1
+            added_shapes.insert(box)
+            counts[LAYOUT_ADDED[0]] += 1
 
     # Macros, labelled by role in one text size
     labels = []
@@ -205,8 +182,8 @@ def main():
 
     # Legend under the die, two columns in data-flow order
     entries = [(name, unit_shapes[index]) for index, (name, _, _) in enumerate(UNITS)]
-    if counts[None]:
-        entries.append(("scan buffers (no unit)", other))
+    entries.append((BETWEEN_UNITS[0], between_shapes))
+    entries.append((LAYOUT_ADDED[0], added_shapes))
     rows = (len(entries) + 1) // 2
     swatch = round(6.0 * scale)
     pitch = round(9.0 * scale)
@@ -248,7 +225,8 @@ def main():
 
     for index, (name, _, _) in enumerate(UNITS):
         print(f"Picture: {counts[index]:6d} cells in {name}")
-    print(f"Picture: {counts[None]:6d} cells in no unit")
+    for name, _ in (BETWEEN_UNITS, LAYOUT_ADDED):
+        print(f"Picture: {counts[name]:6d} cells in {name}")
     print(f"Picture: {len(macros)} macros, {image_width} x {image_height} px, {picture}")
 
 

@@ -8,11 +8,36 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Both cells store D and drive QN, so the function is kept while scan_en is low.
 # SI stays open until the chains are stitched by location after global placement.
+# Synthesis sized each flop as a DFFHQN, whose output is quicker than its scan
+# twin's at the same drive: in run 006 the compositor loop's worst launch was
+# an SDFHx1 whose QN drove nine loads at 151 ps of slew. So a flop whose QN
+# drives more than each fanout of SCAN_DRIVE_FANOUT gets at least the next
+# drive: with "4 8", five to eight loads take x2 and more take x3.
+proc scan_fanout {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+
 set swapped 0
+set stronger 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} $name -> drive suffix]} continue
 
+  set fanout [scan_fanout $inst]
+  set least 1
+  foreach limit $::env(SCAN_DRIVE_FANOUT) {
+    if {$fanout > $limit} {
+      incr least
+    }
+  }
+  if {$least > $drive} {
+    set drive $least
+    incr stronger
+  }
   set twin [$db findMaster SDFHx${drive}_$suffix]
   if {$twin eq "NULL"} {
     error "Scan: no twin for $name"
@@ -47,7 +72,7 @@ foreach inst [$block getInsts] {
     incr left
   }
 }
-puts "Scan: $swapped flops swapped, $left sequential cells left without scan"
+puts "Scan: $swapped flops swapped, $stronger of them to a stronger drive for their fanout, $left sequential cells left without scan"
 if {$left > 0} {
   error "Scan: sequential cells without a scan twin"
 }

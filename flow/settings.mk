@@ -3,6 +3,14 @@
 DESIGN        ?= tarakihi_olc
 THREADS       ?= 8
 
+# Speed grades
+# The constraints take the clk_core period in ps from CLK_CORE_PERIOD, the one
+# figure that differs between the grades. The flow implements the 1.1 GHz
+# grade, and the final layout is timed and signed off at each grade's period:
+# GRADES lists each sign-off configuration's suffix with its period.
+CLK_CORE_PERIOD ?= 909
+GRADES          ?= 1000:1000 1100:909
+
 # Kit and corner
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
@@ -70,6 +78,8 @@ SCAN_CHAINS_CORE ?= 30
 SCAN_CHAINS_FAB  ?= 2
 SCAN_MAX_LENGTH  ?= 600
 SCAN_OUT_BUFFER  ?= BUFx2_ASAP7_75t_R
+# Fanouts of a flop's QN above which its scan twin takes one more drive step
+SCAN_DRIVE_FANOUT ?= 4 8
 
 # Placement
 SIGNAL_LAYERS    ?= M2-M7
@@ -114,8 +124,10 @@ GDS_ALLOW_EMPTY  ?= fakeram.*
 # Sign-off
 # A whole run of about 90,000 ASAP7 cells needs some 36 GB on all cores, so it
 # gets four.
-SIGNOFF_CONFIG   ?= signoff/$(DESIGN).toml
-SIGNOFF_OUT      ?= build/signoff/$(DESIGN)
+# One configuration for each speed grade, signoff/NAME.toml, each with its
+# report in SIGNOFF_DIR/NAME
+SIGNOFF_NAMES    ?= $(DESIGN) $(DESIGN)_1100
+SIGNOFF_DIR      ?= build/signoff
 SIGNOFF_JOBS     ?= 4
 # --record writes the run's figures to runs/signoff.csv; --release applies the
 # release bars, which compare them with that file.
@@ -139,6 +151,12 @@ VIA_RESISTANCE   ?= V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # after detailed routing aims at zero. With the margin there, 25 endpoints
 # between 8 and 10 ps took 2,202 buffers.
 ROUTED_HOLD_MARGIN ?= 0
+
+# ECO
+# Setup slack that the ECO stage aims for on the routed layout, in ps, over
+# the flow's own timing of OpenROAD's parasitics (the final timing and
+# sign-off read the same parasitics, with each mode's own constraints).
+ECO_SETUP_MARGIN ?= 3
 
 # Pictures
 # The unit picture shows the placed design, before the clock tree and fill.

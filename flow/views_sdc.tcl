@@ -168,7 +168,7 @@ proc budget_clocks {output} {
 # Hand-off constraints
 set output [open $target_file w]
 puts $output "# $header"
-puts $output "# Hand-off constraints of tarakihi_olc, from $source_file"
+puts $output "# Hand-off constraints of tarakihi_olc, from $source_file with clk_core at $::env(CLK_CORE_PERIOD) ps"
 set written {}
 set clocks_written 0
 foreach entry $recorded {

@@ -25,11 +25,15 @@ step() {
 
 step function signoff run signoff/tarakihi_olc.toml --only lock,design,bench,mutants,coverage --out build/ci/so_function
 
+step lock-1100 signoff run signoff/tarakihi_olc_1100.toml --only lock --out build/ci/so_lock_1100
+
 step flow make flow-ci
 
 step equivalence make equivalence
 
 step early signoff run signoff/tarakihi_olc.toml --early "$placed" --out build/ci/so_early
+
+step early-1100 signoff run signoff/tarakihi_olc_1100.toml --early "$placed" --out build/ci/so_early_1100
 
 step model python3 -m pytest -q -p no:cacheprovider model
 

@@ -1,0 +1,106 @@
+# ECO on the routed database: the last setup and hold misses
+#
+# Timing here reads the parasitics that OpenROAD extracts from 5_2_route.def,
+# as sign-off and the final timing do, so that the stage sees the misses that
+# they would see. The first round only swaps threshold voltage inside each
+# cell's footprint, which leaves every wire in place. Ends that still miss get
+# a second round with sizing and buffering; that round, and any hold repair,
+# is routed incrementally, with the wires of each changed net routed again.
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/reports.tcl
+set ::clock_tree_built 1
+load_stage 5_2_route load_corners
+
+set spef $::env(BUILD_DIR)/5_2_route_openroad.spef
+proc read_parasitics {} {
+  global spef
+  read_spef $spef
+  read_sdc $::env(SDC_FILE)
+  read_spef $spef
+}
+read_parasitics
+
+# Worst setup slack at SS and hold slack at FF over the clocks, in ps
+proc worst {kind} {
+  set corner [expr {$kind eq "max" ? "ss" : "ff"}]
+  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "ECO: no $kind path timed"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc masters {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+  return $names
+}
+
+# Cells whose master changed, by kind: a threshold swap keeps the cell's
+# name apart from the flavour suffix, a resize changes its function or drive.
+proc count_changes {before} {
+  set swapped 0
+  set resized 0
+  set added 0
+  dict for {name master} [masters] {
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne $master} {
+      regsub {_ASAP7_75t_\w+$} [dict get $before $name] "" old
+      regsub {_ASAP7_75t_\w+$} $master "" new
+      if {$old eq $new} {
+        incr swapped
+      } else {
+        incr resized
+      }
+    }
+  }
+  return [list $swapped $resized $added]
+}
+
+set margin $::env(ECO_SETUP_MARGIN)
+set start_setup [worst max]
+set start_hold [worst min]
+puts [format "ECO: start, setup %.1f ps at ss, hold %.1f ps at ff" $start_setup $start_hold]
+set before [masters]
+
+# Round 1: threshold voltage within the footprint, no wire moves
+if {$start_setup < $margin} {
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $margin -skip_last_gasp
+}
+lassign [count_changes $before] swapped resized added
+set setup [worst max]
+puts [format "ECO: after threshold swaps, setup %.1f ps at ss, %d cells swapped" $setup $swapped]
+
+# Round 2: sizing, buffering and hold, routed again
+set hold [worst min]
+set routed 0
+if {$setup < $margin || $hold < $::env(ROUTED_HOLD_MARGIN)} {
+  remove_fillers
+  global_route -start_incremental
+  if {$setup < $margin} {
+    repair_timing -setup -setup_margin $margin -skip_cell_moves
+  }
+  if {[worst min] < $::env(ROUTED_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  set routed 1
+  # The new wires have no extracted parasitics in this session; the final
+  # timing extracts them.
+}
+
+lassign [count_changes $before] swapped resized added
+puts [format "ECO: %d cells swapped in threshold voltage, %d resized, %d added, %s" \
+          $swapped $resized $added [expr {$routed ? "routed again" : "no wire changed"}]]
+if {!$routed} {
+  puts [format "ECO: end, setup %.1f ps at ss, hold %.1f ps at ff" [worst max] [worst min]]
+}
+save_stage 5_3_eco
