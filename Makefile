@@ -25,14 +25,15 @@ export STACK_GAP MACRO_HALO PIN_CHANNEL PIN_CHANNEL_DENSITY TAP_CELL TAP_DISTANC
 export MIN_CHANNEL PIN_LAYER_H PIN_LAYER_V GRID_PITCH_CORE GRID_PITCH_TOP
 export SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_MAX_LENGTH SCAN_OUT_BUFFER SCAN_DRIVE_FANOUT PLACE_DENSITY_MARGIN PLACE_SEED_ARGS MAX_FANOUT
-export EQUIV_STAGE EQUIV_BUDGET CONSTRAINT_WARNINGS ECO_SETUP_MARGIN
+export EQUIV_STAGE EQUIV_BUDGET CONSTRAINT_WARNINGS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export TYPICAL_LIBS FAST_LIBS CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN
 export SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_TAP_BUFFER SRAM_TAP_DELAY SRAM_TAP_TOLERANCE SRAM_TAP_TRIES
 export SRAM_TAP_REACH SRAM_TAP_COST GRT_ITERATIONS ROUTE_SEED FILL_CELLS
 export BUILD_DIR FLOW_DIR SDC_DIR SDC_FILE RTL_FILES SYNTH_DIR NETLIST REPORT_DIR
 
 COMMON        := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk
-FLOOR_SCRIPTS := $(COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/io_place.tcl
+PIN_SCRIPTS   := $(FLOW_DIR)/io_place.tcl $(FLOW_DIR)/pin_locations.tcl
+FLOOR_SCRIPTS := $(COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macro_place.tcl $(PIN_SCRIPTS)
 
 .PHONY: all synth synth-units floorplan place cts route eco final gds flow-ci equivalence picture signoff clean
 all: flow-ci
@@ -81,7 +82,7 @@ place: $(BUILD_DIR)/3_3_place.odb
 $(BUILD_DIR)/3_1_place_gp.odb: $(BUILD_DIR)/2_3_scan_swap.odb $(FLOW_DIR)/place_gp.tcl $(COMMON)
 	$(RUN_LAYOUT) $(FLOW_DIR)/place_gp.tcl > $(LOG_DIR)/3_1_place_gp.log 2>&1 || (tail -20 $(LOG_DIR)/3_1_place_gp.log; false)
 
-$(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_place_gp.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/io_place.tcl $(COMMON)
+$(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_place_gp.odb $(FLOW_DIR)/scan_stitch.tcl $(PIN_SCRIPTS) $(COMMON)
 	$(RUN_LAYOUT) $(FLOW_DIR)/scan_stitch.tcl > $(LOG_DIR)/3_2_scan_stitch.log 2>&1 || (tail -20 $(LOG_DIR)/3_2_scan_stitch.log; false)
 	@grep -E "^Scan" $(LOG_DIR)/3_2_scan_stitch.log
 
@@ -368,7 +369,20 @@ CHECK_FAULT_PIN    ?= pose_valid
 export CHECK_TOLERANCE_PS
 
 .PHONY: views-check views-check-lef views-check-lef-fault views-check-timing views-check-timing-fault
-views-check: views-check-lef views-check-lef-fault views-check-timing views-check-timing-fault
+.PHONY: views-check-pins views-check-pins-fault
+views-check: views-check-lef views-check-lef-fault views-check-pins views-check-pins-fault views-check-timing views-check-timing-fault
+
+# Pins frozen at version 1.1's locations: the new LEF must have every pin
+# there, and version 1.0's LEF, whose pins lie elsewhere, must fail.
+PINS_FAULT_LEF ?= 57bd9e7:views/$(DESIGN).lef
+
+views-check-pins: $(VIEWS_DIR)/$(DESIGN).lef $(FLOW_DIR)/pin_locations.tcl scripts/freeze_pins.py
+	python3 scripts/freeze_pins.py $< --check $(FLOW_DIR)/pin_locations.tcl
+
+views-check-pins-fault: $(FLOW_DIR)/pin_locations.tcl scripts/freeze_pins.py
+	@if python3 scripts/freeze_pins.py $(PINS_FAULT_LEF) --check $(FLOW_DIR)/pin_locations.tcl > $(LOG_DIR)/pins_fault.log 2>&1; then \
+	  cat $(LOG_DIR)/pins_fault.log; echo "pin check passed on $(PINS_FAULT_LEF)"; false; fi
+	tail -1 $(LOG_DIR)/pins_fault.log
 
 views-check-lef: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/final.def scripts/check_views_lef.py
 	python3 scripts/check_views_lef.py $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/final.def

@@ -9,7 +9,7 @@ Tarakihi-OLC redraws the road-anchored overlays of the head-up display (lane
 markings, turn arrows) one strip of two display lines at a time, so that they
 follow the newest vehicle pose instead of the pose the frame was rendered for.
 It is one flat ASAP7 block, ``tarakihi_olc``, with nine single-port SRAM macros,
-running at 1.0 GHz.
+running at 1.0 GHz, or at 1.1 GHz in the faster speed grade.
 
 The render fabric sends frames over a 128-bit AXI4-Stream. A frame is a list of
 up to 256 convex quads and triangles in road-plane coordinates, each with one
@@ -45,13 +45,17 @@ Clocks, resets and modes
      - scan shift
      - domain
    * - ``clk_core``
-     - 1.0 GHz
+     - 1.0 GHz (1.1 GHz grade: 909 ps)
      - 100 MHz
      - everything except the FIFO write side
    * - ``clk_fab``
      - 400 MHz
      - 100 MHz
      - ingress port and FIFO write side
+
+Both speed grades come from one layout and differ only in the ``clk_core``
+period, which every constraint file takes from one variable. Cycle counts,
+latencies and the pipeline are the same in both.
 
 The clocks are asynchronous to each other. Only the ingress FIFO crosses between
 them (Gray pointers through two-flop synchronizers), plus the fab reset as

@@ -30,10 +30,13 @@ proc worst {kind} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Fill and tap cells are left out, since fill is removed and placed again.
 proc masters {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set names [$inst getName] [[$inst getMaster] getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
+    dict set names [$inst getName] $master
   }
   return $names
 }
@@ -77,14 +80,15 @@ puts [format "ECO: after threshold swaps, setup %.1f ps at ss, %d cells swapped"
 # Round 2: sizing, buffering and hold, routed again
 set hold [worst min]
 set routed 0
-if {$setup < $margin || $hold < $::env(ROUTED_HOLD_MARGIN)} {
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {$setup < $margin || $hold < $hold_margin} {
   remove_fillers
   global_route -start_incremental
   if {$setup < $margin} {
     repair_timing -setup -setup_margin $margin -skip_cell_moves
   }
-  if {[worst min] < $::env(ROUTED_HOLD_MARGIN)} {
-    repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  if {[worst min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
   }
   detailed_placement
   global_route -end_incremental

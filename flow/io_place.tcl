@@ -13,6 +13,22 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
+# Frozen locations
+# Every pin stays where version 1.1 placed it (its LEF, written out by
+# scripts/freeze_pins.py), so that the top level's routes to the block hold
+# from one version to the next.
+source $::env(FLOW_DIR)/pin_locations.tcl
+
+set die_right [[[ord::get_db_block] getDieArea] xMax]
+foreach port $west_ports {
+  set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  if {[$box xMin] != 0} {
+    error "Pins: [get_full_name $port] is not on the west edge"
+  }
+}
+foreach port $east_ports {
+  set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  if {[$box xMax] != $die_right} {
+    error "Pins: [get_full_name $port] is not on the east edge"
+  }
+}

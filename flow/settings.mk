@@ -157,6 +157,10 @@ ROUTED_HOLD_MARGIN ?= 0
 # the flow's own timing of OpenROAD's parasitics (the final timing and
 # sign-off read the same parasitics, with each mode's own constraints).
 ECO_SETUP_MARGIN ?= 3
+# Hold slack that it leaves at FF, in ps. A top level's flat timing can read
+# hold inside a block a few ps worse than the block alone, so the few ends
+# under this margin get a delay cell here.
+ECO_HOLD_MARGIN  ?= 6
 
 # Pictures
 # The unit picture shows the placed design, before the clock tree and fill.
