@@ -144,7 +144,8 @@ foreach {label value} [list \
 # Rate of the loop
 # The testbench run +test=rate composites two strips that differ only in
 # depth, so its cycles per extra primitive show whether the loop is sustained.
-set bench $signoff/bench/run.test=rate.log
+# At 1.1 GHz the run carries the bench's clock ratio in its name.
+set bench [lindex [lsort [glob $signoff/bench/run.test=rate.log $signoff/bench/run.test=rate,*.log]] 0]
 set lines {}
 set source [open $bench]
 foreach line [split [read $source] \n] {

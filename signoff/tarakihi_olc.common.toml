@@ -30,9 +30,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the RTL only declares the ports"
 
-# Power
-[power]
-workload = "test=workload"
 
 # Clock-domain crossings
 [[crossing]]

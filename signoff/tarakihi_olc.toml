@@ -14,3 +14,7 @@ vars = { CLK_CORE_PERIOD = "1000" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_CORE_PERIOD = "1000" }
+
+# Power, on the bench's workload run at this grade's periods
+[power]
+workload = "test=workload"

@@ -1,6 +1,8 @@
 # Tarakihi-OLC sign-off at the 1.1 GHz speed grade (clk_core 909 ps)
 include = ["signoff/tarakihi_olc_1100.limits.toml", "signoff/tarakihi_olc.common.toml"]
-design = "design.json"
+# The bench runs clk_core at 909 ps, with clk_fab kept at 2.5 ns through the
+# bench's clock ratio (2.5 / 0.909).
+design = "design_1100.json"
 
 # Modes
 # CLK_CORE_PERIOD (ps) is the speed grade's clk_core period, which the constraints read. Shift keeps its own test
@@ -14,3 +16,7 @@ vars = { CLK_CORE_PERIOD = "909" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_CORE_PERIOD = "909" }
+
+# Power, on the bench's workload run at this grade's periods
+[power]
+workload = "test=workload,fab_ratio=2.7503"
