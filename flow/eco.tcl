@@ -77,13 +77,54 @@ lassign [count_changes $before] swapped resized added
 set setup [worst max]
 puts [format "ECO: after threshold swaps, setup %.1f ps at ss, %d cells swapped" $setup $swapped]
 
-# Round 2: sizing, buffering and hold, routed again
+# Inputs far from their pins
+# The pins stay where version 1.1 put them, so some inputs reach their first
+# cell over a long wire. A timing view models such a wire poorly (hold through
+# the view read up to 9 ps high on strip_index), so each input whose loads lie
+# farther than PORT_BUFFER_REACH um from its pin gets a buffer beside the pin.
+set block [ord::get_db_block]
+set reach [expr {$::env(PORT_BUFFER_REACH) * [$block getDbUnitsPerMicron]}]
+set die_right [[$block getDieArea] xMax]
+set far_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in $::env(PORT_BUFFER_SKIP)} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set distance 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {max($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+  }
+  if {$distance > $reach} {
+    lappend far_inputs [list [$bterm getName] $pin_x $pin_y]
+  }
+}
+puts "ECO: [llength $far_inputs] inputs with loads beyond $::env(PORT_BUFFER_REACH) um of their pins"
+
+# Round 2: port buffers, sizing, buffering and hold, routed again
 set hold [worst min]
 set routed 0
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {$setup < $margin || $hold < $hold_margin} {
+if {$setup < $margin || $hold < $hold_margin || [llength $far_inputs]} {
   remove_fillers
   global_route -start_incremental
+
+  set units [$block getDbUnitsPerMicron]
+  set inset [expr {$::env(PORT_BUFFER_INSET) * $units}]
+  set port_buffers {}
+  foreach input $far_inputs {
+    lassign $input name pin_x pin_y
+    set x [expr {($pin_x < $die_right / 2 ? $pin_x + $inset : $pin_x - $inset) / double($units)}]
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets -of_objects [get_ports $name]] \
+                    -location [list $x [expr {$pin_y / double($units)}]] -buffer_name port_buffer -net_name port_net]
+    lappend port_buffers [get_full_name $buffer]
+  }
+  if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+  }
+
   if {$setup < $margin} {
     repair_timing -setup -setup_margin $margin -skip_cell_moves
   }

@@ -161,6 +161,13 @@ ECO_SETUP_MARGIN ?= 3
 # hold inside a block a few ps worse than the block alone, so the few ends
 # under this margin get a delay cell here.
 ECO_HOLD_MARGIN  ?= 6
+# Inputs whose loads lie beyond PORT_BUFFER_REACH um of their pin get a
+# PORT_BUFFER_CELL placed PORT_BUFFER_INSET um inside the pin. The clocks
+# keep their trees.
+PORT_BUFFER_REACH ?= 30
+PORT_BUFFER_INSET ?= 4
+PORT_BUFFER_CELL  ?= BUFx4_ASAP7_75t_R
+PORT_BUFFER_SKIP  ?= clk_core clk_fab
 
 # Pictures
 # The unit picture shows the placed design, before the clock tree and fill.
