@@ -43,9 +43,9 @@ if {[info exists ::SIGNOFF_CORNER]} {
   set corner [string tolower $::SIGNOFF_CORNER]
 }
 set register_arrival [dict get {
-  ss {clk_core {239.409 283.286} clk_fab {108.777 135.727}}
-  tt {clk_core {180.707 212.444} clk_fab {82.295 101.017}}
-  ff {clk_core {147.991 173.152} clk_fab {67.358 82.411}}
+  ss {clk_core {238.907 283.783} clk_fab {108.776 135.727}}
+  tt {clk_core {180.553 212.624} clk_fab {82.295 101.017}}
+  ff {clk_core {148.014 173.176} clk_fab {67.360 82.413}}
 } $corner]
 create_clock -name clk_core_early -period 10000
 set_clock_uncertainty -setup 30 [get_clocks clk_core_early]
