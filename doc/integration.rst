@@ -9,20 +9,24 @@ edge) and the warp stage, which abuts it on the east. Field formats and the
 arithmetic are in the Tarakihi-OLC specification, and cycle-level port
 behaviour in the Tarakihi-OLC interface.
 
-The figures below come from run 006, the layout that signed off (layout from
-commit 77006d6, whole sign-off on commit fbba3dc). The last
-section says which report each of them comes from, so that the tables can be
-refreshed after the next layout.
+The block is released in two speed grades, with ``clk_core`` at 1.0 GHz or at
+1.1 GHz. The grades share one layout, which is signed off at each of them, and
+differ only in the ``clk_core`` period that the constraints and the top level
+use. The figures below come from run 007, the layout that version 1.2
+releases (layout from commit 179bd1a, sign-off of both grades on commit
+7a6322c). The last section says which report each of them comes from, so that
+the tables can be refreshed after the next layout.
 
 Hand-off views
 ==============
 
 ``make views`` builds every view of the signed-off layout into
 ``build/tarakihi_olc/views/``. The text views that the top level reads (the
-LEF, six Liberty files and two SDC files) are committed in ``views/``, where
-their own notes explain the timing model and the virtual clocks of the port
-constraints. The GDS, the netlists and the SPEF files are built but not
-committed, and the release notes give their sizes and SHA-256 sums.
+LEF, six Liberty files and four SDC files) are committed in ``views/``, and
+their notes (Tarakihi-OLC hand-off views) explain the timing model and the
+virtual clocks of the port constraints. The GDS, the netlists and the SPEF
+files are built but not committed, and the release notes give their sizes and
+SHA-256 sums.
 
 .. list-table::
    :header-rows: 1
@@ -44,16 +48,18 @@ committed, and the release notes give their sizes and SHA-256 sums.
    * - SPEF
      - extracted parasitics of the routed block, one file per corner
    * - SDC
-     - ``func`` and ``shift`` port constraints with the budgets below, the
-       register arrivals measured in that mode and the reason of every
-       exception
+     - ``func`` and ``shift`` port constraints at each grade, with the budgets
+       below, the register arrivals measured in that mode and the reason of
+       every exception. The 1.1 GHz files carry ``_1100`` in their names
    * - path report
      - the worst ``compositor_loop`` path at SS with every stage, its derate
-       and the clock arrivals (``doc/compositor_loop.rpt``), beside the
-       bench's rate of one composite per cycle
+       and the clock arrivals at each grade (``doc/compositor_loop.rpt``,
+       ``doc/compositor_loop_1100.rpt``), beside the bench's rate of one
+       composite per cycle
 
 Each top-level scenario reads the view of its own mode and corner with that
-mode's SDC, and sets ``SIGNOFF_CORNER`` to the corner first:
+mode's SDC, and sets ``SIGNOFF_CORNER`` to the corner first. At the 1.0 GHz
+grade the scenarios are these:
 
 =============================  ==============================  ==========================
 top-level scenario             Liberty view                    port constraints
@@ -66,26 +72,40 @@ shift, hold at FF              ``tarakihi_olc_shift_ff.lib``   ``tarakihi_olc_sh
 shift at TT                    ``tarakihi_olc_shift_tt.lib``   ``tarakihi_olc_shift.sdc``
 =============================  ==============================  ==========================
 
+At the 1.1 GHz grade the top level reads ``tarakihi_olc_func_1100.sdc`` and
+``tarakihi_olc_shift_1100.sdc`` in place of the two files above, with the same
+Liberty views. These SDC files differ from the 1.0 GHz ones only in the
+``clk_core`` period (909 ps) and in the bounds of one ``clk_core`` period that
+follow it, on the reset pins (Port budgets) and on the clock-domain
+crossings.
+
 ``scan_en`` is a constant in both views, so neither has an arc on it. Its
 change between shift and capture is timed inside the block against the
 3,000 ps shift budget within the 10 ns test period (see Scan), and the top
 level brings it to the pin within that budget.
 
 ``make views-check`` runs inside ``make signoff``. It compares the LEF's pins
-with the routed DEF and with the edge rules, and the port slack through each
-mode's Liberty views with the flat slack of the routed netlist in the same
-mode, port group by port group, setup and hold, at SS, TT and FF, within
-5 ps. In run 006 every one of the 60 comparisons passed, the largest gap
-being 3.6 ps (``pose`` hold at SS, in both modes), and a view with one setup
-arc 40 ps too long failed in each mode (``views/README.rst``, Checks).
+with the routed DEF, with the edge rules and with the frozen pin locations
+(Outline and pins). It also compares the port slack through each mode's
+Liberty views with the flat slack of the routed netlist in the same mode,
+port group by port group, setup and hold, at SS, TT and FF with ``clk_core``
+at 1000 ps, and once more in func at SS at 909 ps through the 1.1 GHz SDC,
+within 5 ps. In run 007 all 70 comparisons passed, the largest gap being
+2.8 ps (``strip`` hold at SS, in both modes and at both periods), and a view
+with one setup arc 40 ps too long failed in each mode (Tarakihi-OLC hand-off
+views, Checks).
 
 Outline and pins
 ================
 
 The block is a rectangle with its long side east-west. The outline was frozen
-at RTL freeze and stays as it is for every later layout, while pin positions
-can move with each one. The standard-cell rows and the macros stay at least
-2.16 um inside the die edge.
+at RTL freeze and stays as it is for every later layout. From version 1.2 on,
+the pins also stay where version 1.1 placed them, so a top level built for 1.1
+keeps its routes. The flow places every signal pin from version 1.1's LEF,
+and ``make views-check-pins`` fails if a pin of the new LEF has moved (in run
+007 it passed on all 571 signal pins, and version 1.0's LEF failed it with 567
+pins elsewhere). The standard-cell rows and the macros stay at least 2.16 um
+inside the die edge.
 
 Every signal pin sits on the west or the east edge, none on the north or the
 south. Signals use M1 to M7, and M8 and M9 carry only the block's power mesh,
@@ -169,37 +189,40 @@ path between its ports.
    * - ``rst_core_n``, ``rst_fab_n``
      - west
      - async
-     - at most 1 ns from the pin to the synchronizers, no hold check
+     - at most one functional ``clk_core`` period from the pin to the
+       synchronizers (1 ns, or 909 ps at the 1.1 GHz grade), no hold check
      - same
 
 A load or driver does not change with the mode: the constraints drive every
 input from a ``BUFx4_ASAP7_75t_L`` and load each east output with 5 fF and
-``s_axis_tready`` with 10 fF, in the flow, in both sign-off modes and in both
-hand-off SDC files, as the interface's port table gives them with their
+``s_axis_tready`` with 10 fF, in the flow, in both sign-off modes and in every
+hand-off SDC file, as the interface's port table gives them with their
 reasons. A weaker driver or a larger load at the top level spends part of the
-budget.
+budget. Apart from the reset bound, the budgets are the same at both grades.
 
 Clocks
 ======
 
-``clk_core`` (1.0 GHz) and ``clk_fab`` (400 MHz) are asynchronous to each other
-and both enter on the west edge. In scan shift both run at 100 MHz. The only
-crossings are inside the block, through its own synchronizers, so the top level
-can treat the two clocks as unrelated. The constraints carry 30 ps of setup
-uncertainty on ``clk_core``, 75 ps on ``clk_fab`` and 10 ps of hold
-uncertainty on both, and the clocks' jitter at the block's pins must stay
-within them.
+``clk_core`` (1.0 GHz, or 1.1 GHz at the faster grade) and ``clk_fab``
+(400 MHz) are asynchronous to each other and both enter on the west edge. In
+scan shift both run at 100 MHz. The only crossings are inside the block,
+through its own synchronizers, so the top level can treat the two clocks as
+unrelated. The constraints carry 30 ps of setup uncertainty on ``clk_core``,
+75 ps on ``clk_fab`` and 10 ps of hold uncertainty on both, at either grade,
+and the clocks' jitter at the block's pins must stay within them.
 
 The top level must balance its tree so that the neighbours' flops see the
 clock together with the block's port registers. In other words, the block's
 clock pin must be reached earlier by the block's insertion delay. The table
 gives the insertion delay from the clock pin to the register clock pins, from
-the flow's final clock report of run 006 (one OpenROAD session a corner on the
+the flow's final clock report of run 007 (one OpenROAD session a corner on the
 extracted layout, as sign-off times it), and the mean arrival at the port
-registers and their spread that sign-off measured on the same layout, which is
-what the budgets count from. The two agree to 0.1 ps on the means.
+registers and their largest distance from that mean, which sign-off measured
+on the same layout and which is what the budgets count from. The two agree on
+the means to the 0.1 ps shown. Both grades use the one layout and so the same
+clock tree, and the figures hold for both.
 
-.. list-table:: Clock insertion delay and skew (ps), run 006
+.. list-table:: Clock insertion delay and skew (ps), run 007
    :header-rows: 1
 
    * - clock
@@ -212,55 +235,55 @@ what the budgets count from. The two agree to 0.1 ps on the means.
      - sign-off port skew
    * - ``clk_core``
      - SS
-     - 251.2
-     - 266.4
-     - 280.1
-     - 28.9
-     - 266.4
-     - 11.1
+     - 259.4
+     - 270.5
+     - 288.1
+     - 28.7
+     - 270.5
+     - 12.1
    * - ``clk_core``
      - TT
-     - 187.2
-     - 200.3
-     - 210.3
-     - 23.1
-     - 200.3
-     - 8.4
+     - 192.5
+     - 202.8
+     - 215.8
+     - 23.3
+     - 202.8
+     - 12.1
    * - ``clk_core``
      - FF
-     - 151.3
-     - 163.1
-     - 172.4
-     - 21.1
-     - 163.1
-     - 7.2
+     - 154.9
+     - 165.0
+     - 177.2
+     - 22.3
+     - 165.0
+     - 11.5
    * - ``clk_fab``
      - SS
-     - 132.8
-     - 137.5
-     - 143.6
-     - 10.9
-     - 137.5
-     - 6.1
+     - 136.9
+     - 139.8
+     - 145.6
+     - 8.7
+     - 139.8
+     - 3.7
    * - ``clk_fab``
      - TT
-     - 96.6
-     - 101.2
-     - 106.3
-     - 9.6
-     - 101.2
-     - 5.1
+     - 100.0
+     - 102.9
+     - 107.9
+     - 7.9
+     - 102.9
+     - 3.6
    * - ``clk_fab``
      - FF
-     - 76.8
-     - 81.5
-     - 85.9
-     - 9.1
-     - 81.5
-     - 4.7
+     - 79.4
+     - 82.4
+     - 87.0
+     - 7.6
+     - 82.4
+     - 3.7
 
-The port registers are 419 flops on ``clk_core`` and 1,034 on ``clk_fab``.
-The worst register clock slew at TT is 32.4 ps by sign-off. The Liberty views
+The port registers are 421 flops on ``clk_core`` and 1,034 on ``clk_fab``.
+The worst register clock slew at TT is 33.1 ps by sign-off. The Liberty views
 carry the same insertion delay as their clock tree paths.
 
 Resets
@@ -323,7 +346,7 @@ The kit's scan flop (``SDFH``) has only an inverting output, so every stage of
 a chain inverts. A chain of odd length returns its input inverted, and one of
 even length returns it true.
 
-.. list-table:: Scan chains (flow scan chain report, run 006)
+.. list-table:: Scan chains (flow scan chain report, run 007)
    :header-rows: 1
    :widths: 45 15 12 28
 
@@ -347,41 +370,51 @@ even length returns it true.
 The chain lengths and the flop order can change with every layout, because the
 chains are stitched by placement and then ordered along the clock tree, so
 that consecutive flops share a leaf net where they can. The test program must
-take them from the scan chain report of the released layout. The scan shift
-simulation of run 006 passed a pattern through all 32 chains of the routed
-netlist.
+take them from the scan chain report of the released layout. In run 007 the
+chains have the same lengths as in version 1.1, and the scan shift
+simulation passed a pattern through all 32 chains of the routed netlist.
 
 Power
 =====
 
-Sign-off gives the power at TT on the bench workload (the ``workload`` run of
-the testbench, 7,536 ns with ``clk_core`` at 1.0 GHz and ``clk_fab`` at
-400 MHz). The activity comes from a simulation without cell delays, so glitch
-power is left out.
+Sign-off gives the power of each grade at TT in func, on the bench workload
+(the ``workload`` run of the testbench) simulated at that grade's clocks. At
+1.0 GHz the run lasts 7,536 ns with ``clk_core`` at 1.0 ns. At 1.1 GHz it
+lasts 6,919 ns with ``clk_core`` at 0.91 ns, which the power check accepts
+for the 909 ps period. ``clk_fab`` runs at 2.5 ns in both. The activity comes
+from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power at TT, bench workload (sign-off, run 006)
+.. list-table:: Power at TT, bench workload (sign-off, run 007, mW)
    :header-rows: 1
 
    * - part
-     - mW
+     - 1.0 GHz
+     - 1.1 GHz
    * - clock network (buffers and gates)
-     - 7.5
+     - 8.0
+     - 8.7
    * - registers
-     - 6.0
+     - 6.5
+     - 7.1
    * - other logic
-     - 4.9
+     - 4.8
+     - 5.2
    * - SRAM macros, fakeram views
      - 25.5
+     - 27.9
    * - SRAM macros, estimates
      - 31.0
+     - 31.0
    * - total
-     - 74.9
+     - 75.8
+     - 80.0
 
 The SRAM estimates are 5 mW per ``fakeram7_256x256``, 3 mW per
-``fakeram_256x128`` or ``fakeram7_64x256`` and 2 mW per ``fakeram_256x64``.
-Sign-off adds them to what the fakeram views themselves report (about 2.8 mW
-per macro). If the estimates alone are to stand for the memories, the block
-takes 49.4 mW. Either way the SRAM share is an estimate.
+``fakeram_256x128`` or ``fakeram7_64x256`` and 2 mW per ``fakeram_256x64``,
+at either grade. Sign-off adds them to what the fakeram views themselves
+report (about 2.8 mW per macro at 1.0 GHz and 3.1 mW at 1.1 GHz). If the
+estimates alone are to stand for the memories, the block takes 50.3 mW at
+1.0 GHz and 52.1 mW at 1.1 GHz. Either way the SRAM share is an estimate.
 
 Power grid and IR drop
 ======================
@@ -392,12 +425,31 @@ shape of both nets, because the analysis feeds all of them.
 
 Static IR drop inside the block is held to the specification's 3% of the
 supply per rail, counted from the M9 pins. Sign-off analysed it at TT with an
-ideal supply at every M9 shape and the power above. The worst drop in run 006
-was 0.61% (4.29 mV) on VDD at (80.1, 168.7) um and 0.57% (4.0 mV) on VSS at
-(80.1, 23.4) um, both at the attribute memories' pins
-(``u_frames.g_bank[0].u_attr`` and ``g_bank[1].u_attr``). The drop of the chip's grid down to the M9 pins
-comes on top of the block's own, so the top level must hold its share to what
-remains of the chip's budget after the 3% granted to the block.
+ideal supply at every M9 shape and the power of each grade above. In run 007
+the worst drops lay at the same two places at both grades:
+
+.. list-table:: Worst static IR drop (sign-off, run 007)
+   :header-rows: 1
+
+   * - rail
+     - place (um)
+     - at
+     - 1.0 GHz
+     - 1.1 GHz
+   * - VDD
+     - (80.1, 168.7)
+     - attribute memory ``u_frames.g_bank[0].u_attr``
+     - 0.61% (4.29 mV)
+     - 0.65% (4.52 mV)
+   * - VSS
+     - (141.2, 77.8)
+     - ``clk_core`` tree buffer ``clkbuf_4_14__f_clk_core``
+     - 0.65% (4.57 mV)
+     - 0.71% (5.00 mV)
+
+The drop of the chip's grid down to the M9 pins comes on top of the block's
+own, so the top level must hold its share to what remains of the chip's
+budget after the 3% granted to the block.
 
 SRAM views
 ==========
@@ -417,8 +469,9 @@ budgets do not depend on the memories.
 What the top level supplies
 ===========================
 
-* ``clk_core`` at 1.0 GHz and ``clk_fab`` at 400 MHz, each at 100 MHz in
-  scan shift, with the tree balanced as in Clocks.
+* ``clk_core`` at 1.0 GHz or 1.1 GHz, as the grade requires, and ``clk_fab``
+  at 400 MHz, each at 100 MHz in scan shift, with the tree balanced as in
+  Clocks.
 * ``rst_core_n`` and ``rst_fab_n`` for at least their minimum lengths, with
   the clocks running.
 * ``scan_en`` held low in functional operation, and tester access to
@@ -473,13 +526,19 @@ other run figures are copied from these reports.
      - ``make pins``, from the abstract LEF, or from the final DEF before the
        views exist
    * - insertion delay and skew, flow columns
-     - ``reports/6_final_func_CORNER_clock.rpt`` of the flow (``make final``)
-   * - port register arrival, port skew, clock slew
-     - sign-off ``report.json``, figures ``clock_arrival_*`` and
-       ``clock_slew_ps``, and the ``clocks`` check for the port skew
+     - ``reports/6_final_func_CORNER_1000_clock.rpt`` of the flow
+       (``make final``), or the ``Clock:`` lines of its log
+   * - port register arrival, port skew, port register count, clock slew
+     - sign-off ``report.json`` of the 1.0 GHz grade, figures
+       ``clock_arrival_*`` and ``clock_slew_ps``, and the ``clocks`` check for
+       the port skew and count
    * - chain lengths
      - ``reports/scan_chains.rpt`` of the flow
+   * - views check
+     - the ``Views:`` lines of ``logs/views_timing_*.log`` and
+       ``logs/pins_fault.log`` of the flow
    * - power
-     - sign-off ``report.json``, figures ``*_power_mw`` and ``workload_ns``
+     - sign-off ``report.json`` of each grade, figures ``*_power_mw`` and
+       ``workload_ns``, and ``power/instances.tsv`` for the fakeram views
    * - IR drop
-     - sign-off ``report.json``, the ``ir`` check
+     - sign-off ``report.json`` of each grade, the ``ir`` check

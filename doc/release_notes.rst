@@ -2,6 +2,190 @@
 Tarakihi-OLC release notes
 ===========================
 
+Version 1.2
+===========
+
+Version 1.2 adds a 1.1 GHz speed grade. One layout signs off at both grades:
+``signoff/tarakihi_olc.toml`` with ``clk_core`` at 1000 ps, as in 1.1, and
+``signoff/tarakihi_olc_1100.toml`` at 909 ps, with every other target of the
+specification unchanged. The RTL, the outline, the floorplan, the pins, the
+power grid and the scan plan are those of version 1.1. The layout, the views
+and every figure below come from run 007: ``make final gds`` on commit
+179bd1a and the whole sign-off of both configurations with ``--record`` on
+commit 7a6322c, which commits the views of that layout. Versions 1.0 (57bd9e7)
+and 1.1 (7e4b926) stay buildable from their commits. The release bar is
+``make signoff`` with ``SIGNOFF_FLAGS=--release`` from a clean clone of the
+release commit, which now runs both configurations; its result is recorded in
+a later commit in ``runs/README.rst`` (Release 1.2).
+
+What changed, and why
+---------------------
+
+* One variable for the period. The flow SDC and both sign-off modes read
+  ``clk_core``'s period from ``CLK_CORE_PERIOD``, and so do the bounds of one
+  functional period (reset pins, crossings). Each grade's configuration sets
+  it for its modes, the flow implements 909 ps, and the final timing runs
+  each mode and corner at both periods. The 1.1 GHz configuration runs the
+  bench with ``clk_core`` at 909 ps and ``clk_fab`` kept at 2.5 ns
+  (``design_1100.json``).
+* Closing 909 ps without an RTL change. On version 1.1's layout 88 endpoints
+  in seven path classes missed 909 ps by up to 42.2 ps, and no port or SRAM
+  path missed (``runs/007_speed_grade_1100.rst``). Synthesis at 909 ps and
+  the flow's repair closed every class, and the SLVT share rose from 10.90%
+  to 15.53%. The scan swap now gives flops with many loads a stronger scan
+  twin, aimed at the loop's worst launch in 1.1 (an ``SDFHx1`` with nine
+  loads), but the placement repair sized that flop back down, and the loop's
+  worst launch is again such a flop (it closes with 107.9 ps to spare).
+* Cell names by unit. Synthesis keeps every module while optimising across
+  their borders and writes a flat netlist whose cell names begin with their
+  module's instance path, so path reports, the ECO stage and the unit picture
+  read the unit from the name.
+* An ECO stage on the routed database. It times OpenROAD's extraction of the
+  routed DEF, swaps threshold voltage inside the footprint first, then sizes,
+  buffers and repairs hold below 6 ps with incremental routing. It also puts
+  a buffer beside every input pin whose loads lie beyond 30 um.
+* Pins frozen. The pins are placed from version 1.1's LEF, which the new LEF
+  equals byte for byte, so a top level built for 1.1 keeps its routes.
+* Hand-off for both grades. Func and shift SDCs at 909 ps join those at
+  1000 ps, and ``make views-check`` also compares func at SS at 909 ps.
+  ``make loop-report`` writes the loop's worst path at both grades
+  (``doc/compositor_loop.rpt``, ``doc/compositor_loop_1100.rpt``).
+
+Views of 1.2
+------------
+
+``make views`` writes the sums below to ``manifest.txt``; they are those of
+run 007's build. The text views are committed in ``views/``; the LEF equals
+version 1.1's byte for byte. The GDS and the SPEF files hold the date they
+were written in their headers, so a rebuild gives them other sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - file
+     - bytes
+     - SHA-256
+   * - ``tarakihi_olc.lef``
+     - 93,291
+     - ``98f10e777de55a16c76bc59dd62476dda0b22a64259140b809dce4f3244d76ec``
+   * - ``tarakihi_olc_func_ss.lib``
+     - 1,550,930
+     - ``cfc4fbecdc01c403689c75c1fe5df16215103dda6717f397e17ae7934652e2aa``
+   * - ``tarakihi_olc_func_tt.lib``
+     - 1,582,245
+     - ``be74d940ff6418b3cc5023cd8d23712a23ebd922833ae76bc72e946b3c1c7071``
+   * - ``tarakihi_olc_func_ff.lib``
+     - 1,574,545
+     - ``68e50b71f96cfc7c964163450e302801c3fd28d472e094ec767a4b6639f4cb21``
+   * - ``tarakihi_olc_shift_ss.lib``
+     - 1,550,931
+     - ``43dc641186afa470d562574f59621c69bcaad3a99584f2784f68aecd00fb0fa7``
+   * - ``tarakihi_olc_shift_tt.lib``
+     - 1,582,248
+     - ``74f45b90a315151164e209bdb22ffb62a0a05fbb2e9587f93e6a8e253842a770``
+   * - ``tarakihi_olc_shift_ff.lib``
+     - 1,574,547
+     - ``d38dcddfd258a1323cb38b3aeff6b5039d6244a29c3f5bc52950cbb14978003e``
+   * - ``tarakihi_olc_func.sdc``
+     - 9,313
+     - ``00c414b12e34b5ac3b74136c67e8ff113cb87dca2d10f9a62effb169d0eced0b``
+   * - ``tarakihi_olc_func_1100.sdc``
+     - 9,306
+     - ``397194125cd8013634468553ee706bce06b1d0874739c93748c0966f030ba9e3``
+   * - ``tarakihi_olc_shift.sdc``
+     - 8,605
+     - ``c9ab785da0542a9b3866016532f05b02492c235039ea1e87b9c3da0c5254f25d``
+   * - ``tarakihi_olc_shift_1100.sdc``
+     - 8,601
+     - ``5c7c26afaf9377b969a252d9c1077533fbd2ea843b74d4a409fb3e68e3f62c3d``
+   * - ``tarakihi_olc.gds`` (built)
+     - 141,113,352
+     - ``d4f1f0da596ef879ccebe163e3e9ad9be10dd0c21aff113e0b0db3d509cc18d3``
+   * - ``tarakihi_olc.v`` (built)
+     - 17,393,234
+     - ``0c30ad17cf66e498b0f99c146b3eb60059ecf51d00c1c54ece808e793ba5803d``
+   * - ``tarakihi_olc_physical.v`` (built)
+     - 48,976,460
+     - ``5548c82d0beb4858a7b0958dfc32588ca28d51682eff33bd6b714248e0185ebe``
+   * - ``tarakihi_olc_ss.spef`` (built)
+     - 138,744,325
+     - ``fabf2d1360fb82c3614d98eaf0b318eada2997a10e16a3b25c0a9a35225b44b5``
+   * - ``tarakihi_olc_tt.spef`` (built)
+     - 138,744,325
+     - ``ca2de28274e0325b991ede89365da22dbc4416bf4e5b465bc42bacd86b3096c9``
+   * - ``tarakihi_olc_ff.spef`` (built)
+     - 138,744,325
+     - ``d15487595c76691fbbd4ff3ed5f8fa2f4cee1ed97f6155d46ab8a0a33ec5444b``
+
+The six Liberty views serve both grades. At 1.1 GHz the top level reads
+``tarakihi_olc_func_1100.sdc`` and ``tarakihi_olc_shift_1100.sdc``, which
+differ from the 1.0 GHz files only in ``clk_core``'s period and the bounds
+that follow it (``views/README.rst``).
+
+Checks of the views, run 007 (``make views-check``):
+
+* The LEF's 571 signal pins agree with the routed DEF and lie where
+  ``flow/pin_locations.tcl`` places them; version 1.0's LEF, with 567 pins
+  elsewhere, and a copy with ``pose_valid`` on the north edge each fail.
+* In func and in shift, at SS, TT and FF, and in func at SS at 909 ps, every
+  port group's setup and hold slack through the views is within 5 ps of the
+  flat layout's: 70 of 70 comparisons, largest gap 2.80 ps (``strip`` hold at
+  SS). A func and a shift view with one ``pose_valid`` setup arc 40 ps too
+  long each fail by 19.53 ps.
+
+Figures of 1.2
+--------------
+
+All from run 007 (sign-off unless another check is named).
+
+==================================  ==========================  ==========================
+Figure                              1.0 GHz grade               1.1 GHz grade
+==================================  ==========================  ==========================
+``clk_core`` period                 1000 ps                     909 ps
+setup slack, worst (func, SS)       +113.0 ps                   +22.0 ps
+compositor loop (func, SS)          +198.9 ps                   +107.9 ps
+setup slack, shift (SS)             +684.7 ps                   +593.7 ps
+hold slack, worst (FF)              +7.2 ps                     +7.2 ps
+compositor rate (bench ``rate``)    1.00 cycle per composite    1.00 cycle per composite
+bench strip (``workload``)          6,343 cycles                6,343 cycles
+power at TT, bench workload         75.8 mW (56.5 mW SRAMs)     80.0 mW (58.9 mW SRAMs)
+static IR drop VDD / VSS            0.61% / 0.65%               0.65% / 0.71%
+DRC / LVS                           pass / pass                 pass / pass
+sign-off                            SIGNOFF PASS, 29 checks     SIGNOFF PASS, 29 checks
+==================================  ==========================  ==========================
+
+Both grades share the layout: die 266.3 x 191.7 um (51,055 um2), 65,368
+synthesized and 74,652 placed cells, 58.8% utilization, clock skew 28.7 ps
+and pin slew 33.1 ps at TT, port skew 12.1 ps at SS, SLVT share 15.53%
+(``make vt-check``), 32 scan chains passing ``make scan-shift``, and the
+routed netlist equal to the RTL (``make equivalence-final``, exit 0).
+
+Open list of 1.2
+----------------
+
+* Two mutants survive (``u_frames.attr_req_d2`` stuck at 1, ring bank 2's
+  request stuck at 1), and two pieces of code cannot be reached from the
+  ports (``doc/verification.rst``).
+* The nine SRAMs are fakeram macros with typical-only timing views, a 10%
+  derate and no layout; every path through an SRAM, the SRAM power (31.0 mW
+  of it the locked estimates) and with it the IR drop are estimates.
+* The LEF abstract has no antenna data, because the kit has no antenna rules.
+* Neither Liberty view has an arc on ``scan_en``.
+* The views read hold up to 2.8 ps above the flat layout, within the 5 ps
+  rule.
+* The compositor loop's worst launch is again an ``SDFHx1`` driving nine
+  loads, which the placement repair sized down from the scan swap's
+  ``SDFHx2``.
+* Outputs keep long wires to their frozen pins (up to 217 um); only inputs
+  get a buffer at the pin.
+* The ECO stage's hold repair put 587 delay cells on the way to five ends
+  at 3.3 ps; which other ends it padded was not traced.
+* Power comes from an activity run without cell delays, so glitch power is
+  left out.
+* In the picture by unit, 1,054 cells between sub-units carry only their
+  parent's path, and the layout's own buffers carry no unit.
+
 Version 1.1
 ===========
 
