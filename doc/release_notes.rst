@@ -179,7 +179,7 @@ Open list of 1.2
   ``SDFHx2``.
 * Outputs keep long wires to their frozen pins (up to 217 um); only inputs
   get a buffer at the pin.
-* The ECO stage's hold repair put 587 delay cells on the way to five ends
+* The ECO stage's hold repair put 540 delay cells on the way to five ends
   at 3.3 ps; which other ends it padded was not traced.
 * Power comes from an activity run without cell delays, so glitch power is
   left out.

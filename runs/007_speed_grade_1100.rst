@@ -278,7 +278,8 @@ What failed, and what was not checked
   its power check.
 * The loop's worst launch is again an ``SDFHx1`` with nine loads: the drive
   rule at the scan swap is undone by the placement repair.
-* The ECO hold repair added 587 delay cells for five ends; which other ends
+* The ECO hold repair added 540 delay cells for five ends (587 before the
+  input buffers); which other ends
   it padded was not traced.
 * Outputs with long wires to their frozen pins (up to 217 um, ``scan_out[31]``)
   keep them; their views check passed, so no buffer was added.

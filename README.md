@@ -111,7 +111,7 @@ Open or weak, each with its reason in the named document:
   nine loads (144.8 ps, `doc/compositor_loop_1100.rpt`): the scan swap gave
   it an `SDFHx2`, and the placement repair sized it back down while the loop
   had slack (`runs/007_speed_grade_1100.rst`).
-- The ECO stage's hold repair put 587 delay cells on the way to five ends
+- The ECO stage's hold repair put 540 delay cells on the way to five ends
   that had 3.3 ps; which other ends it padded was not traced.
 - Power comes from an activity run without cell delays, so glitch power is
   left out.
