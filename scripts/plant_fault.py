@@ -57,7 +57,8 @@ def skip_flop(args):
     new_net = instances[skipped][1]["SI"]
     start, end = instances[target][2]
     statement = text[start:end]
-    rewired = re.sub(r"\.SI\(\s*" + re.escape(old_net) + r"\s*\)", f".SI({new_net} )", statement)
+    # Escaped names hold backslashes, so the replacement is a function.
+    rewired = re.sub(r"\.SI\(\s*" + re.escape(old_net) + r"\s*\)", lambda match: f".SI({new_net} )", statement)
     if rewired == statement:
         sys.exit(f"no SI pin on {target}")
 

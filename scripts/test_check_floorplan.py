@@ -76,7 +76,7 @@ def test_ring_macro_facing_east(placed, tmp_path):
 def test_pin_on_north_edge(placed, tmp_path):
     def edit(text):
         die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
-        pin = re.search(r"(- s_axis_tvalid \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )", text, re.S)
+        pin = re.search(r"(- s_axis_tvalid \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )", text, re.S)
         middle = (int(die.group(1)) + int(die.group(3))) // 2
         return text[:pin.start(2)] + f"{middle} {die.group(4)}" + text[pin.end(3):]
     expect_failure(placed, tmp_path, "pins", edit, r"s_axis_tvalid is on the north")
