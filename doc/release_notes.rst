@@ -15,8 +15,10 @@ and every figure below come from run 007: ``make final gds`` on commit
 commit 7a6322c, which commits the views of that layout. Versions 1.0 (57bd9e7)
 and 1.1 (7e4b926) stay buildable from their commits. The release bar is
 ``make signoff`` with ``SIGNOFF_FLAGS=--release`` from a clean clone of the
-release commit, which now runs both configurations; its result is recorded in
-a later commit in ``runs/README.rst`` (Release 1.2).
+release commit, which now runs both configurations. The release commit of 1.2
+is 8671421; its release run ended with SIGNOFF PASS at 30 checks for each
+grade, the record within 2% of run 007, and is recorded in a later commit in
+``runs/README.rst`` (Release 1.2).
 
 What changed, and why
 ---------------------
