@@ -205,6 +205,28 @@ $(PATH_CLASS_DIR)/func_ss_%.tsv: $(PATH_CLASS_ODB) $(PATH_CLASS_SPEF) $(FLOW_DIR
 	  || (tail -20 $(LOG_DIR)/path_classes_$*.log; false)
 	mv $@.part $@
 
+# Breakdown of each grade's sign-off power figure by power group, from the
+# activity that its power check annotated (run make signoff first)
+POWER_DIR := $(REPORT_DIR)/power
+POWER_LIMITS = signoff/$(DESIGN)$(call grade_suffix,$(1)).limits.toml
+
+.PHONY: power-breakdown
+power-breakdown: $(foreach grade,$(GRADE_NAMES),$(POWER_DIR)/breakdown_$(grade).txt)
+
+$(POWER_DIR)/split_%.tsv: $(BUILD_DIR)/final_openroad.odb $(BUILD_DIR)/final.spef $(FLOW_DIR)/power_split.tcl constraints/func.sdc
+	@mkdir -p $(@D) $(LOG_DIR)
+	CLK_CORE_PERIOD=$(call grade_period,$*) POWER_ACTIVITY=$(SIGNOFF_DIR)/$(DESIGN)$(call grade_suffix,$*)/activity/activity.tcl \
+	  POWER_OUT=$@.part $(RUN_OPENROAD) -threads 1 -exit $(FLOW_DIR)/power_split.tcl > $(LOG_DIR)/power_split_$*.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/power_split_$*.log; false)
+	mv $@.part $@
+
+$(POWER_DIR)/breakdown_%.txt: $(POWER_DIR)/split_%.tsv scripts/power_breakdown.py $(BUILD_DIR)/final.v
+	python3 scripts/power_breakdown.py --split $< --signoff $(SIGNOFF_DIR)/$(DESIGN)$(call grade_suffix,$*) \
+	  --netlist $(BUILD_DIR)/final.v --route-def $(BUILD_DIR)/5_2_route.def --final-def $(BUILD_DIR)/final.def \
+	  --limits $(call POWER_LIMITS,$*) --title "$* MHz: " --json $(POWER_DIR)/breakdown_$*.json > $@.part
+	mv $@.part $@
+	@cat $@
+
 gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/gds.py
