@@ -34,6 +34,23 @@ PY
 
 cp -r "$SYNTH_DIR/stages" "$inputs/stages"
 
+# Against an RTL whose macros have no clock gate, the macros' clock pins
+# differ by design, so both copies get them tied low and every other point is
+# compared (EQUIV_MACRO_CLOCKS=tied, for tools/eqcheck_rtl.sh only).
+if [ "${EQUIV_MACRO_CLOCKS:-compared}" = tied ]; then
+  python3 - "$inputs/ref.v" "$inputs/net.v" <<'PY'
+import re
+import sys
+for path in sys.argv[1:]:
+    text = open(path).read()
+    text, count = re.subn(r"(\n\s*fakeram\w+\s+\\?\S+\s*\((?:(?!\);).)*?\.clk\()[^()]*(\))", r"\g<1>1'b0\g<2>", text, flags=re.S)
+    if count != 9:
+        sys.exit(f"{path}: {count} macro clock pins found, 9 expected")
+    open(path, "w").write(text)
+    print(f"Macro clock pins tied low in {path}: {count}")
+PY
+fi
+
 # The x values left in the reference are the unused defaults of four case
 # muxes and the fourth row of the transform's 3 x 3 homography, which its 2-bit
 # row select never picks. They stay free (golden_x: free), so the netlist must

@@ -22,7 +22,13 @@ PLACE_SEED_ARGS = -random_seed $(PLACE_SEED)
 # Equivalence of a netlist against the RTL, and of one with a planted difference
 RUN_EQUIV         = tools/eqcheck.sh
 RUN_EQUIV_PLANTED = tools/eqcheck_planted.sh
-EQUIV_SCRIPTS     = tools/eqcheck.sh tools/eqcheck_planted.sh
+RUN_EQUIV_RTL     = tools/eqcheck_rtl.sh
+EQUIV_SCRIPTS     = tools/eqcheck.sh tools/eqcheck_planted.sh tools/eqcheck_rtl.sh
+
+# Hold repair of the ECO stage: the router's repair pads only the ends under
+# the margin. By default it also pads ends that meet the margin narrowly, which
+# gave run 007 540 delay cells where five ends missed.
+ECO_HOLD_ARGS = -hold_missed_only
 
 # Summary lines of the detailed router's log
 ROUTE_SUMMARY = Number of violations|ANT-000
