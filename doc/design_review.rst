@@ -6,6 +6,9 @@ DR-01 to DR-11 are the findings of the architecture plan's review against the
 requirements, each worked through a concrete case. DR-12 to DR-16 were found later, in the specification and the first
 RTL, and got the same treatment. Every later change to the architecture gets a
 row as well, and DR-17 records the first, which came from the first synthesis.
+DR-23 to DR-30 come from the review of the SRAM clock gates of version 1.3,
+which worked the change through concrete cases from the specification and the
+written change alone, before the RTL was edited.
 Rules are numbered as in the Tarakihi-OLC specification (Arithmetic), and the
 runs are testbench runs (``+test=NAME``, case files in tests/cases/) unless
 stated otherwise.
@@ -255,3 +258,78 @@ stated otherwise.
        times it at 100 MHz.
      - Run 005 (``scan_en`` repeaters, cells and SLVT share before and
        after); sign-off ``slack`` in both modes.
+   * - DR-23
+     - none found
+     - First access after an idle stretch: the macro clock has been stopped
+       for many cycles and ``req`` rises in cycle t. The gate's latch takes
+       ``req_q`` in the low phase of t+1, the macro gets its edge with
+       ``ce_in`` high, and the data is there in t+3 as before, because idle
+       edges never changed ``rd_out`` or the array.
+     - None needed.
+     - ``+test=frames`` and ``+test=strips`` (banks idle between frames and
+       strips), the RTL equivalence proof against 8b719ce (run 008).
+   * - DR-24
+     - none found
+     - A write followed at once by a read of the same or another address:
+       ``req_q`` stays high, the latch stays open, the read returns the new
+       word in t+3 of its request.
+     - None needed.
+     - ``+test=workload`` (attribute and vertex banks written, then read),
+       RTL equivalence proof.
+   * - DR-25
+     - none found
+     - The ring's raster write against a scanout read on one bank in one
+       cycle: the arbiter sits ahead of the wrapper, so the bank sees the
+       write in t and the read in t+1 (case DR-24).
+     - None needed.
+     - ``+test=rate`` and ``+test=workload`` (ring conflicts at full rate),
+       RTL equivalence proof.
+   * - DR-26
+     - none found
+     - Scan shift and capture: in shift ``scan_en`` holds every macro gate
+       open, so each macro takes its wrapper flops' random request every
+       cycle, as before. In capture a macro gets an edge only if its request
+       flop holds 1, which equals the ungated edge with ``ce_in`` low. The
+       gate adds no flop, so the chains are unchanged.
+     - None needed.
+     - ``make scan-shift`` on the routed netlist, sign-off ``slack`` in shift
+       mode, the floorplan and scan check.
+   * - DR-27
+     - none found
+     - A core reset in the middle of an access: a request taken at the reset
+       edge still completes one cycle later, as before, and the macro clock
+       then stops for the rest of the reset. From power-up ``req_q`` is X and
+       the macro sees ``ce_in`` X as it did ungated.
+     - None needed.
+     - ``+test=reset_core``, ``+test=reset_both``, the four-state run.
+   * - DR-28
+     - low
+     - Hold at the macro pins with the gate's delay: the tap keeps the pin
+       40 ps ahead of the register mean, but 5% OCV on the gate's delay,
+       which the launching flop's clock does not share, costs 2 to 4 ps of
+       hold and setup. The gate's enable sees a capture edge 80 to 100 ps
+       early (about 810 ps of room at 909 ps) and its hold is positive by
+       construction.
+     - The specification's Clocking section states both. Hold at the macro
+       inputs is repaired at FF like any other end.
+     - Sign-off ``slack`` (setup and hold, both modes, SS, TT and FF) and the
+       clock tree step's SRAM lead report (run 008).
+   * - DR-29
+     - none found
+     - The compositor loop: the edge and attribute banks are requested on
+       every raster beat, so their gates stay open then and the loop's flops
+       stay on the register tree.
+     - None needed.
+     - ``+test=rate`` (one cycle per primitive), ``make loop-report`` at both
+       grades.
+   * - DR-30
+     - low
+     - The saving depends on the workload: the bench workload runs one strip,
+       so edge bank 1 and frame bank 1 never see a request, while a sustained
+       stream alternates edge banks by strip and keeps the front attribute
+       bank busy about 98% of cycles, which gives about 18 mW at 1.0 GHz
+       rather than 20.7.
+     - The power figures name their workload, and the README says that the
+       saving rests on the workload and on the fakeram view, which charges
+       every edge.
+     - Sign-off ``power`` at both grades on the bench workload (run 008).

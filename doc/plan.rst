@@ -395,7 +395,8 @@ Memories and word formats
      - word packer
      - scanout
 
-Every macro sits behind a wrapper that registers its inputs and its output. A
+Every macro sits behind a wrapper that registers its inputs and its output,
+and gates the macro's clock with its request flop (see Clocking). A
 request in cycle t passes the input register, the macro's own read register and
 the output register, so its read data is there in cycle t+3. The vertex word is
 the vertex beat as received. The attribute word is bits 63:0 of the attribute
@@ -925,7 +926,8 @@ The planned size is the synthesized netlist of the frozen RTL at
 ``SPAN_PX`` = 6, which has 63,964 standard cells and the nine SRAM macros. Of
 its 17,451 flops, 16,397 are on ``clk_core`` and 1,054 on ``clk_fab``. With
 every flop swapped for a scan flop the standard cells take 11,807 um\ :sup:`2`.
-These are the figures of run 004. The outline was frozen from the netlist of
+These are the figures of run 004. Version 1.3 adds nine ``ICGx1`` cells, one
+clock gate in each SRAM wrapper, and no flop. The outline was frozen from the netlist of
 run 002, whose 11,748 um\ :sup:`2` is 0.5% less (see Floorplan). Layout adds
 buffers and hold cells, which brought the routed block of run 004 to 77,171
 cells, taps and fill left out.
@@ -1118,7 +1120,8 @@ less than a tap needs. The 3 um gaps between back-to-back macros are too
 narrow for useful placement and are blocked. Every macro keeps a 2 um halo, and row pieces
 shorter than 14 um (out of reach of a tap cell) are removed. A partial
 placement blockage 6 um deep (at most 40% density) in front of each macro's pin
-edge keeps room for the buffers and hold cells of the macro inputs.
+edge keeps room for the buffers and hold cells of the macro inputs, and for
+the macro's clock gate and tap buffer.
 
 Pins sit on M4 on the west and east edges only. The west edge takes the clocks,
 resets, ``s_axis_*``, ``pose_*``, ``scan_en`` and ``scan_in`` (249 pins). The
@@ -1132,18 +1135,35 @@ Clocking
 Both clock trees start from pins on the west edge. The ``clk_fab`` tree is small
 and stays in the ingress area. The ``clk_core`` tree covers the block.
 
-The macros' clock pins are tapped from the register tree about 40 ps ahead of
-its mean arrival. Every macro input comes straight from a wrapper flop, so
-those paths are short and the macros' 50 ps input hold would need many delay
-cells at FF. With the macro clock 40 ps early the hold requirement seen by the
-launching flop drops to about 10 ps. The flop-to-SRAM setup paths pay the
-40 ps, and they have room because they hold no logic. The SRAM read paths
-(218 ps access in the typical view) gain the same 40 ps.
+Each macro's clock pin is driven through a clock gate of its own in the
+wrapper, enabled by the request flop that also drives ``ce_in``. A macro
+therefore sees a clock edge only in the cycles in which it takes a request
+(and every cycle while ``scan_en`` is high). The fakeram views charge
+1.345 pJ on every edge of ``clk``, selected or not, so an idle macro would
+otherwise cost 2.69 mW at 1.0 GHz.
+
+The macro clock pins are still tapped from the register tree about 40 ps ahead
+of its mean arrival, and the gate sits inside that lead. The gate's clock pin
+is kept off the tree while it is built. After it, the gate is placed just
+outside the macro's halo at the pin's height, a buffer between gate and pin
+drives the 25 fF pin, and a second buffer beside the feeding tree buffer
+drives the wire to the gate. The feeding tree net is chosen so that the macro
+pin, after the gate and both buffers, switches 40 ps ahead of the register
+mean at SS. The gate's own clock pin is then 80 to 100 ps ahead.
+
+Every macro input comes straight from a wrapper flop, so those paths are short
+and the macros' 50 ps input hold would need many delay cells at FF. With the
+macro clock 40 ps early the hold requirement seen by the launching flop drops
+to about 10 ps, and the 5% OCV on the gate's delay, which the data and the
+macro clock do not share, takes 2 to 4 ps of it. The flop-to-SRAM setup paths
+pay the 40 ps, and the request flop to the gate's enable pays 80 to 100 ps.
+Both have room because they hold no logic. The SRAM read paths (218 ps access
+in the typical view) gain the same 40 ps.
 
 Clock gating uses the kit's ``ICGx1`` cell behind a wrapper, with its test
-enable tied to ``scan_en``. Explicit gates cover large register groups that
-load rarely (configuration, table banks, per-strip descriptors), and synthesis
-infers gates from the other enables.
+enable tied to ``scan_en``. Explicit gates cover the nine macro clocks and
+large register groups that load rarely (configuration, table banks, per-strip
+descriptors), and synthesis infers gates from the other enables.
 
 Power grid
 ==========
@@ -1159,8 +1179,10 @@ them to connect. Signals use M1 to M7 only.
 Static IR drop stays within 3% of the supply on each rail. The SRAM power
 estimates for the analysis are 5 mW per ``fakeram7_256x256``, 3 mW per
 ``fakeram_256x128`` or ``fakeram7_64x256`` and 2 mW per ``fakeram_256x64``,
-31 mW for the nine macros. The logic power comes from the activity of the
-sustained workload run.
+31 mW for the nine macros. They are added to the power figure whatever the
+macros do, so the macro clock gates do not lower them. The logic power, the
+macros' clock pins included, comes from the activity of the sustained
+workload run.
 
 Scan
 ====
@@ -1187,7 +1209,9 @@ latch is needed, and no chain holds more than 600 flops.
      - 527
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` also opens
-every clock gate. A chain of 600 flops shifts in 6 us at 100 MHz.
+every clock gate, so every macro is clocked in each shift cycle and takes
+whatever request its wrapper flops hold, as the macros did before they were
+gated. In capture a macro gets an edge only if its request flop holds 1. A chain of 600 flops shifts in 6 us at 100 MHz.
 
 The first plan had 24 chains (22 on ``clk_core``) for about 12,000 flops. The
 first synthesis had 17,451, and 22 chains of 600 hold only 13,200 of the 16,397

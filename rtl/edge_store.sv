@@ -2,6 +2,7 @@
 module edge_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_en,
   input  logic         write,
   input  logic         write_bank,
   input  logic [5:0]   write_index,
@@ -27,6 +28,7 @@ module edge_store (
 
     sram_64x256 u_sram (
       .clk(clk),
+      .test_en(test_en),
       .req(writing || (edge_req && edge_bank == 1'(b))),
       .we(writing),
       .addr(writing ? write_index : edge_addr),

@@ -181,6 +181,7 @@ module frame_store (
 
     sram_256x128 u_vtx (
       .clk(clk),
+      .test_en(test_en),
       .req(vtx_mem_req),
       .we(vtx_mem_we),
       .addr(vtx_mem_addr),
@@ -190,6 +191,7 @@ module frame_store (
 
     sram_256x64 u_attr (
       .clk(clk),
+      .test_en(test_en),
       .req(attr_mem_req),
       .we(attr_mem_we),
       .addr(attr_mem_addr),

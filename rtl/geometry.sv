@@ -107,6 +107,7 @@ module geometry #(
   edge_store u_edges (
     .clk(clk),
     .rst(rst),
+    .test_en(test_en),
     .write(edge_write),
     .write_bank(write_bank),
     .write_index(write_index),

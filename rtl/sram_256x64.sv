@@ -1,6 +1,7 @@
 // Single-port 256x64 SRAM with registered inputs and a registered read port
 module sram_256x64 (
   input  logic         clk,
+  input  logic         test_en,
   input  logic         req,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -14,6 +15,7 @@ module sram_256x64 (
   logic [63:0] wdata_q;
   logic         read_q;
   logic [63:0] macro_out;
+  logic         macro_clk;
 
   // Macro inputs straight from flops
   always_ff @(posedge clk) begin
@@ -26,8 +28,16 @@ module sram_256x64 (
     end
   end
 
-  fakeram_256x64 u_macro (
+  // The macro's clock runs only in cycles that carry a request
+  clock_gate u_macro_gate (
     .clk(clk),
+    .enable(req_q),
+    .test_enable(test_en),
+    .gclk(macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(macro_clk),
     .ce_in(req_q),
     .we_in(we_q),
     .addr_in(addr_q),

@@ -1,6 +1,7 @@
 // Single-port 64x256 SRAM with registered inputs and a registered read port
 module sram_64x256 (
   input  logic         clk,
+  input  logic         test_en,
   input  logic         req,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -14,6 +15,7 @@ module sram_64x256 (
   logic [255:0] wdata_q;
   logic         read_q;
   logic [255:0] macro_out;
+  logic         macro_clk;
 
   // Macro inputs straight from flops
   always_ff @(posedge clk) begin
@@ -26,8 +28,16 @@ module sram_64x256 (
     end
   end
 
-  fakeram7_64x256 u_macro (
+  // The macro's clock runs only in cycles that carry a request
+  clock_gate u_macro_gate (
     .clk(clk),
+    .enable(req_q),
+    .test_enable(test_en),
+    .gclk(macro_clk)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk(macro_clk),
     .ce_in(req_q),
     .we_in(we_q),
     .addr_in(addr_q),

@@ -163,6 +163,7 @@ module strip_ring (
 
     sram_256x256 u_sram (
       .clk(clk),
+      .test_en(test_en),
       .req(write || read),
       .we(write),
       .addr(write ? {wr_slot_q, wr_row_q} : {rd_slot_q, rd_row_q}),
