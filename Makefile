@@ -25,7 +25,7 @@ export STACK_GAP MACRO_HALO PIN_CHANNEL PIN_CHANNEL_DENSITY TAP_CELL TAP_DISTANC
 export MIN_CHANNEL PIN_LAYER_H PIN_LAYER_V GRID_PITCH_CORE GRID_PITCH_TOP
 export SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_MAX_LENGTH SCAN_OUT_BUFFER SCAN_DRIVE_FANOUT PLACE_DENSITY_MARGIN PLACE_SEED_ARGS MAX_FANOUT
-export EQUIV_STAGE EQUIV_BUDGET CONSTRAINT_WARNINGS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export EQUIV_STAGE EQUIV_BUDGET CONSTRAINT_WARNINGS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_ARGS
 export PORT_BUFFER_REACH PORT_BUFFER_INSET PORT_BUFFER_CELL PORT_BUFFER_SKIP
 export TYPICAL_LIBS FAST_LIBS CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN
 export SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_TAP_BUFFER SRAM_TAP_DELAY SRAM_TAP_TOLERANCE SRAM_TAP_TRIES
@@ -249,6 +249,16 @@ equivalence: $(BUILD_DIR)/$(EQUIV_STAGE).odb $(RTL_FILES) $(EQUIV_SCRIPTS)
 equivalence-final: $(BUILD_DIR)/final.v $(RTL_FILES) $(EQUIV_SCRIPTS)
 	$(RUN_EQUIV) $(BUILD_DIR)/final.v equivalence_final > $(LOG_DIR)/equivalence_final.log 2>&1 || (tail -30 $(LOG_DIR)/equivalence_final.log; false)
 	@tail -5 $(LOG_DIR)/equivalence_final.log
+
+# The synthesized netlist against the RTL of an earlier commit (by default
+# the RTL of versions 1.0 to 1.2), which with make equivalence shows the two
+# RTLs equal apart from the SRAM clock gates
+EQUIV_RTL_BASE ?= 8b719ce
+.PHONY: equivalence-rtl
+equivalence-rtl: $(NETLIST) $(EQUIV_SCRIPTS)
+	@mkdir -p $(LOG_DIR)
+	$(RUN_EQUIV_RTL) $(EQUIV_RTL_BASE) $(NETLIST) equivalence_rtl > $(LOG_DIR)/equivalence_rtl.log 2>&1 || (tail -30 $(LOG_DIR)/equivalence_rtl.log; false)
+	@tail -5 $(LOG_DIR)/equivalence_rtl.log
 
 # The same check on a copy of the placed netlist with one inverter planted in
 # the compositor loop. It passes only when the check finds the difference.

@@ -11,16 +11,25 @@ set dbu [$block getDbUnitsPerMicron]
 # M5 and above, at 19 ohm/um or less.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins off the clock
-# The tree builder would put the nine SRAMs on a macro tree of their own and
-# balance it apart from the registers. They are taken off here and tapped from
-# the register tree once it stands.
+# SRAM clock gates off the clock
+# The tree builder would put the nine SRAMs, each behind its clock gate, on a
+# macro tree of their own and balance it apart from the registers. The gates'
+# clock pins are taken off here and tapped from the register tree once it stands.
 set srams {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} continue
-  set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
-  lappend srams $inst [[$pin getNet] getName]
-  $pin disconnect
+  set gate ""
+  foreach term [[[$inst findITerm $::env(SRAM_CLOCK_PIN)] getNet] getITerms] {
+    if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      set gate [$term getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "Clock: no clock gate drives [$inst getName]/$::env(SRAM_CLOCK_PIN)"
+  }
+  set gate_clock [$gate findITerm CLK]
+  lappend srams $inst $gate [[$gate_clock getNet] getName]
+  $gate_clock disconnect
 }
 
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
@@ -81,17 +90,20 @@ proc tree_nets_near {root x y time} {
 }
 
 # SRAM clock taps
-# Each SRAM clock pin gets a pair of buffers of its own, one just outside the
-# halo and one beside the tree buffer that feeds it, so that neither the 25 fF
-# pin nor the long wire loads the tree. The feed is the ungated tree net that
-# brings the pin closest to SRAM_CLOCK_LEAD ahead of the register mean at SS,
-# so that the 50 ps input hold of the fakerams needs few delay cells. The best
-# few feeds by their driver's time are timed with the wire, and the delay from
-# driver to pin that they show ranks the next round.
+# Each SRAM's clock gate moves to just outside the halo at the pin's height,
+# with a buffer of its own between gate and pin, so that the ICGx1 drives one
+# buffer input and not the 25 fF pin. A second buffer beside the tree buffer
+# that feeds the gate keeps the long wire off the tree. The feed is the
+# ungated tree net that brings the pin closest to SRAM_CLOCK_LEAD ahead of the
+# register mean at SS, the gate's and buffers' delays included, so that the
+# 50 ps input hold of the fakerams needs few delay cells. The best few feeds by
+# their driver's time are timed with the wire, and the delay from driver to pin
+# that they show ranks the next round.
 set target [expr {[register_mean clk_core ss] - $::env(SRAM_CLOCK_LEAD)}]
-foreach {inst root} $srams {
+foreach {inst gate root} $srams {
   set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
   set pin_name [string map {\\ ""} [$inst getName]]/$::env(SRAM_CLOCK_PIN)
+  set gate_name [string map {\\ ""} [$gate getName]]
   lassign [$pin getAvgXY] found pin_x pin_y
   set box [$inst getBBox]
   set gap [expr {int(($::env(MACRO_HALO) + 1.0) * $dbu)}]
@@ -100,6 +112,17 @@ foreach {inst root} $srams {
   } else {
     set tap_x [expr {[$box xMax] + $gap}]
   }
+  set step [expr {int(2.0 * $dbu) * ($tap_x < [$box xMin] ? -1 : 1)}]
+  $gate setLocation [expr {$tap_x + $step}] $pin_y
+  insert_buffer -buffer_cell $::env(SRAM_TAP_BUFFER) -load_pins [list $pin_name] \
+    -location [list [expr {$tap_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name sram_clock_tap -net_name sram_clock
+  set tap [[$pin getNet] getITerms]
+  foreach term $tap {
+    if {[$term isOutputSignal]} {
+      set near [$term getInst]
+    }
+  }
 
   set delay $::env(SRAM_TAP_DELAY)
   set best ""
@@ -107,17 +130,9 @@ foreach {inst root} $srams {
   for {set round 0} {$round < 3 && abs($best_error) > $::env(SRAM_TAP_TOLERANCE)} {incr round} {
     set feeds [lrange [tree_nets_near $root $tap_x $pin_y [expr {$target - $delay}]] 0 $::env(SRAM_TAP_TRIES)-1]
     if {$best eq ""} {
-      $pin connect [lindex $feeds 0 0]
-      insert_buffer -buffer_cell $::env(SRAM_TAP_BUFFER) -load_pins [list $pin_name] \
-        -location [list [expr {$tap_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-        -buffer_name sram_clock_tap -net_name sram_clock
-      foreach term [[$pin getNet] getITerms] {
-        if {[$term isOutputSignal]} {
-          set near [$term getInst]
-        }
-      }
+      [$gate findITerm CLK] connect [lindex $feeds 0 0]
       set feeder [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell $::env(SRAM_TAP_BUFFER) \
-        -load_pins [list [$near getName]/A] -buffer_name sram_clock_feed -net_name sram_clock]]]
+        -load_pins [list $gate_name/CLK] -buffer_name sram_clock_feed -net_name sram_clock]]]
       set input [$feeder findITerm A]
     }
     foreach feed $feeds {
@@ -138,8 +153,8 @@ foreach {inst root} $srams {
   $input disconnect
   $input connect $net
   $feeder setLocation {*}$location
-  set_dont_touch [list [$near getName] [$feeder getName]]
-  puts [format "Clock: %s fed from %s, %.1f ps from the aim" $pin_name [$net getName] $best_error]
+  set_dont_touch [list [$near getName] [$feeder getName] $gate_name]
+  puts [format "Clock: %s fed from %s through %s, %.1f ps from the aim" $pin_name [$net getName] $gate_name $best_error]
 }
 
 estimate_parasitics -placement
@@ -154,6 +169,7 @@ buffer_ports -inputs
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+keep_scan_drive 4_cts
 detailed_placement
 check_placement -verbose
 

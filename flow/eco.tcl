@@ -128,8 +128,24 @@ if {$setup < $margin || $hold < $hold_margin || [llength $far_inputs]} {
   if {$setup < $margin} {
     repair_timing -setup -setup_margin $margin -skip_cell_moves
   }
-  if {[worst min] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
+  # Hold ends under the margin at each corner, traced through the repair.
+  # The repair pads only these (ECO_HOLD_ARGS), and no end that meets the margin.
+  set hold_ends {}
+  foreach corner {ss tt ff} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+      dict lappend hold_ends [get_full_name [get_property $path endpoint]] $corner [get_property $path slack]
+    }
+  }
+  puts "ECO: [dict size $hold_ends] ends under the hold margin of $hold_margin ps"
+  if {[dict size $hold_ends]} {
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS)
+  }
+  dict for {end slacks} $hold_ends {
+    foreach {corner slack} $slacks {
+      set after [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $end] 0] slack]
+      puts [format "ECO: hold end %s at %s, %.1f ps before, %.1f ps after" $end $corner $slack $after]
+    }
   }
   detailed_placement
   global_route -end_incremental

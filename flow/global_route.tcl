@@ -16,6 +16,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+keep_scan_drive 5_1_grt
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion

@@ -80,6 +80,43 @@ proc place_density {} {
   return $density
 }
 
+# Least scan flop drive for the loads on QN, the next flop's SI left out
+proc scan_drive {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set fanout [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+    incr fanout
+  }
+  set drive 1
+  foreach limit $::env(SCAN_DRIVE_FANOUT) {
+    if {$fanout > $limit} {
+      incr drive
+    }
+  }
+  return $drive
+}
+
+# Repair may size a scan flop below the drive that the swap chose for its
+# loads (run 007's compositor loop launched from such an SDFHx1), so each is
+# set back to that drive before legalization.
+proc keep_scan_drive {stage} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^SDFHx(\d)_(ASAP7_75t_\w+)$} $name -> drive suffix]} continue
+    set least [scan_drive $inst]
+    if {$least > $drive} {
+      $inst swapMaster [[ord::get_db] findMaster SDFHx${least}_$suffix]
+      incr restored
+    }
+  }
+  puts "Scan: $stage set $restored flops back to the drive for their loads"
+}
+
 proc save_stage {name} {
   write_db $::env(BUILD_DIR)/$name.odb
   write_def $::env(BUILD_DIR)/$name.def

@@ -27,6 +27,7 @@ detailed_placement
 # the clock tree.
 estimate_parasitics -placement
 repair_timing -setup
+keep_scan_drive 3_3_place
 detailed_placement
 
 optimize_mirroring

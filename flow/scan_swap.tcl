@@ -13,27 +13,13 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # an SDFHx1 whose QN drove nine loads at 151 ps of slew. So a flop whose QN
 # drives more than each fanout of SCAN_DRIVE_FANOUT gets at least the next
 # drive: with "4 8", five to eight loads take x2 and more take x3.
-proc scan_fanout {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-}
-
 set swapped 0
 set stronger 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} $name -> drive suffix]} continue
 
-  set fanout [scan_fanout $inst]
-  set least 1
-  foreach limit $::env(SCAN_DRIVE_FANOUT) {
-    if {$fanout > $limit} {
-      incr least
-    }
-  }
+  set least [scan_drive $inst]
   if {$least > $drive} {
     set drive $least
     incr stronger
