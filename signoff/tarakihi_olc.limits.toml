@@ -108,3 +108,9 @@ max = 1.0
 [[goal]]
 figure = "die_area_um2"
 max = 51060
+
+# Power at TT on the bench workload, the SRAM estimates included: at least 10% below
+# the 75.8 mW at 1.0 GHz of version 1.2
+[[goal]]
+figure = "power_mw"
+max = 68.0
