@@ -213,6 +213,7 @@ POWER_LIMITS = signoff/$(DESIGN)$(call grade_suffix,$(1)).limits.toml
 .PHONY: power-breakdown
 power-breakdown: $(foreach grade,$(GRADE_NAMES),$(POWER_DIR)/breakdown_$(grade).txt)
 
+.PRECIOUS: $(POWER_DIR)/split_%.tsv
 $(POWER_DIR)/split_%.tsv: $(BUILD_DIR)/final_openroad.odb $(BUILD_DIR)/final.spef $(FLOW_DIR)/power_split.tcl constraints/func.sdc
 	@mkdir -p $(@D) $(LOG_DIR)
 	CLK_CORE_PERIOD=$(call grade_period,$*) POWER_ACTIVITY=$(SIGNOFF_DIR)/$(DESIGN)$(call grade_suffix,$*)/activity/activity.tcl \
