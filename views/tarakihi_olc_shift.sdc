@@ -43,9 +43,9 @@ if {[info exists ::SIGNOFF_CORNER]} {
   set corner [string tolower $::SIGNOFF_CORNER]
 }
 set register_arrival [dict get {
-  ss {clk_core {238.907 283.783} clk_fab {108.776 135.727}}
-  tt {clk_core {180.553 212.624} clk_fab {82.295 101.017}}
-  ff {clk_core {148.014 173.176} clk_fab {67.360 82.413}}
+  ss {clk_core {225.050 267.420} clk_fab {113.724 138.144}}
+  tt {clk_core {168.262 200.237} clk_fab {85.522 103.057}}
+  ff {clk_core {137.850 162.159} clk_fab {69.556 83.588}}
 } $corner]
 create_clock -name clk_core_early -period 10000
 set_clock_uncertainty -setup 30 [get_clocks clk_core_early]
