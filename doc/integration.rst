@@ -12,10 +12,11 @@ behaviour in the Tarakihi-OLC interface.
 The block is released in two speed grades, with ``clk_core`` at 1.0 GHz or at
 1.1 GHz. The grades share one layout, which is signed off at each of them, and
 differ only in the ``clk_core`` period that the constraints and the top level
-use. The figures below come from run 007, the layout that version 1.2
-releases (layout from commit 179bd1a, sign-off of both grades on commit
-7a6322c). The last section says which report each of them comes from, so that
-the tables can be refreshed after the next layout.
+use. The figures below come from run 008, the layout that version 1.3
+releases (layout from commit 7841adb, signed off at both grades on that layout
+with its own views). Where a figure is compared, the earlier one is from
+run 007, the layout of version 1.2. The last section says which report each
+figure comes from, so that the tables can be refreshed after the next layout.
 
 Hand-off views
 ==============
@@ -90,10 +91,10 @@ with the routed DEF, with the edge rules and with the frozen pin locations
 Liberty views with the flat slack of the routed netlist in the same mode,
 port group by port group, setup and hold, at SS, TT and FF with ``clk_core``
 at 1000 ps, and once more in func at SS at 909 ps through the 1.1 GHz SDC,
-within 5 ps. In run 007 all 70 comparisons passed, the largest gap being
-2.8 ps (``strip`` hold at SS, in both modes and at both periods), and a view
-with one setup arc 40 ps too long failed in each mode (Tarakihi-OLC hand-off
-views, Checks).
+within 5 ps. In run 008 all 70 comparisons passed, the largest gap being
+3.60 ps (``strip`` hold and ``pix`` setup at SS, in both modes and at both
+periods), and a view with one setup arc 40 ps too long failed in each mode
+(Tarakihi-OLC hand-off views, Checks).
 
 Outline and pins
 ================
@@ -103,7 +104,7 @@ at RTL freeze and stays as it is for every later layout. From version 1.2 on,
 the pins also stay where version 1.1 placed them, so a top level built for 1.1
 keeps its routes. The flow places every signal pin from version 1.1's LEF,
 and ``make views-check-pins`` fails if a pin of the new LEF has moved (in run
-007 it passed on all 571 signal pins, and version 1.0's LEF failed it with 567
+008 it passed on all 571 signal pins, and version 1.0's LEF failed it with 567
 pins elsewhere). The standard-cell rows and the macros stay at least 2.16 um
 inside the die edge.
 
@@ -215,14 +216,14 @@ The top level must balance its tree so that the neighbours' flops see the
 clock together with the block's port registers. In other words, the block's
 clock pin must be reached earlier by the block's insertion delay. The table
 gives the insertion delay from the clock pin to the register clock pins, from
-the flow's final clock report of run 007 (one OpenROAD session a corner on the
+the flow's final clock report of run 008 (one OpenROAD session a corner on the
 extracted layout, as sign-off times it), and the mean arrival at the port
 registers and their largest distance from that mean, which sign-off measured
 on the same layout and which is what the budgets count from. The two agree on
 the means to the 0.1 ps shown. Both grades use the one layout and so the same
 clock tree, and the figures hold for both.
 
-.. list-table:: Clock insertion delay and skew (ps), run 007
+.. list-table:: Clock insertion delay and skew (ps), run 008
    :header-rows: 1
 
    * - clock
@@ -235,55 +236,55 @@ clock tree, and the figures hold for both.
      - sign-off port skew
    * - ``clk_core``
      - SS
-     - 259.4
-     - 270.5
-     - 288.1
-     - 28.7
-     - 270.5
-     - 12.1
+     - 244.1
+     - 256.7
+     - 271.6
+     - 27.6
+     - 256.7
+     - 9.6
    * - ``clk_core``
      - TT
-     - 192.5
-     - 202.8
-     - 215.8
-     - 23.3
-     - 202.8
-     - 12.1
+     - 180.7
+     - 191.1
+     - 204.3
+     - 23.6
+     - 191.1
+     - 8.5
    * - ``clk_core``
      - FF
-     - 154.9
-     - 165.0
-     - 177.2
-     - 22.3
-     - 165.0
-     - 11.5
+     - 145.6
+     - 154.8
+     - 167.0
+     - 21.4
+     - 154.8
+     - 8.2
    * - ``clk_fab``
      - SS
-     - 136.9
-     - 139.8
-     - 145.6
-     - 8.7
-     - 139.8
-     - 3.7
+     - 137.3
+     - 139.7
+     - 144.3
+     - 6.9
+     - 139.7
+     - 4.1
    * - ``clk_fab``
      - TT
-     - 100.0
-     - 102.9
-     - 107.9
-     - 7.9
-     - 102.9
-     - 3.6
+     - 100.6
+     - 103.4
+     - 107.6
+     - 7.1
+     - 103.4
+     - 3.9
    * - ``clk_fab``
      - FF
-     - 79.4
-     - 82.4
-     - 87.0
-     - 7.6
-     - 82.4
-     - 3.7
+     - 79.6
+     - 82.9
+     - 86.8
+     - 7.2
+     - 82.9
+     - 3.8
 
-The port registers are 421 flops on ``clk_core`` and 1,034 on ``clk_fab``.
-The worst register clock slew at TT is 33.1 ps by sign-off. The Liberty views
+The port registers are 421 flops on ``clk_core`` and 1,035 on ``clk_fab``.
+The worst register clock slew at TT is 31.9 ps by sign-off. The Liberty views
 carry the same insertion delay as their clock tree paths.
 
 Resets
@@ -346,7 +347,7 @@ The kit's scan flop (``SDFH``) has only an inverting output, so every stage of
 a chain inverts. A chain of odd length returns its input inverted, and one of
 even length returns it true.
 
-.. list-table:: Scan chains (flow scan chain report, run 007)
+.. list-table:: Scan chains (flow scan chain report, run 008)
    :header-rows: 1
    :widths: 45 15 12 28
 
@@ -370,7 +371,7 @@ even length returns it true.
 The chain lengths and the flop order can change with every layout, because the
 chains are stitched by placement and then ordered along the clock tree, so
 that consecutive flops share a leaf net where they can. The test program must
-take them from the scan chain report of the released layout. In run 007 the
+take them from the scan chain report of the released layout. In run 008 the
 chains have the same lengths as in version 1.1, and the scan shift
 simulation passed a pattern through all 32 chains of the routed netlist.
 
@@ -384,37 +385,84 @@ lasts 6,919 ns with ``clk_core`` at 0.91 ns, which the power check accepts
 for the 909 ps period. ``clk_fab`` runs at 2.5 ns in both. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power at TT, bench workload (sign-off, run 007, mW)
+.. list-table:: Power at TT, bench workload (mW)
    :header-rows: 1
 
    * - part
-     - 1.0 GHz
-     - 1.1 GHz
-   * - clock network (buffers and gates)
-     - 8.0
-     - 8.7
-   * - registers
-     - 6.5
-     - 7.1
-   * - other logic
-     - 4.8
-     - 5.2
-   * - SRAM macros, fakeram views
-     - 25.5
-     - 27.9
-   * - SRAM macros, estimates
-     - 31.0
-     - 31.0
+     - 1.0 GHz, run 007
+     - 1.0 GHz, run 008
+     - 1.1 GHz, run 007
+     - 1.1 GHz, run 008
+   * - SRAM clock pins, fakeram views
+     - 24.21
+     - 3.45
+     - 26.63
+     - 3.76
+   * - SRAM other pins and leakage, fakeram views
+     - 1.29
+     - 1.30
+     - 1.27
+     - 1.31
+   * - SRAM estimates
+     - 31.00
+     - 31.00
+     - 31.00
+     - 31.00
+   * - clock tree buffers, inverters and gates
+     - 7.92
+     - 7.22
+     - 8.67
+     - 7.89
+   * - flip-flop clock pins
+     - 3.07
+     - 3.01
+     - 3.34
+     - 3.28
+   * - register data and logic
+     - 8.15
+     - 7.83
+     - 8.88
+     - 8.53
+   * - standard cell leakage
+     - 0.19
+     - 0.12
+     - 0.19
+     - 0.12
    * - total
-     - 75.8
-     - 80.0
+     - 75.83
+     - 53.93
+     - 79.98
+     - 55.89
+
+The rows are the groups of the flow's power breakdown (``make
+power-breakdown``), which sorts sign-off's own power of every instance so that
+the macros' clock pins stand apart, and they add up to the sign-off total.
+Sign-off's report groups the same power by clock network, sequential cells,
+other logic and macros.
+
+Nearly all of the drop from run 007 is in the macros' clock pins. The fakeram
+view charges 1.345 pJ on every rising and falling edge of the clock pin,
+whether or not the macro is selected, which comes to 2.69 mW at 1.0 GHz. In
+run 007 every macro was clocked every cycle, and each view reported about
+2.8 mW at 1.0 GHz and 3.1 mW at 1.1 GHz. From version 1.3 on a macro is
+clocked only in the cycles with ``ce_in`` high (see SRAM views), and its clock
+pin takes 2.69 mW times the share of those cycles. On the bench workload that
+is 1.55 mW on attribute bank 0, 1.53 mW on edge bank 0, 0.09 mW on each ring
+bank and on vertex bank 0, and nothing on vertex bank 1, attribute bank 1 and
+edge bank 1 (1.69, 1.67 and 0.10 mW at 1.1 GHz).
+
+This saving rests on the fakeram view, which charges a full clock edge to a
+macro that is not selected. A production SRAM whose idle edges cost less
+would show a smaller saving. It also rests on the bench workload, which runs
+one strip, so that three of the banks never see a request.
 
 The SRAM estimates are 5 mW per ``fakeram7_256x256``, 3 mW per
 ``fakeram_256x128`` or ``fakeram7_64x256`` and 2 mW per ``fakeram_256x64``,
-at either grade. Sign-off adds them to what the fakeram views themselves
-report (about 2.8 mW per macro at 1.0 GHz and 3.1 mW at 1.1 GHz). If the
-estimates alone are to stand for the memories, the block takes 50.3 mW at
-1.0 GHz and 52.1 mW at 1.1 GHz. Either way the SRAM share is an estimate.
+31.0 mW in all at either grade. Sign-off adds them to what the fakeram views
+themselves report, whatever the macros do. If the estimates alone are to stand
+for the memories, the block takes 49.2 mW at 1.0 GHz and 50.8 mW at 1.1 GHz,
+the total less the views' own 4.75 mW and 5.07 mW. Either way the SRAM share
+is an estimate.
 
 Power grid and IR drop
 ======================
@@ -425,10 +473,10 @@ shape of both nets, because the analysis feeds all of them.
 
 Static IR drop inside the block is held to the specification's 3% of the
 supply per rail, counted from the M9 pins. Sign-off analysed it at TT with an
-ideal supply at every M9 shape and the power of each grade above. In run 007
+ideal supply at every M9 shape and the power of each grade above. In run 008
 the worst drops lay at the same two places at both grades:
 
-.. list-table:: Worst static IR drop (sign-off, run 007)
+.. list-table:: Worst static IR drop (sign-off, run 008)
    :header-rows: 1
 
    * - rail
@@ -437,15 +485,20 @@ the worst drops lay at the same two places at both grades:
      - 1.0 GHz
      - 1.1 GHz
    * - VDD
-     - (80.1, 168.7)
-     - attribute memory ``u_frames.g_bank[0].u_attr``
-     - 0.61% (4.29 mV)
-     - 0.65% (4.52 mV)
+     - (36.5, 87.2)
+     - ``clk_core`` tree leaf buffer ``clkbuf_leaf_14_clk_core``
+     - 0.65% (4.55 mV)
+     - 0.71% (4.99 mV)
    * - VSS
-     - (141.2, 77.8)
-     - ``clk_core`` tree buffer ``clkbuf_4_14__f_clk_core``
-     - 0.65% (4.57 mV)
-     - 0.71% (5.00 mV)
+     - (128.3, 44.8)
+     - ``clk_core`` tree leaf buffer ``clkbuf_leaf_106_clk_core``
+     - 0.84% (5.86 mV)
+     - 0.92% (6.42 mV)
+
+Run 007 had 0.61% on VDD and 0.65% on VSS at 1.0 GHz, and 0.65% and 0.71% at
+1.1 GHz. The VSS drop rose although the power fell, because it sits at one
+leaf buffer whose place moved with the new clock tree. Both rails stay far
+inside the 3%.
 
 The drop of the chip's grid down to the M9 pins comes on top of the block's
 own, so the top level must hold its share to what remains of the chip's
@@ -465,6 +518,18 @@ in the typical view), the SRAM power and with it the IR drop. How the real
 memories behave at SS and FF is not known. Every SRAM input and output is
 registered in its wrapper, so no SRAM path reaches a port and the port
 budgets do not depend on the memories.
+
+Each macro's clock pin is driven through a clock gate in its wrapper (the
+``clock_gate`` module around the kit's ``ICGx1``). The gate is enabled by
+the wrapper's request flop, the one that drives ``ce_in``, and its test enable
+is ``scan_en``. A macro is therefore clocked only in the cycles in which it
+takes a request, and in every cycle while ``scan_en`` is high, as in scan
+shift. The gates take their clock from the ``clk_core`` tree at a point that
+brings each macro pin about 40 ps ahead of the register mean at SS, which lets
+the macros' input hold pass with few delay cells. On the routed layout of run
+008 the nine macro pins switch 16 to 78 ps ahead of the register mean at SS
+(14 to 65 ps in run 007). The flow's final clock report lists the lead of
+each pin.
 
 What the top level supplies
 ===========================
@@ -525,7 +590,7 @@ other run figures are copied from these reports.
    * - outline, signal pins, supply pin shapes
      - ``make pins``, from the abstract LEF, or from the final DEF before the
        views exist
-   * - insertion delay and skew, flow columns
+   * - insertion delay and skew, flow columns, SRAM clock pin leads
      - ``reports/6_final_func_CORNER_1000_clock.rpt`` of the flow
        (``make final``), or the ``Clock:`` lines of its log
    * - port register arrival, port skew, port register count, clock slew
@@ -535,10 +600,13 @@ other run figures are copied from these reports.
    * - chain lengths
      - ``reports/scan_chains.rpt`` of the flow
    * - views check
-     - the ``Views:`` lines of ``logs/views_timing_*.log`` and
-       ``logs/pins_fault.log`` of the flow
+     - the ``Views:`` lines of ``logs/views_timing_*.log``,
+       ``views/check/fault_timing_*.log`` and ``logs/pins_fault.log`` of the
+       flow
    * - power
-     - sign-off ``report.json`` of each grade, figures ``*_power_mw`` and
-       ``workload_ns``, and ``power/instances.tsv`` for the fakeram views
+     - sign-off ``report.json`` of each grade, figures ``power_mw``,
+       ``macro_power_mw`` and ``workload_ns``, and for the groups and each
+       macro's clock pin ``reports/power/breakdown_1000.txt`` and
+       ``breakdown_1100.txt`` of the flow (``make power-breakdown``)
    * - IR drop
      - sign-off ``report.json`` of each grade, the ``ir`` check

@@ -1149,14 +1149,19 @@ outside the macro's halo at the pin's height, a buffer between gate and pin
 drives the 25 fF pin, and a second buffer beside the feeding tree buffer
 drives the wire to the gate. The feeding tree net is chosen so that the macro
 pin, after the gate and both buffers, switches 40 ps ahead of the register
-mean at SS. The gate's own clock pin is then 80 to 100 ps ahead.
+mean at SS. The gate's own clock pin switches another 40 to 60 ps earlier
+(the gate's and the tap buffer's delays). The tree
+offers only a few nets near each macro, so the aim is met coarsely: the
+routed pins of version 1.3 switch 16 to 78 ps ahead at SS (14 to 65 ps in
+version 1.2).
 
 Every macro input comes straight from a wrapper flop, so those paths are short
 and the macros' 50 ps input hold would need many delay cells at FF. With the
 macro clock 40 ps early the hold requirement seen by the launching flop drops
 to about 10 ps, and the 5% OCV on the gate's delay, which the data and the
 macro clock do not share, takes 2 to 4 ps of it. The flop-to-SRAM setup paths
-pay the 40 ps, and the request flop to the gate's enable pays 80 to 100 ps.
+pay the lead, and the request flop to the gate's enable pays the lead and
+the 40 to 60 ps before it.
 Both have room because they hold no logic. The SRAM read paths (218 ps access
 in the typical view) gain the same 40 ps.
 

@@ -2,6 +2,157 @@
 Tarakihi-OLC release notes
 ===========================
 
+Version 1.3
+===========
+
+Version 1.3 lowers the block's power at both grades by gating the SRAM
+clocks. Each SRAM wrapper now passes its macro's clock through a clock gate
+of its own, enabled by the request flop that drives ``ce_in`` and opened by
+``scan_en``, so a macro sees a clock edge only in the cycles in which it takes
+a request. The function, the pipeline and every other target are those of
+version 1.2, and the outline, the floorplan, the pins (the LEF equals 1.2's
+byte for byte), the power grid and the scan ports are unchanged. The layout,
+the views and every figure below come from run 008: ``make final gds`` on
+commit 7841adb and ``make signoff`` with ``--record`` on the views of that
+layout. Versions 1.0 (57bd9e7), 1.1 (7e4b926) and 1.2 (8671421) stay
+buildable from their commits.
+
+What changed, and why
+---------------------
+
+* SRAM clock gates. The fakeram views charge 1.345 pJ on every edge of a
+  macro's clock whether the macro is selected or not, and the nine macro
+  clock pins took 24.2 of 75.8 mW at 1.0 GHz on the bench workload, most of
+  it on banks that were idle. With the gates they take 3.5 mW (3.8 of
+  55.9 mW at 1.1 GHz). A production SRAM whose idle edges cost less would
+  show a smaller saving, and a sustained stream, which keeps more banks busy
+  than the one-strip bench workload, a smaller one too. The change was
+  reviewed before the edit (DR-23 to DR-30) and is proven equal to version
+  1.2's RTL apart from the macro clock pins (``make equivalence-rtl``).
+* Clock taps through the gates. The tree stage taps each gate's clock pin
+  from the register tree, with a buffer between gate and macro pin, and aims
+  the macro pin 40 ps ahead of the register mean at SS as before. Integration
+  is not affected, because the macros are inside the block.
+* Scan drive kept. The setup repairs of placement, clock tree and global
+  route sized scan flops below the drive that the scan swap chose for their
+  loads, the compositor loop's launch among them in 1.2. Each stage now sets
+  them back.
+* ECO hold repair. The ECO stage pads only the ends under its 6 ps hold
+  margin, and lists them in its log. In 1.2 it had padded 540 ends that
+  already met the margin beside the five that missed.
+* Power goals. The limits hold ``power_mw`` at most 68.0 mW at 1.0 GHz and
+  72.0 mW at 1.1 GHz, and ``make power-breakdown`` sorts each grade's
+  sign-off figure into power groups.
+
+Views of 1.3
+------------
+
+``make views`` writes the sums below to ``manifest.txt``; they are those of
+run 008's build. The text views are committed in ``views/``; the LEF equals
+version 1.2's byte for byte. The GDS and the SPEF files hold the date they
+were written in their headers, so a rebuild gives them other sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - file
+     - bytes
+     - SHA-256
+   * - ``tarakihi_olc.lef``
+     - 93,291
+     - ``98f10e777de55a16c76bc59dd62476dda0b22a64259140b809dce4f3244d76ec``
+   * - ``tarakihi_olc_func_ss.lib``
+     - 1,528,996
+     - ``ccda0a9f13e93d18572d4a90cd3460fe1925233c94a0485c1a029f6e1f79160b``
+   * - ``tarakihi_olc_func_tt.lib``
+     - 1,591,623
+     - ``227643148b60e73caf3de8ffdc2e09d50bcdf844a20cb4b6ae679ba12869e40f``
+   * - ``tarakihi_olc_func_ff.lib``
+     - 1,586,357
+     - ``a6ec3c3e2b16b69baa78c1b647677444a519d4d3b194d88fdcf2b5fc32e680fa``
+   * - ``tarakihi_olc_shift_ss.lib``
+     - 1,529,001
+     - ``ec403a406e91a0d16eb4a6fb30580d19ab9785bd0991f4620585979a9e979913``
+   * - ``tarakihi_olc_shift_tt.lib``
+     - 1,591,630
+     - ``b85c274f9593ced345ef6aac117aa1f2a42a4474fde628059142b586f6748bdc``
+   * - ``tarakihi_olc_shift_ff.lib``
+     - 1,586,358
+     - ``9eea91a024dae918f9343ffe1628caed16ec983334641674cf794f3a6a4d3f02``
+   * - ``tarakihi_olc_func.sdc``
+     - 9,313
+     - ``b022ebb0e1fa48b01da362148c098ceaee7813f7561f09c26098fa23d05fc221``
+   * - ``tarakihi_olc_func_1100.sdc``
+     - 9,306
+     - ``2a115ed68cbd38bfaa1ebe017e2eb4ac03c9c42e47d87c1f0e2910fe211a389a``
+   * - ``tarakihi_olc_shift.sdc``
+     - 8,605
+     - ``3c84aeee739fc4b33470d770c366701e80a388a4f3c30559b55b57de8bf50565``
+   * - ``tarakihi_olc_shift_1100.sdc``
+     - 8,601
+     - ``1079583732b70ab33cc0dc4b73743c6e84d7681308c259ca1a2f563853064a30``
+   * - ``tarakihi_olc.gds`` (built)
+     - 143,241,394
+     - ``5c2744028de8129ad35af588f598d9b13a9c6866c85712110d55d9b19c611091``
+   * - ``tarakihi_olc.v`` (built)
+     - 17,243,628
+     - ``c2a73065a5126d9b34e61cdbfced3e2c7837358eb3770cd5630602c2fd07285d``
+   * - ``tarakihi_olc_physical.v`` (built)
+     - 49,075,495
+     - ``ba3e881b5d0dc49380e827891add3c55950457cdb1d0f3110275f0e9e769d758``
+   * - ``tarakihi_olc_ss.spef`` (built)
+     - 139,533,992
+     - ``00356db75e295fd8a87d56efc9ea2d2a1f576e45b425653c89c136139173fee5``
+   * - ``tarakihi_olc_tt.spef`` (built)
+     - 139,533,992
+     - ``4b11fdeefb818c872cdcd5c11c600308f386c35a40fabd5049a99043332e404b``
+   * - ``tarakihi_olc_ff.spef`` (built)
+     - 139,533,992
+     - ``0848b1f13f1a05c34c0da31bdd896202bb7570c13819af2469b7b68c775b4b04``
+
+Checks of the views, run 008 (``make views-check``): the LEF's pins agree with
+the routed DEF and with ``flow/pin_locations.tcl``, and both planted LEF
+faults fail. In func and in shift, at SS, TT and FF, and in func at SS at
+909 ps, every port group's setup and hold slack through the views is within
+5 ps of the flat layout's: 70 of 70 comparisons, largest gap 3.60 ps
+(``strip`` hold and ``pix`` setup at SS). A func and a shift view with one
+``pose_valid`` setup arc 40 ps too long each fail.
+
+Figures of 1.3
+--------------
+
+.. list-table:: Sign-off of run 008
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - power at TT, bench workload (goal)
+     - 53.9 mW (68.0), 75.8 in 1.2
+     - 55.9 mW (72.0), 80.0 in 1.2
+   * - setup, func, SS
+     - +115.6 ps
+     - +24.6 ps
+   * - compositor loop, SS
+     - +132.7 ps
+     - +41.7 ps
+   * - setup, shift, SS
+     - +672.9 ps
+     - +581.9 ps
+   * - hold, worst corner (FF)
+     - +8.2 ps
+     - +8.2 ps
+   * - static IR drop, VDD and VSS
+     - 0.65%, 0.84%
+     - 0.71%, 0.92%
+   * - cells synthesized and placed, SLVT share
+     - 65,259 and 73,488, 8.51%
+     - same layout
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+
 Version 1.2
 ===========
 

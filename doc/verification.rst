@@ -64,7 +64,11 @@ Results
 =======
 
 These figures come from the function checks of run 005's whole sign-off
-(``signoff run ... --record`` on commit ad4fb13).
+(``signoff run ... --record`` on commit ad4fb13). Run 008, on the RTL of
+version 1.3 with its SRAM clock gates, gave the same bench, coverage and
+mutant figures at both grades. ``make equivalence-rtl`` proves that RTL equal
+to version 1.2's apart from the nine SRAM clock pins, and every bench run
+reads its data back through the gated macros.
 
 .. list-table::
    :header-rows: 1

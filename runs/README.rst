@@ -9,7 +9,7 @@ detailed router's own count was 0 in run 003). Area is the standard-cell area
 at synthesis, before the scan swap and without the 15,704 um2 of macros. For
 run 003 the sign-off command, timing one corner at a time, read setup +14.9 ps
 and hold +7.0 ps where the flow read +40.6 ps and -16.3 ps. The slack of runs
-004 to 007 is the sign-off command's; from run 005 on, the flow's final
+004 to 008 is the sign-off command's; from run 005 on, the flow's final
 figures agree with it (run 005 gives the table). The record of each run that decided something is beside this file
 under its number.
 
@@ -38,6 +38,11 @@ Run    Commit    Stage reached   Setup WNS (ps)   TNS (ps)   Hold    Overflow  D
                                                                                               both modes; SIGNOFF PASS
 007    7a6322c   GDS, sign-off   +22.0 (909 ps)   0          +7.2    0         0    10,387    1.1 GHz grade, pins frozen,
                                  +113.0 (1000)                                                ECO stage; SIGNOFF PASS at
+                                                                                              both grades
+008    7841adb   GDS, sign-off   +24.6 (909 ps)   0          +8.2    0         0    10,364    SRAM clock gates, scan drive
+                                 +115.6 (1000)                                                kept through repair, ECO hold
+                                                                                              on missed ends; 53.9 and
+                                                                                              55.9 mW; SIGNOFF PASS at
                                                                                               both grades
 =====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================
 
