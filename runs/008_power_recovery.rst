@@ -10,8 +10,9 @@ unchanged.
 Where the power goes, and the plan
 ----------------------------------
 
-This section was written from run 007's layout and sign-off, before any result
-of this run's layout was read.
+This section was written from run 007's layout and sign-off, and every figure
+in it comes from them. It was committed (d814caf) while the first layout of
+this run was already being built, and after its clock tree log had been read.
 
 **Inputs.** Run 007's layout was rebuilt from e3acbfd with ``make THREADS=6
 final gds`` in a clean clone; its final DEF equals run 007's (md5
