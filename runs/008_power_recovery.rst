@@ -40,7 +40,7 @@ SRAM other pins                                              0.126     0.107
 SRAM leakage (Liberty)                                       1.160     1.160
 SRAM estimates of the limits file (fixed, added)            31.000    31.000
 Clock tree buffers and inverters                             6.545     7.162
-Clock gates (1,707 inferred, 12 explicit)                    1.379     1.506
+Clock gates (1,707 inferred, 139 explicit)                   1.379     1.506
 Flip-flop clock pins                                         3.068     3.344
 Register data, flops behind a clock gate                     3.382     3.686
 Register data, flops with no clock gate                      0.070     0.076
@@ -111,7 +111,7 @@ others                7,994  4                       29
 2. No gate for the 242 ungated flops: at most 0.12 mW is at stake, less than
    the gates would cost in tree balance and review.
 3. ECO stage hold repair: the stage padded 540 ends where five missed (traced
-   below, under Layout). Padding only the ends under the margin saves the 540
+   below). Padding only the ends under the margin saves the 540
    cells (0.003 mW, and 0.1% of the cell area), not power worth a line.
 4. The scan swap's stronger drives kept through placement repair (the
    compositor loop's launch flop among them): a small rise in flop clock pin
@@ -138,8 +138,8 @@ at the macro pins. Checks of the new RTL:
   6,343 and the compositor rate exactly 1.0.
 * ``make equivalence-rtl``: the synthesized netlist against the RTL of
   8b719ce, exit 0 in 25 s, with the nine macro clock pins tied low in both
-  copies, since eqcheck compares a macro's clock pin as an output and the old
-  RTL clocks every macro every cycle. With ``make equivalence`` on the same
+  copies, since the equivalence checker compares a macro's clock pin as an
+  output and the old RTL clocks every macro every cycle. With ``make equivalence`` on the same
   netlist this proves the two RTLs equal apart from those pins. The same job
   on a copy with an inverter planted in the compositor loop failed (exit 1).
   The macro clock pins themselves are carried by the bench, whose every run
@@ -163,7 +163,7 @@ the swap gave it.
 under its 6 ps margin, all at FF (``u_fifo.entry_q[1,2,3,6,7][90]`` from
 ``s_axis_tdata[90]``, 3.3 to 4.7 ps; none at SS or TT, and the same in a
 session of FF alone). The repair lifted them to 7.1 ps in its first pass with
-two buffers, then went on for 22 passes and added 538 delay cells and 87
+two buffers and two resizes, then went on for 22 passes and added 538 delay cells and 87
 resizes at ends that already met the margin: 74 chains in front of the
 transform's ``h_q``, 168 behind the ring wrappers' ``wdata_q`` towards the
 macro inputs, and the rest at ``xf_h``, the FIFO entries and the pose

@@ -114,7 +114,7 @@ Open or weak, each with its reason in the named document:
   version 1.3 rests on the fakeram view's charge for unselected clock edges
   and on the one-strip bench workload (`runs/008_power_recovery.rst`).
 - The RTL equivalence with version 1.2 leaves out the nine SRAM clock pins,
-  which eqcheck compares as outputs; the bench carries them
+  which the equivalence checker compares as outputs; the bench carries them
   (`tools/README.rst`, Equivalence).
 - The SRAM clock taps aim at 40 ps ahead of the register mean but land 16 to
   78 ps ahead at SS, because the tree offers few nets near each macro; every
