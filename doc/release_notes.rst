@@ -15,7 +15,11 @@ byte for byte), the power grid and the scan ports are unchanged. The layout,
 the views and every figure below come from run 008: ``make final gds`` on
 commit 7841adb and ``make signoff`` with ``--record`` on the views of that
 layout. Versions 1.0 (57bd9e7), 1.1 (7e4b926) and 1.2 (8671421) stay
-buildable from their commits.
+buildable from their commits. The release commit of 1.3 is c82dd6a; its
+release run (``make signoff`` with ``SIGNOFF_FLAGS=--release`` from a clean
+clone) ended with SIGNOFF PASS at 30 checks for each grade, the record within
+2% of run 008, and is recorded in a later commit in ``runs/README.rst``
+(Release 1.3).
 
 What changed, and why
 ---------------------

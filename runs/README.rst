@@ -103,3 +103,27 @@ equivalence of the routed netlist (exit 0) and the views checks passed
 netlists equal run 007's byte for byte, and the SPEF files apart from their
 ``*DATE`` lines. CI (``.ci/run`` with an empty HOME) passed 16 of 16 steps on
 a clean clone of the same commit in 9 minutes.
+
+Release 1.3
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` from a clean
+clone of the release commit c82dd6a rebuilt the block from synthesis and ran
+the whole sign-off of both speed grades with the release bars, then the
+project's own checks, in 95 minutes on this machine. It ended with::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tarakihi_olc: 30 passed; not applicable: frozen, antenna, levels, faults
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tarakihi_olc_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The goals passed with ``power_mw`` at 53.93 mW (at most 68.0) and 55.89 mW
+(at most 72.0), and the record check found every main figure of each
+configuration within 2% of run 008's rows in ``runs/signoff.csv``. The
+floorplan and scan check, the equivalence of the routed netlist (exit 0 in
+26 s) and the views checks passed (70 of 70 port-group comparisons within
+5 ps, largest gap 3.60 ps, every pin where version 1.1 has it, all three
+planted faults failing). The final DEF, the routed netlist, the text views and
+the view netlists equal run 008's byte for byte, and the SPEF files apart from
+their ``*DATE`` lines. CI (``.ci/run`` with an empty HOME) passed 16 of 16
+steps on a clean clone of the same commit in 10 minutes.

@@ -98,10 +98,11 @@ FF, netlists, SPEF, func and shift SDC for each grade) are built by
 `make views` from the signed-off layout, the text ones are committed in
 `views/`, and their checks pass in both modes and at both periods. Releases
 are named by their commits: version 1.0 is commit 57bd9e7, version 1.1 is
-commit 7e4b926 and version 1.2 is commit 8671421. Each one's `make signoff`
-with the release bars from a clean clone ended with SIGNOFF PASS (for 1.2 at
-both grades, 30 checks each, in 84 minutes) and reproduced its run's figures
-(`runs/README.rst`); `doc/release_notes.rst` describes every release.
+commit 7e4b926, version 1.2 is commit 8671421 and version 1.3 is commit
+c82dd6a. Each one's `make signoff` with the release bars from a clean clone
+ended with SIGNOFF PASS (for 1.2 and 1.3 at both grades, 30 checks each; for
+1.3 in 95 minutes) and reproduced its run's figures (`runs/README.rst`);
+`doc/release_notes.rst` describes every release.
 
 Open or weak, each with its reason in the named document:
 
@@ -156,15 +157,17 @@ configuration, synthesis through placement with its checks, the equivalence
 check of the placed netlist, the early sign-off of both grades on the placed
 DEF, the model's self-test, the floorplan check, the Vt share check, the scan
 shift simulation and the four-state reset check, each own check with its
-failing-input test. It took 9 minutes on this machine (16 steps, clean clone
-of 8671421, empty HOME). `make signoff` rebuilds the design from synthesis to GDS, builds
-the views and runs the whole sign-off of both grades in turn and the project's
-own checks on the one layout (84 minutes on this machine with
-`THREADS=8 SIGNOFF_JOBS=8` from a clean clone of 8671421). `make place`
+failing-input test. It took 10 minutes on this machine (16 steps, clean clone
+of c82dd6a, empty HOME). `make signoff` rebuilds the design from synthesis to
+GDS, builds the views and runs the whole sign-off of both grades in turn and
+the project's own checks on the one layout (95 minutes on this machine with
+`THREADS=8 SIGNOFF_JOBS=8` from a clean clone of c82dd6a). `make place`
 alone builds the placed design in about a minute, `make path-classes` gives
 the setup slack of every path class at both periods, `make loop-report` the
-compositor loop's worst path at both grades, and `make -f tools/sim.mk tb-run`
-runs the bench.
+compositor loop's worst path at both grades, `make power-breakdown` each
+grade's sign-off power by power group (after `make signoff`), `make
+equivalence-rtl` the proof against version 1.2's RTL, and `make -f
+tools/sim.mk tb-run` runs the bench.
 
 ## Tools
 
