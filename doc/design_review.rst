@@ -8,7 +8,10 @@ RTL, and got the same treatment. Every later change to the architecture gets a
 row as well, and DR-17 records the first, which came from the first synthesis.
 DR-23 to DR-30 come from the review of the SRAM clock gates of version 1.3,
 which worked the change through concrete cases from the specification and the
-written change alone, before the RTL was edited.
+written change alone, before the RTL was edited. DR-31 to DR-38 come from the
+review of run 009's plan for the compositor loop and the SRAM clock taps,
+worked from the specification and that plan on run 008's layout before run
+009's layout was built.
 Rules are numbered as in the Tarakihi-OLC specification (Arithmetic), and the
 runs are testbench runs (``+test=NAME``, case files in tests/cases/) unless
 stated otherwise.
@@ -333,3 +336,80 @@ stated otherwise.
        saving rests on the workload and on the fakeram view, which charges
        every edge.
      - Sign-off ``power`` at both grades on the bench workload (run 008).
+   * - DR-31
+     - moderate
+     - The taps are trimmed at SS alone. LVT tree buffers run at about 0.6 of
+       their SS delay at FF, the tap's RVT gate at 0.49 and its wire not
+       faster, so a 40 ps lead at SS is 27 to 38 ps at FF (ring bank 0 with a
+       ``BUFx12f`` feed: 39.8 ps at SS, 26.6 at FF). Vertex bank 0's
+       ``addr_in[0]`` hold at FF falls from +32.5 to about +10 ps.
+     - The specification gives the FF lead and the 15 to 30 ps that the
+       launching flops then need. The ECO stage trims before its hold repair,
+       and ``make sram-taps`` reports the FF lead.
+     - Sign-off hold at FF in both modes at both grades, and ``make
+       sram-taps`` (run 009).
+   * - DR-32
+     - serious
+     - At attribute banks 0 and 1 and edge bank 0 the feed wire gives the gate
+       a clock slew of 54 to 62 ps at SS even behind a ``BUFx12f`` SLVT feed,
+       so no cell meets the trim's 50 ps bound and the trim kept the cells
+       it had. A trial of the tree stage on run 008's netlist left four pins
+       16.6 to 20.2 ps ahead.
+     - Where the wire already gives more than 50 ps, that slew (and 1 ps)
+       bounds the choice. In the same trial all nine pins then landed within
+       2.1 ps of the lead.
+     - ``Clock:`` lines of the tree, global route and ECO logs, ``make
+       sram-taps`` and sign-off ``clocks`` and ``electrical`` (run 009).
+   * - DR-33
+     - none
+     - Macro setup at SS and 909 ps with the pins moved to a 40 ps lead: the
+       worst macro input has +450.5 ps, read data into its capture flop
+       +532.9 ps and the request flop to the gate's enable +371.0 ps in run
+       008. The frame store read paths lose 26 to 38 ps.
+     - None needed.
+     - Sign-off setup at SS at both grades (run 009).
+   * - DR-34
+     - none
+     - Scan shift and capture beside the macros: shift repeats the macro input
+       hold checks of func mode, read data to the capture flop keeps +101.5 to
+       +149.8 ps at FF, the request to the gate's enable +137 to +188 ps, and
+       shift setup +6,630 ps. ``scan_en`` itself is held constant in both
+       modes, so its edges into the nine gates' test enables are timed in
+       neither (an older gap, listed in the README).
+     - None for this plan.
+     - Sign-off shift hold at FF (run 009).
+   * - DR-35
+     - serious
+     - The worst four paths to each loop end (871 cells) left 22 cells of the
+       next worst path out, 20 of them RVT: with the four-path set at LVT on
+       run 008's layout the loop rose from +41.7 to +103.9 ps at 909 ps, and
+       the worst sixteen paths to each end still held 381 RVT cells.
+     - The query takes every path to a ``D`` pin within 80 ps of the worst
+       slack, up to 16 an end, and is repeated until it sets nothing back.
+     - ``Loop:`` lines of each stage's log and ``make loop-report`` at both
+       grades (run 009).
+   * - DR-36
+     - moderate
+     - The ``compositor_loop`` group runs from ``acc_q`` to ``acc_q``, so it
+       holds the 133 scan hops between those flops, which end on ``SI``; 23
+       have under 25 ps of hold at FF. Held flops at LVT launch about 8 ps
+       earlier, and the delay cells that hold repair adds on a hop would have
+       become loop cells that may only get faster.
+     - The query keeps paths that end on a ``D`` pin. The specification says
+       that the accumulator flops are held at LVT and that the hops' hold
+       cells are not loop cells.
+     - Sign-off hold at FF in shift and func mode (run 009).
+   * - DR-37
+     - none
+     - Power: the goals leave 14.1 and 16.1 mW of room, leakage is 1.28 mW in
+       all, and the whole loop cone at LVT or SLVT costs tens of uW.
+     - None needed.
+     - Sign-off ``power`` at both grades (run 009).
+   * - DR-38
+     - low
+     - IR drop: in run 008 one ``BUFx12f`` leaf buffer beside edge bank 1 took
+       VSS to 6.42 mV (0.92%) at 1.1 GHz. Trimmed feeds of up to ``BUFx12f``,
+       four of them side by side near the root, could draw about 100 uW in one
+       spot, about 10 mV (1.4%) by a linear estimate, under the 3% limit.
+     - Buffers added ahead of a gate stay at ``BUFx4`` or smaller.
+     - Sign-off ``ir`` at both grades (run 009).

@@ -1142,24 +1142,42 @@ therefore sees a clock edge only in the cycles in which it takes a request
 1.345 pJ on every edge of ``clk``, selected or not, so an idle macro would
 otherwise cost 2.69 mW at 1.0 GHz.
 
-The macro clock pins are still tapped from the register tree about 40 ps ahead
-of its mean arrival, and the gate sits inside that lead. The gate's clock pin
-is kept off the tree while it is built. After it, the gate is placed just
-outside the macro's halo at the pin's height, a buffer between gate and pin
-drives the 25 fF pin, and a second buffer beside the feeding tree buffer
-drives the wire to the gate. The feeding tree net is chosen so that the macro
-pin, after the gate and both buffers, switches 40 ps ahead of the register
-mean at SS. The gate's own clock pin switches another 40 to 60 ps earlier
-(the gate's and the tap buffer's delays). The tree
-offers only a few nets near each macro, so the aim is met coarsely: the
-routed pins of version 1.3 switch 16 to 78 ps ahead at SS (14 to 65 ps in
-version 1.2).
+The macro clock pins are tapped from the register tree 40 ps ahead of its
+mean arrival at SS, and the gate sits inside that lead. Each tap is built the
+same way:
+
+1. The gate's clock pin is kept off the tree while the tree is built.
+2. The gate is placed just outside the macro's halo at the pin's height, and a
+   tap buffer between gate and pin drives the 25 fF pin.
+3. A feed buffer beside a tree buffer drives the wire to the gate. Its input
+   joins the ungated tree net within 200 um of the macro whose arrival, with
+   the gate and both buffers, comes closest to 15 ps ahead of the aim (a
+   micron counts as much as 0.1 ps). The trim below can add delay freely but
+   take little away, so the feed errs early.
+4. The tree's nets come in steps of 30 to 45 ps, so the feed and tap buffers
+   are then trimmed: each takes the buffer cell (``BUFx2`` to ``BUFx12f``, in
+   RVT, LVT or SLVT) that brings the pin closest to the aim, and no cell is
+   chosen that would give the gate or the pin a clock slew over 50 ps at SS.
+   A pin that is still more than 4 ps early gets another buffer ahead of its
+   gate, up to three, and is trimmed again.
+5. The trim is repeated on global routes and, in the ECO stage, on the
+   extracted routed layout, where the nets of changed cells are routed again.
+
+The gate's own clock pin switches another 40 to 60 ps earlier than the macro
+pin (the gate's and the tap buffer's delays). On the routed layout each pin
+should land within 15 ps of the 40 ps lead at SS; ``make sram-taps`` measures
+it on the sign-off parasitics of each grade.
 
 Every macro input comes straight from a wrapper flop, so those paths are short
 and the macros' 50 ps input hold would need many delay cells at FF. With the
-macro clock 40 ps early the hold requirement seen by the launching flop drops
-to about 10 ps, and the 5% OCV on the gate's delay, which the data and the
-macro clock do not share, takes 2 to 4 ps of it. The flop-to-SRAM setup paths
+macro clock 40 ps early at SS the hold requirement seen by the launching flop
+drops to about 10 ps at SS. The trim looks at SS alone, and the tap's cells
+and wire speed up less from SS to FF than the LVT tree does, so the same pins
+lead by only about 27 to 38 ps at FF. With the 10 ps hold uncertainty the
+launching flop then needs about 15 to 30 ps at FF, which the hold repair
+gives. The 5% OCV on the gate's delay, which the data and the macro clock do
+not share, takes 2 to 4 ps more. ``make sram-taps`` reports the FF lead
+beside the SS one. The flop-to-SRAM setup paths
 pay the lead, and the request flop to the gate's enable pays the lead and
 the 40 to 60 ps before it.
 Both have room because they hold no logic. The SRAM read paths (218 ps access
@@ -1169,6 +1187,40 @@ Clock gating uses the kit's ``ICGx1`` cell behind a wrapper, with its test
 enable tied to ``scan_en``. Explicit gates cover the nine macro clocks and
 large register groups that load rarely (configuration, table banks, per-strip
 descriptors), and synthesis infers gates from the other enables.
+
+Compositor loop
+---------------
+
+The accumulator loop (``compositor_loop``, from ``acc_q`` back to ``acc_q``)
+must finish one blend a cycle, so it cannot be pipelined, and it is the block's
+one path whose slack decides the rate. We therefore build it with a reserve and
+keep it from being traded away later:
+
+* Synthesis times the loop against the period less 110 ps (799 ps at the
+  909 ps that the flow implements), so it chooses a fast adder form. The flow
+  SDC sets this only for synthesis. Layout and sign-off time the loop against
+  the period.
+* In every layout stage that repairs, the loop's cells are found by a query on
+  the ``compositor_loop`` group: every cell on a path to a ``D`` pin within
+  80 ps of the group's worst slack, up to 16 paths an end. A cell that a step
+  moved to RVT is set back to LVT, and one that a step sized down is set back
+  to its drive at the start of the stage. The query is repeated until it
+  finds nothing more, since the cells set back can make other paths the
+  worst. Repairs may make loop cells faster (larger, or SLVT) but never
+  slower. New buffers on the loop count as loop cells.
+* The group also holds the scan hops from one ``acc_q`` flop to the next,
+  which end on ``SI``. They are left out of the query, so their hold cells are
+  free to be what hold repair makes them.
+* The accumulator flops themselves are loop cells, so they are held at LVT as
+  well, and they keep the drive that the scan swap chose for their loads, as
+  every scan flop does. LVT flops launch about 8 ps earlier at FF, which the
+  hold repair of the scan hops makes up.
+
+The reason is that timing-driven placement hands slack beyond its target to
+power by moving cells to RVT, and the later repairs touch only paths that miss.
+In version 1.3 that cost the loop 36 ps at SS, and the loop cells at LVT cost
+a few hundredths of a mW of leakage. The loop should keep at least 198.9 ps of
+slack at 1000 ps and 107.9 ps at 909 ps on the sign-off extraction.
 
 Power grid
 ==========
