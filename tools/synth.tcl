@@ -33,6 +33,9 @@ if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) ne ""} {
 
 read_rtl -top $top {*}$rtl
 link_design $top
+# The constraints build the compositor loop for LOOP_SYNTH_RESERVE ps less than
+# the period in synthesis alone.
+set ::loop_synth_reserve $::env(LOOP_SYNTH_RESERVE)
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
 synthesize -seed $::env(SYNTH_SEED) -stages $out_dir/stages
@@ -42,5 +45,8 @@ write_netlist -flat -paths $out_dir/$top.v
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
+# Compositor loop, by the registers as synthesis names them
+set accumulator [get_cells u_back/u_compositor/acc_q*]
+report_checks -from $accumulator -to $accumulator -path_count 3 > $out_dir/loop.rpt
 report_wns > $out_dir/wns.rpt
 report_tns >> $out_dir/wns.rpt

@@ -25,10 +25,11 @@ RUN_EQUIV_PLANTED = tools/eqcheck_planted.sh
 RUN_EQUIV_RTL     = tools/eqcheck_rtl.sh
 EQUIV_SCRIPTS     = tools/eqcheck.sh tools/eqcheck_planted.sh tools/eqcheck_rtl.sh
 
-# Hold repair of the ECO stage: the router's repair pads only the ends under
-# the margin. By default it also pads ends that meet the margin narrowly, which
-# gave run 007 540 delay cells where five ends missed.
-ECO_HOLD_ARGS = -hold_missed_only
+# Hold repair of the clock tree, global route and ECO stages: the repair pads
+# only the ends under the stage's margin. By default it also pads ends that meet
+# the margin narrowly, which gave run 007 540 delay cells at the ECO stage where
+# five ends missed, and run 008 1,101 at global route where 110 ends missed.
+HOLD_REPAIR_ARGS = -hold_missed_only
 
 # Summary lines of the detailed router's log
 ROUTE_SUMMARY = Number of violations|ANT-000
