@@ -25,11 +25,12 @@ export STACK_GAP MACRO_HALO PIN_CHANNEL PIN_CHANNEL_DENSITY TAP_CELL TAP_DISTANC
 export MIN_CHANNEL PIN_LAYER_H PIN_LAYER_V GRID_PITCH_CORE GRID_PITCH_TOP
 export SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_MAX_LENGTH SCAN_OUT_BUFFER SCAN_DRIVE_FANOUT PLACE_DENSITY_MARGIN PLACE_SEED_ARGS MAX_FANOUT
-export EQUIV_STAGE EQUIV_BUDGET CONSTRAINT_WARNINGS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_ARGS
+export EQUIV_STAGE EQUIV_BUDGET CONSTRAINT_WARNINGS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export PORT_BUFFER_REACH PORT_BUFFER_INSET PORT_BUFFER_CELL PORT_BUFFER_SKIP
 export TYPICAL_LIBS FAST_LIBS CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN
 export SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_TAP_BUFFER SRAM_TAP_DELAY SRAM_TAP_TOLERANCE SRAM_TAP_TRIES
 export SRAM_TAP_REACH SRAM_TAP_COST GRT_ITERATIONS ROUTE_SEED FILL_CELLS
+export HOLD_TRACE_WINDOW HOLD_REPAIR_ARGS LOOP_SYNTH_RESERVE LOOP_HOLD_PATHS LOOP_HOLD_WINDOW SRAM_TAP_TRIM_CELLS SRAM_TAP_MAX_SLEW SRAM_TAP_DELAYS SRAM_TAP_FEED_EARLY
 export BUILD_DIR FLOW_DIR SDC_DIR SDC_FILE RTL_FILES SYNTH_DIR NETLIST REPORT_DIR
 
 COMMON        := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk
@@ -94,7 +95,7 @@ $(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/place.t
 # Clock tree, scan chains in tree order, SRAM clock taps, repair at both corners
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/sram_taps.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
 	$(RUN_LAYOUT) $(FLOW_DIR)/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || (tail -20 $(LOG_DIR)/4_cts.log; false)
 	@grep -E "^Scan:" $(LOG_DIR)/4_cts.log
 	@grep -E "^(Clock|Hold):" $(LOG_DIR)/4_cts.log | grep -v "tapped\|fed from" | grep "4_cts"
@@ -102,7 +103,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DI
 # Global route with repair, then detailed route and fill
 route: $(BUILD_DIR)/5_2_route.odb
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/sram_taps.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
 	$(RUN_LAYOUT) $(FLOW_DIR)/global_route.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_grt.log; false)
 	@grep -E "^(Route|Hold):" $(LOG_DIR)/5_1_grt.log | grep "5_1_grt "
 
@@ -120,7 +121,7 @@ $(BUILD_DIR)/5_2_route_openroad.spef: $(BUILD_DIR)/5_2_route.odb $(FLOW_DIR)/ext
 	EXTRACT_STAGE=5_2_route $(RUN_OPENROAD) -threads $(THREADS) -exit $(FLOW_DIR)/extract.tcl > $(LOG_DIR)/5_3_extract.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/5_3_extract.log; false)
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route_openroad.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route_openroad.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/sram_taps.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
 	$(RUN_LAYOUT) $(FLOW_DIR)/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; false)
 	@grep -E "^ECO:" $(LOG_DIR)/5_3_eco.log
 
@@ -164,7 +165,7 @@ $(TIMING_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	mv $@.part $@
 
 $(LOG_DIR)/6_final_%.log: $(BUILD_DIR)/final.spef $(BUILD_DIR)/final_openroad.odb $(FLOW_DIR)/final_timing.tcl $(FLOW_DIR)/reports.tcl $(COMMON) $(TIMING_SDCS) $(TIMING_SEQ_LIBS)
-	TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_GRADE=$(word 3,$(subst _, ,$*)) \
+	THREADS=1 TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) TIMING_GRADE=$(word 3,$(subst _, ,$*)) \
 	  CLK_CORE_PERIOD=$(call grade_period,$(word 3,$(subst _, ,$*))) \
 	  $(RUN_OPENROAD) -threads 1 -exit $(FLOW_DIR)/final_timing.tcl > $@.part 2>&1 || (tail -20 $@.part; false)
 	mv $@.part $@
@@ -188,6 +189,22 @@ loop-report: $(TIMING_SEQ_LIBS) $(FLOW_DIR)/loop_report.tcl constraints/func.sdc
 	  || (tail -20 $(LOG_DIR)/loop_report_$(grade).log; false); \
 	  grep -E "^Loop:" $(LOG_DIR)/loop_report_$(grade).log;)
 
+# Lead of each SRAM clock pin over the clk_core register mean at SS, from each
+# grade's sign-off layout and parasitics; fails where a pin lands more than
+# SRAM_TAP_CHECK_TOLERANCE ps off SRAM_CLOCK_LEAD (run make signoff first)
+SRAM_TAP_CHECK_TOLERANCE ?= 15
+export SRAM_TAP_CHECK_TOLERANCE
+
+.PHONY: sram-taps
+sram-taps: $(TIMING_SEQ_LIBS) $(FLOW_DIR)/sram_taps_check.tcl $(FLOW_DIR)/reports.tcl constraints/func.sdc
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(foreach grade,$(GRADE_NAMES),$(foreach corner,ff ss,\
+	  CLK_CORE_PERIOD=$(call grade_period,$(grade)) SIGNOFF_OUT=$(SIGNOFF_DIR)/$(DESIGN)$(call grade_suffix,$(grade)) \
+	  SRAM_TAP_CHECK_CORNER=$(corner) SRAM_TAP_CHECK_OUT=$(REPORT_DIR)/sram_taps_$(corner)_$(grade).tsv \
+	  $(RUN_OPENROAD) -threads $(THREADS) -exit $(FLOW_DIR)/sram_taps_check.tcl > $(LOG_DIR)/sram_taps_$(corner)_$(grade).log 2>&1 \
+	  || (cat $(REPORT_DIR)/sram_taps_$(corner)_$(grade).tsv; tail -5 $(LOG_DIR)/sram_taps_$(corner)_$(grade).log; false); \
+	  grep -E "^SRAM taps:" $(LOG_DIR)/sram_taps_$(corner)_$(grade).log; column -t $(REPORT_DIR)/sram_taps_$(corner)_$(grade).tsv;))
+
 # Setup slack of every clk_core endpoint at SS in func mode, sorted into path
 # classes, at each speed grade's period (one OpenROAD session a grade)
 PATH_CLASS_DIR := $(REPORT_DIR)/path_classes
@@ -203,6 +220,36 @@ $(PATH_CLASS_DIR)/func_ss_%.tsv: $(PATH_CLASS_ODB) $(PATH_CLASS_SPEF) $(FLOW_DIR
 	CLK_CORE_PERIOD=$(call grade_period,$*) PATH_CLASS_ODB=$(PATH_CLASS_ODB) PATH_CLASS_SPEF=$(PATH_CLASS_SPEF) PATH_CLASS_OUT=$@.part \
 	  $(RUN_OPENROAD) -threads $(THREADS) -exit $(FLOW_DIR)/path_classes.tcl > $(LOG_DIR)/path_classes_$*.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/path_classes_$*.log; false)
+	mv $@.part $@
+
+# Routed wire, slew and slack of every output port of the final layout. Setup
+# is timed at SS at each grade's period in func mode. Hold at FF and the shift
+# mode do not depend on the clk_core period, so they are timed at one grade.
+OUTPUT_WIRES_DIR        := $(REPORT_DIR)/output_wires
+OUTPUT_WIRES_GRADE      ?= 1100
+OUTPUT_WIRES_MIN_LENGTH ?= 100
+OUTPUT_WIRES_CASES      := $(foreach grade,$(GRADE_NAMES),func_ss_$(grade)) func_ff_$(OUTPUT_WIRES_GRADE) \
+                           shift_ss_$(OUTPUT_WIRES_GRADE) shift_ff_$(OUTPUT_WIRES_GRADE)
+OUTPUT_WIRES_TSVS       := $(foreach case,$(OUTPUT_WIRES_CASES),$(OUTPUT_WIRES_DIR)/$(case).tsv)
+
+.PHONY: output-wires
+output-wires: $(OUTPUT_WIRES_DIR)/output_wires.txt $(OUTPUT_WIRES_DIR)/output_wires.rst
+
+$(OUTPUT_WIRES_DIR)/output_wires.txt: $(OUTPUT_WIRES_TSVS) scripts/output_wires.py
+	python3 scripts/output_wires.py $(OUTPUT_WIRES_TSVS) > $@.part
+	mv $@.part $@
+	@head -1 $@
+
+$(OUTPUT_WIRES_DIR)/output_wires.rst: $(OUTPUT_WIRES_TSVS) scripts/output_wires.py
+	python3 scripts/output_wires.py --rst --min-length $(OUTPUT_WIRES_MIN_LENGTH) $(OUTPUT_WIRES_TSVS) > $@.part
+	mv $@.part $@
+
+$(OUTPUT_WIRES_DIR)/%.tsv: $(BUILD_DIR)/final_openroad.odb $(BUILD_DIR)/final.spef $(FLOW_DIR)/output_wires.tcl $(FLOW_DIR)/reports.tcl $(TIMING_SDCS) $(TIMING_SEQ_LIBS)
+	@mkdir -p $(@D) $(LOG_DIR)
+	OUTPUT_WIRES_MODE=$(word 1,$(subst _, ,$*)) OUTPUT_WIRES_CORNER=$(word 2,$(subst _, ,$*)) \
+	  CLK_CORE_PERIOD=$(call grade_period,$(word 3,$(subst _, ,$*))) OUTPUT_WIRES_OUT=$@.part \
+	  $(RUN_OPENROAD) -threads 1 -exit $(FLOW_DIR)/output_wires.tcl > $(LOG_DIR)/output_wires_$*.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/output_wires_$*.log; false)
 	mv $@.part $@
 
 # Breakdown of each grade's sign-off power figure by power group, from the

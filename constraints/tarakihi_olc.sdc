@@ -133,5 +133,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # Compositor loop
 # The accumulator feeds its own next value in one cycle, and it is reported as its own group so that its slack
 # stays visible beside the other clk_core paths.
-set accumulator [get_cells u_back.u_compositor.acc_q*]
+set accumulator [get_cells -quiet u_back.u_compositor.acc_q*]
+if {![llength $accumulator]} {
+  # Synthesis names each register by its module path.
+  set accumulator [get_cells u_back/u_compositor/acc_q*]
+}
 group_path -name compositor_loop -from $accumulator -to $accumulator
+# Synthesis alone sets ::loop_synth_reserve: it builds the loop for that many ps less than the period, so that the
+# loop keeps the slack that the specification's Timing section plans for it (the layout steps and sign-off time
+# the loop against the period).
+if {[info exists ::loop_synth_reserve]} {
+  set_max_delay -from $accumulator -to $accumulator [expr {$clk_core_period - $::loop_synth_reserve}]
+}

@@ -1,6 +1,7 @@
 # Clock trees, scan chain order, SRAM clock taps, setup and hold repair
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/sram_taps.tcl
 load_stage 3_3_place load_corners
 
 set db [ord::get_db]
@@ -99,7 +100,9 @@ proc tree_nets_near {root x y time} {
 # 50 ps input hold of the fakerams needs few delay cells. The best few feeds by
 # their driver's time are timed with the wire, and the delay from driver to pin
 # that they show ranks the next round.
-set target [expr {[register_mean clk_core ss] - $::env(SRAM_CLOCK_LEAD)}]
+# The feed aims SRAM_TAP_FEED_EARLY ps ahead of the pin's lead, because the
+# trim that follows can add delay freely but take little away.
+set target [expr {[register_mean clk_core ss] - $::env(SRAM_CLOCK_LEAD) - $::env(SRAM_TAP_FEED_EARLY)}]
 foreach {inst gate root} $srams {
   set pin [$inst findITerm $::env(SRAM_CLOCK_PIN)]
   set pin_name [string map {\\ ""} [$inst getName]]/$::env(SRAM_CLOCK_PIN)
@@ -158,6 +161,7 @@ foreach {inst gate root} $srams {
 }
 
 estimate_parasitics -placement
+trim_sram_taps 4_1_tree
 report_clock_tree 4_1_tree
 
 # Repair
@@ -166,10 +170,12 @@ report_clock_tree 4_1_tree
 # come. The flow's SDC leaves scan_en free, so the shift paths from each flop
 # to the next in its chain are repaired for hold as well.
 buffer_ports -inputs
+set loop_start [loop_masters]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold 4_cts $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 keep_scan_drive 4_cts
+hold_loop_cells 4_cts $loop_start
 detailed_placement
 check_placement -verbose
 

@@ -8,6 +8,7 @@
 # is routed incrementally, with the wires of each changed net routed again.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/sram_taps.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route load_corners
 
@@ -63,7 +64,11 @@ proc count_changes {before} {
   return [list $swapped $resized $added]
 }
 
+# SRAM clock taps on the extracted wires
+set tap_error [sram_tap_error]
+
 set margin $::env(ECO_SETUP_MARGIN)
+set loop_start [loop_masters]
 set start_setup [worst max]
 set start_hold [worst min]
 puts [format "ECO: start, setup %.1f ps at ss, hold %.1f ps at ff" $start_setup $start_hold]
@@ -77,48 +82,63 @@ lassign [count_changes $before] swapped resized added
 set setup [worst max]
 puts [format "ECO: after threshold swaps, setup %.1f ps at ss, %d cells swapped" $setup $swapped]
 
-# Inputs far from their pins
-# The pins stay where version 1.1 put them, so some inputs reach their first
-# cell over a long wire. A timing view models such a wire poorly (hold through
-# the view read up to 9 ps high on strip_index), so each input whose loads lie
-# farther than PORT_BUFFER_REACH um from its pin gets a buffer beside the pin.
+# Ports far from their logic
+# The pins stay where version 1.1 put them, so some ports reach their logic
+# over a long wire. A timing view models such a wire poorly (hold through the
+# view read up to 9 ps high on strip_index), and an output's transition at the
+# pin follows it, so each port whose loads or driver lie farther than
+# PORT_BUFFER_REACH um from its pin gets a buffer beside the pin.
 set block [ord::get_db_block]
 set reach [expr {$::env(PORT_BUFFER_REACH) * [$block getDbUnitsPerMicron]}]
-set die_right [[$block getDieArea] xMax]
-set far_inputs {}
+set far_ports {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || [$bterm getSigType] ne "SIGNAL"} continue
   if {[$bterm getName] in $::env(PORT_BUFFER_SKIP)} continue
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set distance 0
   foreach iterm [[$bterm getNet] getITerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
     lassign [[$iterm getInst] getLocation] x y
     set distance [expr {max($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
   }
   if {$distance > $reach} {
-    lappend far_inputs [list [$bterm getName] $pin_x $pin_y]
+    lappend far_ports [list [$bterm getName] [$bterm getIoType] $pin_x $pin_y [llength [[$bterm getNet] getITerms]]]
   }
 }
-puts "ECO: [llength $far_inputs] inputs with loads beyond $::env(PORT_BUFFER_REACH) um of their pins"
+set far_outputs [llength [lsearch -all -index 1 $far_ports OUTPUT]]
+puts "ECO: [expr {[llength $far_ports] - $far_outputs}] inputs and $far_outputs outputs beyond $::env(PORT_BUFFER_REACH) um of their logic"
 
 # Round 2: port buffers, sizing, buffering and hold, routed again
 set hold [worst min]
 set routed 0
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {$setup < $margin || $hold < $hold_margin || [llength $far_inputs]} {
+if {$setup < $margin || $hold < $hold_margin || [llength $far_ports] || $tap_error > $::env(SRAM_TAP_TOLERANCE)} {
   remove_fillers
   global_route -start_incremental
+  trim_sram_taps 5_3_eco
 
+  # Each buffer stands PORT_BUFFER_INSET um inside the pin's edge. An output
+  # whose driver also feeds logic inside gets a buffer for the pin alone.
   set units [$block getDbUnitsPerMicron]
   set inset [expr {$::env(PORT_BUFFER_INSET) * $units}]
+  set die [$block getDieArea]
   set port_buffers {}
-  foreach input $far_inputs {
-    lassign $input name pin_x pin_y
-    set x [expr {($pin_x < $die_right / 2 ? $pin_x + $inset : $pin_x - $inset) / double($units)}]
-    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets -of_objects [get_ports $name]] \
-                    -location [list $x [expr {$pin_y / double($units)}]] -buffer_name port_buffer -net_name port_net]
+  foreach port $far_ports {
+    lassign $port name direction pin_x pin_y terms
+    set edges [list [expr {$pin_x - [$die xMin]}] [expr {[$die xMax] - $pin_x}] [expr {$pin_y - [$die yMin]}] [expr {[$die yMax] - $pin_y}]]
+    set edge [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+    set x [expr {($pin_x + [lindex [list $inset -$inset 0 0] $edge]) / double($units)}]
+    set y [expr {($pin_y + [lindex [list 0 0 $inset -$inset] $edge]) / double($units)}]
+    set net [get_nets -of_objects [get_ports $name]]
+    if {$direction eq "OUTPUT" && $terms > 1} {
+      set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins [get_ports $name] \
+                      -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    } else {
+      set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net $net \
+                      -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    }
     lappend port_buffers [get_full_name $buffer]
   }
   if {[llength $port_buffers]} {
@@ -128,25 +148,10 @@ if {$setup < $margin || $hold < $hold_margin || [llength $far_inputs]} {
   if {$setup < $margin} {
     repair_timing -setup -setup_margin $margin -skip_cell_moves
   }
-  # Hold ends under the margin at each corner, traced through the repair.
-  # The repair pads only these (ECO_HOLD_ARGS), and no end that meets the margin.
-  set hold_ends {}
-  foreach corner {ss tt ff} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max $hold_margin] {
-      dict lappend hold_ends [get_full_name [get_property $path endpoint]] $corner [get_property $path slack]
-    }
-  }
-  puts "ECO: [dict size $hold_ends] ends under the hold margin of $hold_margin ps"
-  if {[dict size $hold_ends]} {
-    repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS)
-  }
-  dict for {end slacks} $hold_ends {
-    foreach {corner slack} $slacks {
-      set after [get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $end] 0] slack]
-      puts [format "ECO: hold end %s at %s, %.1f ps before, %.1f ps after" $end $corner $slack $after]
-    }
-  }
+  # Hold: only the ends under the margin at some corner are padded
+  # (HOLD_REPAIR_ARGS), each traced with its slack before and after.
+  repair_hold 5_3_eco $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
+  hold_loop_cells 5_3_eco $loop_start
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1

@@ -5,7 +5,14 @@ load_stage 3_2_scan_stitch
 
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 
+# The loop cells start at LVT or faster (specification, Timing), and timing-
+# driven placement, which gives slack beyond the target back for power, may
+# not take that back.
+estimate_parasitics -placement
+hold_loop_cells 3_3_place_start {}
+set loop_start [loop_masters]
 global_placement -timing_driven -routability_driven -density [place_density] {*}$::env(PLACE_SEED_ARGS)
+hold_loop_cells 3_3_place_global $loop_start
 
 # scan_en and other high fanout nets get their buffer trees here.
 estimate_parasitics -placement
@@ -28,6 +35,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 keep_scan_drive 3_3_place
+hold_loop_cells 3_3_place $loop_start
 detailed_placement
 
 optimize_mirroring

@@ -161,3 +161,20 @@ proc report_hold {stage {corner ff}} {
   close $summary
   report_checks -path_delay min -corner $corner -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(REPORT_DIR)/${stage}_hold_paths.rpt
 }
+
+# A routed layout with its parasitics, timed in one mode at one corner
+# The SDC times the design before its last loads are set, and the timer keeps
+# the nets it reduced then, so the parasitics are read once more after it.
+proc load_timed_layout {odb spef mode corner} {
+  define_corners $corner
+  foreach lib $::env([dict get {ss SLOW_LIBS tt TYPICAL_LIBS ff FAST_LIBS} $corner]) {
+    set gated $::env(TIMING_LIB_DIR)/[file tail $lib]
+    read_liberty -corner $corner [expr {[file exists $gated] ? $gated : $lib}]
+  }
+  read_db $odb
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}

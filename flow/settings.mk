@@ -93,7 +93,12 @@ MAX_FANOUT       ?= 24
 # tree so that the pin switches SRAM_CLOCK_LEAD ahead of the register mean at
 # SS, within SRAM_TAP_TOLERANCE. The feed is a tree net within SRAM_TAP_REACH
 # um, and a micron of distance weighs as much as SRAM_TAP_COST ps of arrival.
-# SRAM_TAP_TRIES feeds are timed in each of up to three rounds.
+# SRAM_TAP_TRIES feeds are timed in each of up to three rounds, aiming
+# SRAM_TAP_FEED_EARLY ps earlier than the lead. The feed and
+# tap buffers then take the cells of SRAM_TAP_TRIM_CELLS that bring the pin
+# closest to the lead, again on global routes and on the extracted routed
+# layout, without a clock slew over SRAM_TAP_MAX_SLEW ps at SS. A pin that
+# still comes early gets up to SRAM_TAP_DELAYS more buffers ahead of its gate.
 CTS_ROOT_BUFFER  ?= BUFx12f_ASAP7_75t_L
 CTS_BUFFERS      ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 SRAM_CLOCK_PIN   ?= clk
@@ -104,8 +109,24 @@ SRAM_TAP_TOLERANCE ?= 4
 SRAM_TAP_TRIES   ?= 4
 SRAM_TAP_REACH   ?= 200
 SRAM_TAP_COST    ?= 0.1
+SRAM_TAP_TRIM_CELLS ?= $(foreach size,2 3 4 5 6f 8 10 12f,$(foreach vt,R L SL,BUFx$(size)_ASAP7_75t_$(vt)))
+SRAM_TAP_MAX_SLEW ?= 50
+SRAM_TAP_DELAYS   ?= 3
+SRAM_TAP_FEED_EARLY ?= 15
 SETUP_MARGIN     ?= 0
 HOLD_MARGIN      ?= 10
+# Each hold repair logs the ends that it pads with their slack before, read
+# up to HOLD_TRACE_WINDOW ps over the stage's margin.
+HOLD_TRACE_WINDOW ?= 50
+
+# Compositor loop (specification, Timing)
+# Synthesis builds the loop for LOOP_SYNTH_RESERVE ps less than the period.
+# In layout the cells on the loop's paths to a D pin within LOOP_HOLD_WINDOW
+# ps of its worst slack (up to LOOP_HOLD_PATHS an end) stay at LVT or faster
+# and keep their drive.
+LOOP_SYNTH_RESERVE ?= 110
+LOOP_HOLD_PATHS    ?= 16
+LOOP_HOLD_WINDOW   ?= 80
 
 # Routing
 # Signals stay within SIGNAL_LAYERS (above), and M8 and M9 carry the supply
