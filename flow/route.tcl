@@ -10,7 +10,7 @@ detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt -or_seed $::env(
 # on extracted wires and the changed nets are routed once more. Extraction
 # hands the timer nothing by itself, so its result is read back from a SPEF
 # file, before and after the SDC as in the final timing. The port budgets then
-# count from the routed tree's mean.
+# count from the routed tree's mean. Only ends under the margin are padded.
 set_via_resistance
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/5_2_route.spef
@@ -18,7 +18,7 @@ read_spef $::env(BUILD_DIR)/5_2_route.spef
 read_sdc $::env(SDC_FILE)
 read_spef $::env(BUILD_DIR)/5_2_route.spef
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+repair_hold 5_2_route $::env(ROUTED_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
