@@ -231,7 +231,7 @@ def main():
         elif name in tree:
             add("clock network: tree buffers and inverters", dynamic)
         elif name in eco_cells and name.startswith("port_buffer"):
-            add("ECO stage: input port buffers", dynamic)
+            add("ECO stage: port buffers", dynamic)
         elif name in eco_cells:
             add("ECO stage: delay cells and resized cells' replacements", dynamic)
         else:

@@ -43,9 +43,9 @@ if {[info exists ::SIGNOFF_CORNER]} {
   set corner [string tolower $::SIGNOFF_CORNER]
 }
 set register_arrival [dict get {
-  ss {clk_core {225.050 267.420} clk_fab {113.724 138.144}}
-  tt {clk_core {168.262 200.237} clk_fab {85.522 103.057}}
-  ff {clk_core {137.850 162.159} clk_fab {69.556 83.588}}
+  ss {clk_core {228.337 272.173} clk_fab {115.100 140.793}}
+  tt {clk_core {172.956 203.342} clk_fab {86.676 105.171}}
+  ff {clk_core {141.482 165.722} clk_fab {71.090 85.005}}
 } $corner]
 create_clock -name clk_core_early -period 1000
 set_clock_uncertainty -setup 30 [get_clocks clk_core_early]
