@@ -12,10 +12,10 @@ behaviour in the Tarakihi-OLC interface.
 The block is released in two speed grades, with ``clk_core`` at 1.0 GHz or at
 1.1 GHz. The grades share one layout, which is signed off at each of them, and
 differ only in the ``clk_core`` period that the constraints and the top level
-use. The figures below come from run 008, the layout that version 1.3
-releases (layout from commit 7841adb, signed off at both grades on that layout
+use. The figures below come from run 009, the layout that version 1.4
+releases (layout from commit 63252df, signed off at both grades on that layout
 with its own views). Where a figure is compared, the earlier one is from
-run 007, the layout of version 1.2. The last section says which report each
+run 008, the layout of version 1.3. The last section says which report each
 figure comes from, so that the tables can be refreshed after the next layout.
 
 Hand-off views
@@ -91,10 +91,9 @@ with the routed DEF, with the edge rules and with the frozen pin locations
 Liberty views with the flat slack of the routed netlist in the same mode,
 port group by port group, setup and hold, at SS, TT and FF with ``clk_core``
 at 1000 ps, and once more in func at SS at 909 ps through the 1.1 GHz SDC,
-within 5 ps. In run 008 all 70 comparisons passed, the largest gap being
-3.60 ps (``strip`` hold and ``pix`` setup at SS, in both modes and at both
-periods), and a view with one setup arc 40 ps too long failed in each mode
-(Tarakihi-OLC hand-off views, Checks).
+within 5 ps. In run 009 all 70 comparisons passed, the largest gap being
+3.66 ps (``s_axis`` hold at SS), and a view with one setup arc 40 ps too long
+failed in each mode (Tarakihi-OLC hand-off views, Checks).
 
 Outline and pins
 ================
@@ -216,14 +215,14 @@ The top level must balance its tree so that the neighbours' flops see the
 clock together with the block's port registers. In other words, the block's
 clock pin must be reached earlier by the block's insertion delay. The table
 gives the insertion delay from the clock pin to the register clock pins, from
-the flow's final clock report of run 008 (one OpenROAD session a corner on the
+the flow's final clock report of run 009 (one OpenROAD session a corner on the
 extracted layout, as sign-off times it), and the mean arrival at the port
 registers and their largest distance from that mean, which sign-off measured
 on the same layout and which is what the budgets count from. The two agree on
 the means to the 0.1 ps shown. Both grades use the one layout and so the same
 clock tree, and the figures hold for both.
 
-.. list-table:: Clock insertion delay and skew (ps), run 008
+.. list-table:: Clock insertion delay and skew (ps), run 009
    :header-rows: 1
 
    * - clock
@@ -236,55 +235,55 @@ clock tree, and the figures hold for both.
      - sign-off port skew
    * - ``clk_core``
      - SS
-     - 244.1
-     - 256.7
-     - 271.6
-     - 27.6
-     - 256.7
-     - 9.6
+     - 248.7
+     - 260.9
+     - 273.1
+     - 24.4
+     - 260.9
+     - 11.7
    * - ``clk_core``
      - TT
-     - 180.7
-     - 191.1
-     - 204.3
-     - 23.6
-     - 191.1
-     - 8.5
+     - 185.7
+     - 195.2
+     - 204.9
+     - 19.3
+     - 195.2
+     - 8.2
    * - ``clk_core``
      - FF
-     - 145.6
-     - 154.8
-     - 167.0
-     - 21.4
-     - 154.8
-     - 8.2
+     - 149.8
+     - 158.6
+     - 166.8
+     - 17.0
+     - 158.6
+     - 7.5
    * - ``clk_fab``
      - SS
-     - 137.3
-     - 139.7
-     - 144.3
-     - 6.9
-     - 139.7
-     - 4.1
+     - 143.7
+     - 146.0
+     - 149.9
+     - 6.2
+     - 146.0
+     - 3.4
    * - ``clk_fab``
      - TT
-     - 100.6
-     - 103.4
+     - 105.5
      - 107.6
-     - 7.1
-     - 103.4
-     - 3.9
+     - 111.0
+     - 5.5
+     - 107.6
+     - 3.1
    * - ``clk_fab``
      - FF
-     - 79.6
-     - 82.9
-     - 86.8
-     - 7.2
-     - 82.9
-     - 3.8
+     - 83.5
+     - 86.0
+     - 89.2
+     - 5.7
+     - 86.0
+     - 3.1
 
-The port registers are 421 flops on ``clk_core`` and 1,035 on ``clk_fab``.
-The worst register clock slew at TT is 31.9 ps by sign-off. The Liberty views
+The port registers are 418 flops on ``clk_core`` and 1,035 on ``clk_fab``.
+The worst register clock slew at TT is 32.3 ps by sign-off. The Liberty views
 carry the same insertion delay as their clock tree paths.
 
 Resets
@@ -347,7 +346,7 @@ The kit's scan flop (``SDFH``) has only an inverting output, so every stage of
 a chain inverts. A chain of odd length returns its input inverted, and one of
 even length returns it true.
 
-.. list-table:: Scan chains (flow scan chain report, run 008)
+.. list-table:: Scan chains (flow scan chain report, run 009)
    :header-rows: 1
    :widths: 45 15 12 28
 
@@ -371,7 +370,7 @@ even length returns it true.
 The chain lengths and the flop order can change with every layout, because the
 chains are stitched by placement and then ordered along the clock tree, so
 that consecutive flops share a leaf net where they can. The test program must
-take them from the scan chain report of the released layout. In run 008 the
+take them from the scan chain report of the released layout. In run 009 the
 chains have the same lengths as in version 1.1, and the scan shift
 simulation passed a pattern through all 32 chains of the routed netlist.
 
@@ -391,19 +390,27 @@ from a simulation without cell delays, so glitch power is left out.
    * - part
      - 1.0 GHz, run 007
      - 1.0 GHz, run 008
+     - 1.0 GHz, run 009
      - 1.1 GHz, run 007
      - 1.1 GHz, run 008
+     - 1.1 GHz, run 009
    * - SRAM clock pins, fakeram views
      - 24.21
      - 3.45
+     - 3.45
      - 26.63
+     - 3.76
      - 3.76
    * - SRAM other pins and leakage, fakeram views
      - 1.29
      - 1.30
+     - 1.31
      - 1.27
      - 1.31
+     - 1.32
    * - SRAM estimates
+     - 31.00
+     - 31.00
      - 31.00
      - 31.00
      - 31.00
@@ -411,28 +418,38 @@ from a simulation without cell delays, so glitch power is left out.
    * - clock tree buffers, inverters and gates
      - 7.92
      - 7.22
+     - 7.67
      - 8.67
      - 7.89
+     - 8.38
    * - flip-flop clock pins
      - 3.07
      - 3.01
+     - 3.00
      - 3.34
+     - 3.28
      - 3.28
    * - register data and logic
      - 8.15
      - 7.83
+     - 7.85
      - 8.88
      - 8.53
+     - 8.55
    * - standard cell leakage
      - 0.19
      - 0.12
+     - 0.11
      - 0.19
      - 0.12
+     - 0.11
    * - total
      - 75.83
      - 53.93
+     - 54.39
      - 79.98
      - 55.89
+     - 56.40
 
 The rows are the groups of the flow's power breakdown (``make
 power-breakdown``), which sorts sign-off's own power of every instance so that
@@ -440,7 +457,10 @@ the macros' clock pins stand apart, and they add up to the sign-off total.
 Sign-off's report groups the same power by clock network, sequential cells,
 other logic and macros.
 
-Nearly all of the drop from run 007 is in the macros' clock pins. The fakeram
+Run 009 (version 1.4) takes 0.46 mW more at 1.0 GHz and 0.51 mW more at
+1.1 GHz than run 008, nearly all of it in a clock tree with more buffers; its
+SRAM clock taps take 0.15 mW. Nearly all of the drop from run 007 to run 008
+is in the macros' clock pins. The fakeram
 view charges 1.345 pJ on every rising and falling edge of the clock pin,
 whether or not the macro is selected, which comes to 2.69 mW at 1.0 GHz. In
 run 007 every macro was clocked every cycle, and each view reported about
@@ -473,10 +493,10 @@ shape of both nets, because the analysis feeds all of them.
 
 Static IR drop inside the block is held to the specification's 3% of the
 supply per rail, counted from the M9 pins. Sign-off analysed it at TT with an
-ideal supply at every M9 shape and the power of each grade above. In run 008
+ideal supply at every M9 shape and the power of each grade above. In run 009
 the worst drops lay at the same two places at both grades:
 
-.. list-table:: Worst static IR drop (sign-off, run 008)
+.. list-table:: Worst static IR drop (sign-off, run 009)
    :header-rows: 1
 
    * - rail
@@ -485,20 +505,20 @@ the worst drops lay at the same two places at both grades:
      - 1.0 GHz
      - 1.1 GHz
    * - VDD
-     - (36.5, 87.2)
-     - ``clk_core`` tree leaf buffer ``clkbuf_leaf_14_clk_core``
-     - 0.65% (4.55 mV)
-     - 0.71% (4.99 mV)
+     - (198.5, 161.2)
+     - ``clk_core`` tree leaf buffer ``clkbuf_leaf_223_clk_core``
+     - 0.63% (4.41 mV)
+     - 0.69% (4.84 mV)
    * - VSS
-     - (128.3, 44.8)
-     - ``clk_core`` tree leaf buffer ``clkbuf_leaf_106_clk_core``
-     - 0.84% (5.86 mV)
-     - 0.92% (6.42 mV)
+     - (198.5, 169.0)
+     - ``clk_core`` tree buffer ``clkbuf_4_9__f_clk_core``
+     - 0.50% (3.47 mV)
+     - 0.54% (3.81 mV)
 
-Run 007 had 0.61% on VDD and 0.65% on VSS at 1.0 GHz, and 0.65% and 0.71% at
-1.1 GHz. The VSS drop rose although the power fell, because it sits at one
-leaf buffer whose place moved with the new clock tree. Both rails stay far
-inside the 3%.
+Run 008 had 0.65% on VDD and 0.84% on VSS at 1.0 GHz, and 0.71% and 0.92% at
+1.1 GHz, each at a leaf buffer of the tree. The worst drop still lies at the
+clock tree's buffers, which switch every cycle, and not at the SRAM taps.
+Both rails stay far inside the 3%.
 
 The drop of the chip's grid down to the M9 pins comes on top of the block's
 own, so the top level must hold its share to what remains of the chip's
@@ -524,12 +544,15 @@ Each macro's clock pin is driven through a clock gate in its wrapper (the
 the wrapper's request flop, the one that drives ``ce_in``, and its test enable
 is ``scan_en``. A macro is therefore clocked only in the cycles in which it
 takes a request, and in every cycle while ``scan_en`` is high, as in scan
-shift. The gates take their clock from the ``clk_core`` tree at a point that
-brings each macro pin about 40 ps ahead of the register mean at SS, which lets
-the macros' input hold pass with few delay cells. On the routed layout of run
-008 the nine macro pins switch 16 to 78 ps ahead of the register mean at SS
-(14 to 65 ps in run 007). The flow's final clock report lists the lead of
-each pin.
+shift. The gates take their clock from the ``clk_core`` tree through buffers whose
+cells are trimmed so that each macro pin switches 40 ps ahead of the register
+mean at SS, which lets the macros' input hold pass with few delay cells. On
+the routed layout of run 009 the nine macro pins switch 38.5 to 43.6 ps ahead
+of the register mean at SS and 30.2 to 44.0 ps ahead at FF (16 to 78 ps at SS
+in run 008). ``make sram-taps`` lists the lead of each pin on sign-off's
+parasitics, and fails where a pin lands more than 15 ps off 40 ps at SS. The
+macros are inside the block, so the top level sees only the block's clock
+insertion below.
 
 What the top level supplies
 ===========================

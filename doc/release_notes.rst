@@ -2,6 +2,163 @@
 Tarakihi-OLC release notes
 ===========================
 
+Version 1.4
+===========
+
+Version 1.4 is a layout release: the RTL is version 1.3's (synthesis reads
+the same text), and the outline, floorplan, pins (the LEF equals 1.3's byte
+for byte), power grid and scan ports are unchanged. Four things that the flow
+had decided in 1.3 now follow a written plan, and the layout, the views and
+every figure below come from run 009: ``make final gds`` on commit 63252df and
+``make signoff`` with ``--record`` on the views of that layout. Versions 1.0
+(57bd9e7), 1.1 (7e4b926), 1.2 (8671421) and 1.3 (c82dd6a) stay buildable from
+their commits. The release commit of 1.4 is the one that adds this section,
+and its release run (``make signoff`` with ``SIGNOFF_FLAGS=--release`` from a
+clean clone) is recorded in a later commit in ``runs/README.rst`` (Release
+1.4).
+
+What changed, and why
+---------------------
+
+* Compositor loop margin. Synthesis never saw the loop's path group in 1.3,
+  because the flow SDC named its registers by their flat names, and
+  timing-driven placement then moved the loop's adders to RVT while the loop
+  had slack. Synthesis now builds the loop for 110 ps less than the period,
+  and every repairing layout stage holds the loop's cells at LVT or faster and
+  at their drive (specification, Clocking).
+* Hold repair. The tree, global route and routed-hold stages padded ends that
+  already met their margin (1,582, 1,160 and 19 delay cells in 1.3, most at
+  ends between 10 and 25 ps). Every hold repair now pads only the ends under
+  its margin and writes a trace of what it padded.
+* SRAM clock taps. The nine macro clock pins landed 16 to 78 ps ahead of the
+  register mean at SS against a planned 40 ps. The feed and tap buffers are
+  now trimmed by cell choice, with buffers added ahead of the gate where the
+  feed comes early, at the tree stage, on global routes and on the extracted
+  routed layout. The macros are inside the block, so integration only sees
+  the clock insertion below.
+* Outputs. The ECO stage buffers outputs whose driver lies over 30 um from the
+  pin, as it did inputs since 1.1; in 1.3 three outputs ran over 100 um of
+  wire to their pins (``scan_out[31]`` 215 um, 226 ps slew at SS).
+
+Views of 1.4
+------------
+
+``make views`` writes the sums below to ``manifest.txt``; they are those of
+run 009's build. The text views are committed in ``views/``; the LEF equals
+version 1.3's byte for byte. The GDS and the SPEF files hold the date they
+were written in their headers, so a rebuild gives them other sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - file
+     - bytes
+     - SHA-256
+   * - ``tarakihi_olc.lef``
+     - 93,291
+     - ``98f10e777de55a16c76bc59dd62476dda0b22a64259140b809dce4f3244d76ec``
+   * - ``tarakihi_olc_func_ss.lib``
+     - 1,552,112
+     - ``6b8ac6e44dd4c24ef7d8c826b88f47e3a4c1e8915bfad68f31ef917ab4df9d9a``
+   * - ``tarakihi_olc_func_tt.lib``
+     - 1,634,661
+     - ``d34727ecd2a676f0e88cf7605b78437c9f728427471be5d7bcd243dbc6af949c``
+   * - ``tarakihi_olc_func_ff.lib``
+     - 1,607,657
+     - ``0f7a1db2d568fd4764fc94471cfdd542f854f336b4c78d652c749279143a4ce8``
+   * - ``tarakihi_olc_shift_ss.lib``
+     - 1,552,114
+     - ``59a6518d0f2172d187c2bad68bc5e5224b7ce22a981739025e51a1cb0130a511``
+   * - ``tarakihi_olc_shift_tt.lib``
+     - 1,634,665
+     - ``cb9f0c1579cdc5b5663f50a69d84aece4a1de45f35b461943e140e786051d475``
+   * - ``tarakihi_olc_shift_ff.lib``
+     - 1,607,658
+     - ``5a23f1f805e2d1dbfb730835aac2c00b505088ff1c9413329693fb2ec52d444c``
+   * - ``tarakihi_olc_func.sdc``
+     - 9,313
+     - ``84eeacd62db65e6f4cf782228eab074627bfd617b52172ff6d046057c63c9a0e``
+   * - ``tarakihi_olc_func_1100.sdc``
+     - 9,306
+     - ``1b32059f3a7399554f936351d8d7abbb2d2c09bae02ec889cc607cfa273f8c13``
+   * - ``tarakihi_olc_shift.sdc``
+     - 8,605
+     - ``a44d682490bb3ad13f49d0cc52536c897fd5bcb4fb968815d30dc103ec04d26c``
+   * - ``tarakihi_olc_shift_1100.sdc``
+     - 8,601
+     - ``12fb39ae5c367ffd2ba32ca43b7f4be194002c2d4983e552734b893d643257e3``
+   * - ``tarakihi_olc.gds`` (built)
+     - 141,190,004
+     - ``499862b198ef8aa47e15acaae5eaafda24d4369847d8cc1d4ea435670cc889f9``
+   * - ``tarakihi_olc.v`` (built)
+     - 17,246,267
+     - ``09000f9d6f8818fc97fc5eac29a572adfb6f177e60f3d50b3c50d9dbcd4e4ab2``
+   * - ``tarakihi_olc_physical.v`` (built)
+     - 49,217,920
+     - ``fe434b359ecdbb958a788cefdd46cbfa48edc3e5b7ca89a1cc3fac775f3a5602``
+   * - ``tarakihi_olc_ss.spef`` (built)
+     - 138,633,699
+     - ``dafc8f2b99dd1db8ce0641cabaf36f4c0e7371c4f135b1e3fc7212b0fd395ecd``
+   * - ``tarakihi_olc_tt.spef`` (built)
+     - 138,633,699
+     - ``c31b7204dd95815c084835d0d8b3abe5c7a49cc4510cab12b19567781df03e86``
+   * - ``tarakihi_olc_ff.spef`` (built)
+     - 138,633,699
+     - ``446c3e65114489f64e48675de2aaaad6287d9c6e614d3d724c8feaba3e504c13``
+
+Checks of the views, run 009 (``make views-check``): the LEF's pins agree with
+the routed DEF and with ``flow/pin_locations.tcl``, and both planted LEF
+faults fail. In func and in shift, at SS, TT and FF, and in func at SS at
+909 ps, every port group's setup and hold slack through the views is within
+5 ps of the flat layout's: 70 of 70 comparisons, largest gap 3.66 ps
+(``s_axis`` hold at SS). A func and a shift view with one ``pose_valid`` setup
+arc 40 ps too long each fail. The clock insertion that the top level balances
+against rose by 4.2 ps at SS (``clk_core`` mean 260.9 ps, 256.7 in 1.3; see the
+integration notes, Clocks).
+
+Figures of 1.4
+--------------
+
+.. list-table:: Sign-off of run 009
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - power at TT, bench workload (goal)
+     - 54.4 mW (68.0), 53.9 in 1.3
+     - 56.4 mW (72.0), 55.9 in 1.3
+   * - setup, func, SS
+     - +122.4 ps
+     - +31.4 ps
+   * - compositor loop, SS
+     - +248.6 ps
+     - +157.6 ps
+   * - setup, shift, SS
+     - +669.0 ps
+     - +578.0 ps
+   * - hold, worst corner (FF)
+     - +6.7 ps
+     - +6.7 ps
+   * - SRAM clock pin lead at SS (``make sram-taps``)
+     - 38.5 to 43.6 ps
+     - 38.5 to 43.6 ps
+   * - static IR drop, VDD and VSS
+     - 0.63%, 0.50%
+     - 0.69%, 0.54%
+   * - cells synthesized and placed, SLVT share
+     - 65,648 and 71,920, 7.50%
+     - same layout
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+
+Open after 1.4: the taps are trimmed at SS alone (30.2 to 44.0 ps of lead at
+FF), the clock tree has 222 more buffers than 1.3's for a reason not traced,
+and the outputs beside the ring macros keep up to 60 um of wire from their pin
+buffer. The README lists the rest.
+
 Version 1.3
 ===========
 

@@ -13,53 +13,54 @@ is `doc/plan.rst`, the port behaviour `doc/interface.rst`.
 
 ![Placed design, standard cells coloured by unit](doc/layout_units.png)
 
-The placed design of run 008, drawn by KLayout from the placement
+The placed design of run 009, drawn by KLayout from the placement
 (`make picture-units`): macros outlined and named, standard cells coloured by
 the unit that owns them. Data flows from west to east: the ingress FIFO and
 parser with the vertex memories on the west edge, the transform and setup with
 the attribute and edge-coefficient memories on the north and south edges, then
 the rasterizer and compositor, and the strip ring and scanout with the ring
 memories on the east. Synthesis names every cell after its module's instance
-path, and the colours come from those names alone. The 1,171 cells that
+path, and the colours come from those names alone. The 1,179 cells that
 synthesis placed between the sub-units carry only their parent's path and are
-dark grey, and the 4,368 buffers that the layout flow added are light grey.
+dark grey, and the 4,104 buffers that the layout flow added are light grey.
 The routed design is in `doc/layout.png` (`make picture`).
 
 ## Targets and results
 
-The block is signed off at both speed grades on one layout: run 008
-(`make final gds` on commit 7841adb, then `make signoff` with `--record`,
+The block is signed off at both speed grades on one layout: run 009
+(`make final gds` on commit 63252df, then `make signoff` with `--record`,
 which runs the whole sign-off of `signoff/tarakihi_olc.toml` and
 `signoff/tarakihi_olc_1100.toml` with the views of that layout) ended with
 SIGNOFF PASS at all 29 checks that apply in each configuration, with the
 locked goals (`bench_compositor_cycles_per_primitive`, `die_area_um2` and,
 from version 1.3 on, `power_mw`). Figures are from that run unless another
-script is named; `runs/008_power_recovery.rst` holds its record, the power
-breakdown before and after, and report excerpts.
+script is named; `runs/009_margin_and_repair.rst` holds its record, with the
+tables before and after by path class, hold delay cells by stage, SRAM pin
+lead by macro and output wire, and report excerpts.
 
 | Target | Specification | 1.0 GHz grade | 1.1 GHz grade | Where |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | clk_core 1000 ps or 909 ps, clk_fab 400 MHz | +115.6 ps worst | +24.6 ps worst | sign-off `slack`, run 008 |
-| Setup, shift | 100 MHz test clocks | +672.9 ps | +581.9 ps | sign-off `slack`, run 008 |
-| Hold, every corner, both modes | met | +8.2 ps worst (FF) | +8.2 ps worst (FF) | sign-off `slack`, run 008 |
-| Compositor loop in one cycle | own path group, no multicycle | +132.7 ps at SS (`doc/compositor_loop.rpt`) | +41.7 ps at SS (`doc/compositor_loop_1100.rpt`) | sign-off `slack`, `make loop-report`, run 008 |
-| Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | 6,343 | bench `workload`, sign-off `goals`, run 008 |
-| One primitive per span per cycle | sustained, goal exactly 1.0 | 1.00 cycle per extra composite | 1.00 cycle per extra composite | bench `rate`, sign-off `goals`, run 008 |
-| Power (TT, bench workload) | goal at most 68.0 mW (1.0 GHz) and 72.0 mW (1.1 GHz) | 53.9 mW at 1000 ps (75.8 in version 1.2), of it 35.7 mW the SRAMs (31.0 mW estimates) | 55.9 mW at 909 ps (80.0 in version 1.2), of it 36.1 mW the SRAMs (31.0 mW estimates) | sign-off `power` and `goals`, `make power-breakdown`, run 008 |
-| Static IR drop | 3% per rail | 0.65% VDD, 0.84% VSS | 0.71% VDD, 0.92% VSS | sign-off `ir`, run 008 |
-| Size | about 50,000 cells (100,000 ceiling) | 65,259 synthesized, 73,488 placed | same layout | sign-off `size`, `placement`, run 008 |
-| Outline | about 1.4:1, long side east-west; frozen die at most 51,060 um2 | 1.39:1, die 266.3 x 191.7 um, 51,055 um2 | same layout | sign-off `goals`, run 008 |
-| Utilization | 56% at the floorplan | 58.5% routed (core 262.0 x 187.4 um) | same layout | sign-off, run 008 |
-| Pins | west and east edges only; frozen from 1.2 on | pass, all 571 where version 1.1 has them | same layout | floorplan check, `make views-check-pins`, run 008 |
-| Layers | signals M1 to M7, M8 and M9 power only | pass | same layout | sign-off `routing`, floorplan check, run 008 |
-| Scan | full scan | 32 chains, 30 x 546 or 547 (clk_core), 2 x 527 (clk_fab); shift simulation passes | same layout | `make scan-shift`, run 008 |
-| Clocks | slew at most 60 ps at TT; port registers within 30 ps | 31.9 ps; port skew 9.6 ps (SS); skew 27.6 ps | same tree | sign-off `clocks`, run 008 |
-| SLVT share | at most 35% of cells | 8.51% | same layout | `make vt-check`, run 008 |
-| DRC and LVS | no class beyond a stock block's | pass, pass | pass, pass | sign-off `drc`, `lvs`, run 008 |
-| Equivalence, routed netlist with the RTL | proven | exit 0, x values of the RTL free | same netlist | `make equivalence-final`, run 008 |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | clk_core 1000 ps or 909 ps, clk_fab 400 MHz | +122.4 ps worst | +31.4 ps worst | sign-off `slack`, run 009 |
+| Setup, shift | 100 MHz test clocks | +669.0 ps | +578.0 ps | sign-off `slack`, run 009 |
+| Hold, every corner, both modes | met | +6.7 ps worst (FF) | +6.7 ps worst (FF) | sign-off `slack`, run 009 |
+| Compositor loop in one cycle | own path group, no multicycle | +248.6 ps at SS (`doc/compositor_loop.rpt`) | +157.6 ps at SS (`doc/compositor_loop_1100.rpt`) | sign-off `slack`, `make loop-report`, run 009 |
+| Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | 6,343 | bench `workload`, sign-off `goals`, run 009 |
+| One primitive per span per cycle | sustained, goal exactly 1.0 | 1.00 cycle per extra composite | 1.00 cycle per extra composite | bench `rate`, sign-off `goals`, run 009 |
+| Power (TT, bench workload) | goal at most 68.0 mW (1.0 GHz) and 72.0 mW (1.1 GHz) | 54.4 mW at 1000 ps (53.9 in version 1.3), of it 35.8 mW the SRAMs (31.0 mW estimates) | 56.4 mW at 909 ps (55.9 in version 1.3), of it 36.1 mW the SRAMs (31.0 mW estimates) | sign-off `power` and `goals`, `make power-breakdown`, run 009 |
+| Static IR drop | 3% per rail | 0.63% VDD, 0.50% VSS | 0.69% VDD, 0.54% VSS | sign-off `ir`, run 009 |
+| Size | about 50,000 cells (100,000 ceiling) | 65,648 synthesized, 71,920 placed | same layout | sign-off `size`, `placement`, run 009 |
+| Outline | about 1.4:1, long side east-west; frozen die at most 51,060 um2 | 1.39:1, die 266.3 x 191.7 um, 51,055 um2 | same layout | sign-off `goals`, run 009 |
+| Utilization | 56% at the floorplan | 58.3% routed (core 262.0 x 187.4 um) | same layout | sign-off, run 009 |
+| Pins | west and east edges only; frozen from 1.2 on | pass, all 571 where version 1.1 has them | same layout | floorplan check, `make views-check-pins`, run 009 |
+| Layers | signals M1 to M7, M8 and M9 power only | pass | same layout | sign-off `routing`, floorplan check, run 009 |
+| Scan | full scan | 32 chains, 30 x 546 or 547 (clk_core), 2 x 527 (clk_fab); shift simulation passes | same layout | `make scan-shift`, run 009 |
+| Clocks | slew at most 60 ps at TT; port registers within 30 ps | 32.3 ps; port skew 11.7 ps (SS); skew 24.4 ps | same tree | sign-off `clocks`, run 009 |
+| SLVT share | at most 35% of cells | 7.50% | same layout | `make vt-check`, run 009 |
+| DRC and LVS | no class beyond a stock block's | pass, pass | pass, pass | sign-off `drc`, `lvs`, run 009 |
+| Equivalence, routed netlist with the RTL | proven | exit 0, x values of the RTL free | same netlist | `make equivalence-final`, run 009 |
 | Equivalence, RTL with version 1.2's RTL | proven where the registers stay | exit 0 apart from the nine SRAM clock pins, which the bench carries | same RTL | `make equivalence-rtl`, run 008 |
-| Hand-off views | time as the flat layout | 60 of 60 port-group comparisons within 5 ps at SS, TT, FF in func and shift (largest gap 3.6 ps) | func at SS within 5 ps through the 909 ps SDC (10 of 10) | `make views-check`, run 008 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | run 008 |
+| Hand-off views | time as the flat layout | 60 of 60 port-group comparisons within 5 ps at SS, TT, FF in func and shift (largest gap 3.7 ps) | func at SS within 5 ps through the 909 ps SDC (10 of 10) | `make views-check`, run 009 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | run 009 |
 
 Version 1.3 gates each SRAM's clock in its wrapper, so a macro is clocked only
 in the cycles in which it takes a request. That took the SRAM clock pins from
@@ -79,18 +80,18 @@ at each grade's periods (7,536 ns with `clk_core` at 1000 ps, 6,919 ns at
 delays. `runs/README.rst` has the table of runs and a record of each, and
 `doc/verification.rst` the bench, coverage and mutant results. The flow's own
 final timing (`make final`) agrees with sign-off's to 0.1 ps per mode, clock
-and corner at both periods (run 007 gives the table, and run 008 the same
-worst slack in both).
+and corner at both periods (run 007 gives the table, and runs 008 and 009 the
+same worst slack in both).
 
 ## Status
 
-Closed: the RTL of versions 1.0 to 1.2 is commit 8b719ce, and version 1.3
-adds only a clock gate in each SRAM wrapper (57a154b), proven equal to it
+Closed: the RTL of versions 1.0 to 1.2 is commit 8b719ce, and versions 1.3
+and 1.4 add only a clock gate in each SRAM wrapper (57a154b), proven equal to it
 apart from the macro clock pins; the outline is frozen at
 266.3 x 191.7 um and is a locked goal, and from version 1.2 on the pins are
 frozen at version 1.1's places (`flow/pin_locations.tcl`, checked by `make
 views-check-pins`). One layout signs off at both speed grades inside that
-outline (run 008), under the power goals of version 1.3: `signoff/tarakihi_olc.toml` with `clk_core` at 1000 ps and
+outline (run 009), under the power goals: `signoff/tarakihi_olc.toml` with `clk_core` at 1000 ps and
 `signoff/tarakihi_olc_1100.toml` at 909 ps. The constraints of the two grades
 differ only in that period, which they read from `CLK_CORE_PERIOD`. The
 hand-off views (GDS, LEF, Liberty for the func and shift modes at SS, TT and
@@ -103,6 +104,25 @@ c82dd6a. Each one's `make signoff` with the release bars from a clean clone
 ended with SIGNOFF PASS (for 1.2 and 1.3 at both grades, 30 checks each; for
 1.3 in 95 minutes) and reproduced its run's figures (`runs/README.rst`);
 `doc/release_notes.rst` describes every release.
+
+Version 1.4 (run 009) closes four places where the flow, not a plan, had
+decided the layout, each shown by run 009 (`runs/009_margin_and_repair.rst`):
+
+- Compositor loop: +248.6 ps at 1000 ps and +157.6 ps at 909 ps (+132.7 and
+  +41.7 ps in 1.3, run 007's +198.9 and +107.9 ps the aim). Synthesis now sees
+  the loop's path group and builds it for 110 ps less than the period, and
+  every repairing stage holds its cells at LVT or faster and at their drive
+  (`doc/plan.rst`, Clocking). The loop's worst launch keeps the scan swap's
+  drive.
+- Hold repair: every stage pads only the ends under its margin and writes a
+  trace of what it padded; 624 delay cells in the final layout (48 um2)
+  against 2,764 (226 um2) in 1.3, with hold at FF +6.7 ps.
+- SRAM clock taps: all nine pins land 38.5 to 43.6 ps ahead of the register
+  mean at SS at both grades (`make sram-taps`; 16 to 78 ps in 1.3), from a
+  trim of the tap's cells at the tree, global route and ECO stages
+  (`doc/plan.rst`, Clocking).
+- Outputs: no output wire over 100 um (215 um at `scan_out[31]` in 1.3); the
+  ECO stage buffers outputs as it did inputs (`make output-wires`).
 
 Open or weak, each with its reason in the named document:
 
@@ -117,15 +137,11 @@ Open or weak, each with its reason in the named document:
 - The RTL equivalence with version 1.2 leaves out the nine SRAM clock pins,
   which the equivalence checker compares as outputs; the bench carries them
   (`tools/README.rst`, Equivalence).
-- The SRAM clock taps aim at 40 ps ahead of the register mean but land 16 to
-  78 ps ahead at SS, because the tree offers few nets near each macro; every
-  SRAM path meets with room (`doc/plan.rst`, Clocking).
-- The hold repairs of the clock tree and global route stages still pad ends
-  that already meet their margin (1,101 delay cells at global route in run
-  008); only the ECO stage pads missed ends alone (`tools/README.rst`).
-- The compositor loop keeps 41.7 ps at 909 ps, 66 ps less than in version
-  1.2, because the repairs swap its adders to RVT while it has slack
-  (`runs/008_power_recovery.rst`).
+- The SRAM clock taps are trimmed at SS alone, so at FF the pins lead the
+  register mean by 30.2 to 44.0 ps; hold at FF passes
+  (`runs/009_margin_and_repair.rst`).
+- The clock tree of run 009 has 222 more buffers than run 008's (0.58 mW at
+  1.0 GHz); the cause was not traced (`runs/009_margin_and_repair.rst`).
 - The LEF abstract carries no antenna data, because the kit has no antenna
   rules.
 - Neither Liberty view carries an arc on `scan_en`, because each mode holds
@@ -135,9 +151,9 @@ Open or weak, each with its reason in the named document:
 - The views read hold a few ps higher than the flat layout, within the 5 ps
   rule (`views/README.rst`, Checks). One set of Liberty views, written at
   909 ps, serves both grades; the check compares it at both periods.
-- With the pins frozen, outputs keep long wires to their pins (up to 217 um in run 007,
-  `scan_out[31]`); only inputs get a buffer at the pin, because only the
-  inputs' hold through the views went wrong (`runs/007_speed_grade_1100.rst`).
+- With the pins and macros frozen, the `pix_data` and east `scan_out` outputs
+  beside the ring macros keep 30 to 60 um of wire from their pin buffer, which
+  cannot stand nearer than the macro's far side (`runs/009_margin_and_repair.rst`).
 - Power comes from an activity run without cell delays, so glitch power is
   left out.
 - In the unit picture, 1,171 cells that synthesis put between sub-units carry
