@@ -31,17 +31,17 @@ at 1000 / 909 ps. Two things happened.
   (``SDC-002`` in run 008's synthesis log) and the
   ``compositor_loop`` group never existed there. The loop was timed at the
   clock like any path and built for area once it met: the worst loop path of
-  run 008's netlist arrives at 874 ps against 851 required, with no wires,
-  through seven full adders. Run 007 drew another netlist from nearly the
-  same text with one adder stage fewer on its worst path. A scratch synthesis
+  run 008's netlist arrives at 874 ps against 851 required, with no wires.
+  Run 007 drew another netlist from nearly the same text, and the worst loop
+  path of its routed layout passes four full adders where run 008's passes
+  six. A scratch synthesis
   of the same RTL with a ``set_max_delay`` of 800 ps on the group arrived at
   776 ps (840 ps gave 817), for the same cell count within 0.5%.
 * **Timing-driven placement gave the slack back.** Stage 3_3_place was rerun
   step by step from run 008's 3_2_scan_stitch: the adders of the worst loop
   path were LVT after synthesis and RVT after the first
   ``global_placement -timing_driven``, since that step hands slack beyond its
-  target to power. The later repairs only swap cells on paths that miss, and
-  the loop met, so it stayed so. On run 008's sign-off layout and SS
+  target to power, and the later repairs left them so. On run 008's sign-off layout and SS
   parasitics, the 785 cells on the worst four paths to each loop end held 355
   RVT cells. Swapping them to LVT raised the loop from +41.7 to +78.3 ps at
   909 ps; all of them at SLVT gave +101.7 ps. Threshold voltage alone does
@@ -62,8 +62,8 @@ mW of leakage.
 Hold repair
 ~~~~~~~~~~~
 
-Run 008 added 1,585 delay cells at the tree stage (3 of them at placement) and
-1,101 at global route, against 1 at the ECO stage. The rerun stages logged,
+Run 008 added 3 delay cells at placement, 1,582 at the tree stage, 1,160 at
+global route, 19 after detailed routing and none at the ECO stage. The rerun stages logged,
 before each hold repair, every end within 50 ps over the 10 ps margin at SS,
 TT and FF, and followed each new delay cell to the ends it pads:
 
@@ -96,10 +96,10 @@ SRAM clock taps
 The routed macro clock pins of run 008 land 16 to 78 ps ahead of the register
 mean at SS against a planned 40 ps. The tree stage chose each feed among the
 ungated tree nets within 200 um of the macro, and these come in steps of 30 to
-45 ps (the tree's levels). After the choice the pins already stood 18.7 to
+45 ps (the tree's levels). After the choice the pins already stood up to
 29.8 ps from the aim (log of 4_cts), and nothing trimmed them. The search
 ranked the root net ``clknet_0_clk_core`` best for the four frame store
-macros, which left them 11 to 32 ps early, and their long feed wires added 9 to
+macros, which left them 11 to 30 ps early, and their long feed wires added 9 to
 12 ps more lead after routing:
 
 =========================  ============  =========  =========  ========
@@ -130,9 +130,10 @@ stage, on global routes, and on the extracted routed layout in the ECO stage,
 which routes the changed nets again. On run 008's routed database with its
 extracted parasitics, the trim alone set the ring banks and the four frame
 store macros to 39.1 to 41.4 ps (the frame store macros with one more buffer
-each), and could not bring the edge banks forward from 17.1 and 25.3 ps, since
-their feed net comes too late for any cell to make up. Hence the earlier aim
-of the feed.
+each), and left the edge banks at 17.1 and 25.3 ps. The review below found the cause
+in the slew bound, not in the feed (DR-32). The feed still aims 15 ps early,
+because the trim can add delay freely but can speed a pin up only as far as a
+stronger cell allows.
 Expected: every pin within 5 ps of 40 ps on the flow's extraction, and within
 the 15 ps aim on sign-off's at both grades.
 
@@ -290,11 +291,12 @@ frames, parser, FIFO, control   +244.3 / +244.3  +153.3 / +153.3
 
 **Compositor loop.** ``make loop-report`` puts the loop at +248.6 ps at
 1000 ps and +157.6 ps at 909 ps, against run 007's +198.9 and +107.9 ps. The
-worst path runs from ``acc_q[91]`` to ``acc_q[95]`` through seven full adders,
-every cell LVT; its launch is an ``SDFHx1`` with four loads beside the next
-flop's ``SI``, the drive that the scan swap gives four loads. The chain is as
-long as run 008's, so its length was not the cause: with the reserve in
-synthesis and the cells held, it leaves 50 ps more than run 007's shorter one.
+worst path runs from ``acc_q[91]`` to ``acc_q[95]`` through five full adders
+(six in run 008, four in run 007), every cell LVT; its launch is an ``SDFHx1``
+with four loads beside the next flop's ``SI``, the drive that the scan swap
+gives four loads. With the reserve in synthesis and the cells held, the
+chain's length no longer decides the slack: this one leaves 50 ps more than
+run 007's shorter chain.
 
 **Hold delay cells by stage** (cells named by the hold repairs, added in each
 stage, from the stage's DEF; area from the cells' LEF sizes):
@@ -310,10 +312,11 @@ ECO stage                  0                      0 (2 cells resized)
 **in the final layout**    **2,764, 226.3 um2**   **624, 48.4 um2**
 =========================  =====================  =====================
 
-Every end under its stage's margin was padded and none that met it, apart
-from three at each of the tree and global route stages that share a net with
-an end that missed (the best at 10.2 and 10.3 ps before, against the 10 ps
-margin). The stages now carry fewer cells into detailed routing, and the ECO
+No end that met its stage's margin was padded, apart from three at each of
+the tree and global route stages that share a net with an end that missed
+(the best at 10.2 and 10.3 ps before, against the 10 ps margin). The ends
+under the margin that got no cell of their own were mended by a cell in front
+of logic they share or by resizing. The stages now carry fewer cells into detailed routing, and the ECO
 stage found 16 ends under its 6 ps margin at FF, which two resizes mended.
 Hold at FF is +6.7 ps on sign-off's extraction, 1.5 ps less than run 008's
 and above the ECO stage's 6 ps margin.
