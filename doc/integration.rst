@@ -124,7 +124,9 @@ counted from the mean clock arrival at the block's port registers. The minimum
 external delay is 0 in both modes, so an input must not change before that
 arrival. Every output leaves from a flop, and every input reaches only flops
 through at most a gate or a mux select, so the block adds no combinational
-path between its ports.
+path between its ports. From version 1.4 on, an output whose flop lies more
+than 30 um from its pin leaves through a buffer near the pin, as such inputs
+enter through one (133 outputs and 77 inputs in run 009).
 
 .. list-table:: Port budgets by mode
    :header-rows: 1
