@@ -159,7 +159,7 @@ Open or weak, each with its reason in the named document:
 - In the unit picture, 1,171 cells that synthesis put between sub-units carry
   only their parent's path, and the layout's own buffers carry no unit.
 
-The block has 65,259 cells at synthesis against the first estimate of 50,000;
+The block has 65,648 cells at synthesis (run 009) against the first estimate of 50,000;
 `doc/plan.rst` (Size) states the planned size at `SPAN_PX` = 6 with its
 breakdown, and run 000 gives the history.
 
