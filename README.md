@@ -156,7 +156,7 @@ Open or weak, each with its reason in the named document:
   cannot stand nearer than the macro's far side (`runs/009_margin_and_repair.rst`).
 - Power comes from an activity run without cell delays, so glitch power is
   left out.
-- In the unit picture, 1,171 cells that synthesis put between sub-units carry
+- In the unit picture, 1,179 cells that synthesis put between sub-units carry
   only their parent's path, and the layout's own buffers carry no unit.
 
 The block has 65,648 cells at synthesis (run 009) against the first estimate of 50,000;
