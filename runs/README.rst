@@ -132,3 +132,20 @@ planted faults failing). The final DEF, the routed netlist, the text views and
 the view netlists equal run 008's byte for byte, and the SPEF files apart from
 their ``*DATE`` lines. CI (``.ci/run`` with an empty HOME) passed 16 of 16
 steps on a clean clone of the same commit in 10 minutes.
+
+Release 1.4
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` from a clean
+clone of the release commit 04c8852 rebuilt the block from synthesis and ran
+the whole sign-off of both configurations with the release bars and the
+project's own checks, in 105 minutes on this machine. It ended with::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tarakihi_olc: 30 passed; not applicable: frozen, antenna, levels, faults
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tarakihi_olc_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check found every main figure within 2% of run 009's, the own
+checks passed (floorplan and scan, routed-netlist equivalence, views 70 of 70
+within 5 ps), and the final DEF equals run 009's (md5 ``1bd36517``).
