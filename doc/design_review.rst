@@ -11,7 +11,10 @@ which worked the change through concrete cases from the specification and the
 written change alone, before the RTL was edited. DR-31 to DR-38 come from the
 review of run 009's plan for the compositor loop and the SRAM clock taps,
 worked from the specification and that plan on run 008's layout before run
-009's layout was built.
+009's layout was built. DR-39 to DR-47 come from the review of the spare cells
+and the metal-only ECO stage (specification, Spare cells and ECOs), worked
+from the specification and that plan on run 009's layout before run 010's
+layout was built.
 Rules are numbered as in the Tarakihi-OLC specification (Arithmetic), and the
 runs are testbench runs (``+test=NAME``, case files in tests/cases/) unless
 stated otherwise.
@@ -413,3 +416,90 @@ stated otherwise.
        spot, about 10 mV (1.4%) by a linear estimate, under the 3% limit.
      - Buffers added ahead of a gate stay at ``BUFx4`` or smaller.
      - Sign-off ``ir`` at both grades (run 009).
+   * - DR-39
+     - serious
+     - A fix of two gates on the compositor loop's worst path at 909 ps
+       (``acc_q[91]`` to ``acc_q[95]``, +157.6 ps): an ``XOR2x1`` and an
+       ``AO22x1`` in series cost 50.6 ps with no wire, and with 20 um of detour
+       at each of two places the loop keeps +42.9 ps. At 40 um it misses by
+       47.2 ps. No placement of spares keeps the release floor of +107.9 ps.
+     - The specification states the cost (about 28 ps a gate and 1 ps a micron
+       of detour) and that the release floors hold for the release. An ECO on
+       the loop is judged by sign-off timing on its own layout. The limit of
+       40 um stays, because a tighter one would need a cluster beside every
+       loop cell.
+     - Review estimate on run 009's extracted wires. Open for a loop ECO. The
+       trial ECO of run 010 is off the loop and signed off at both grades.
+   * - DR-40
+     - serious
+     - The plan took a new flop's clock from the nearest register on the same
+       clock. 17,209 of 17,451 registers are behind a clock gate, and at the
+       loop's nearest site that register is ring bank 0's write data, so a
+       compositor state bit would load only on ring writes, with its clock
+       11.7 ps late and hold into it down from +48.0 to +13.8 ps at FF.
+     - The ECO stage takes the clock from the changed netlist: the leaf net of
+       the nearest register that shares the new flop's gated clock there.
+     - Run 010's trial ECO: five new flops on the compositor's and the sample
+       unit's own gated leaves (``metal_eco_map.tsv``), sign-off ``equiv`` and
+       ``clocks`` on the ECO layout.
+   * - DR-41
+     - serious
+     - About half of the compositor's and rasterizer's gates, and 62% of strip
+       control's (``OAI22x1`` 241 of 411), are of kinds that no spare has, and
+       synthesis of a changed text renumbers and redraws much of the netlist,
+       so neither one-for-one mapping nor names find the logic to reuse.
+     - The ECO stage matches nets by function (value words over 4,096 random
+       states), and maps all new logic again onto the spare kinds by synthesis
+       of a small module when one gate has no spare kind, checking the result
+       against the same words.
+     - Run 010's trial ECO: 8 new gates of kinds ``AO221`` and ``AO33`` mapped
+       onto spare kinds, and sign-off ``equiv`` against the changed synthesis.
+   * - DR-42
+     - moderate
+     - A metal-only change cannot add delay cells. A spare flop hung on the
+       ``clk_fab`` leaf of FIFO entry 4 took 1.1 to 1.5 ps of hold from its
+       worst end (+6.7 ps at FF). The flow's own ECO stage sizes, swaps
+       thresholds and buffers, which would change the base layers.
+     - The metal-only stage is a stage of its own that runs no repair, checks
+       that no cell changed master, place or orientation, and is signed off at
+       sign-off's hold margin. Hold can be mended only with spare buffers and
+       inverter pairs.
+     - Run 010's trial ECO: ``[frozen]`` and hold at FF at both grades.
+   * - DR-43
+     - moderate
+     - The spares add 100 unclocked ``DFFHQNx1`` and about 1,000 open outputs,
+       which a structure, clock or equivalence check might count, and an ECO
+       flop keeps its spare's name.
+     - None in the plan. The sign-off command takes spares without an entry
+       (its own notes), and the run shows it.
+     - Run 010 sign-off (``structure``, ``clocks``, ``constrained``,
+       ``equiv``) at both grades on the layout with spares, and on the trial
+       ECO.
+   * - DR-44
+     - low
+     - A cluster has 46 inputs to tie, and two ties of 21 pins reach only 42.
+     - Two ties of 23 pins each, under the flow's fanout limit of 24.
+     - ``make spares`` (every spare input on its tie).
+   * - DR-45
+     - low
+     - Sites 6 um off a macro leave a 9 um cluster inside the halo and the
+       6 um pin-front blockage (four sites beside the vertex, attribute and
+       ring banks).
+     - The cluster's ends keep 2 um from every macro and 8 um from its pin
+       edge, found from the macro's pins.
+     - ``make spares`` and the placement check of run 010.
+   * - DR-46
+     - low
+     - The layer rule leaves the supply's followpins and straps on ``M2`` to
+       ``M6`` open to change, and some cells have ``M2`` and ``V1`` shapes.
+     - The supply wires are special wires that the router never redraws, and
+       the cells' own shapes stay with the cells, which ``[frozen]`` holds;
+       ``M1``, ``M8``, ``M9``, ``V7`` and ``V8`` are held whole.
+     - Sign-off ``frozen`` and ``grid`` on the trial ECO (run 010).
+   * - DR-47
+     - low
+     - The plan's lattice origin, site counts (19 + 13 + 18) and utilization
+       share (0.4 points) could not be reproduced.
+     - The lattice has a point on the core centre, and the counts come from
+       the flow's log (``Spares:`` lines). The share is 0.25% of the core.
+     - ``Spares:`` lines of run 010's placement log.

@@ -1275,3 +1275,167 @@ first synthesis had 17,451, and 22 chains of 600 hold only 13,200 of the 16,397
 ``clk_core`` flops (the first stitch made chains of 746). The scan ports
 therefore grew from 24 to 32 bits before RTL freeze (DR-17 in the design
 review).
+
+Spare cells and ECOs
+====================
+
+A logic fix found after the base layers are made must be done in metal alone.
+The block therefore carries spare cells from version 1.5 on, and an ECO stage
+maps a changed RTL onto them (integration notes, Metal-only ECOs).
+
+Spare mix
+---------
+
+A late fix in this block is most often a gated or inverted control, a
+changed condition in a state machine, a parity or compare, or one more state
+bit, in the compositor, the transform, the rasterizer or strip control. Each
+spare cluster holds the cells such a fix needs, all at LVT. LVT keeps a fix on
+a loop or a setup path as fast as the loop's own cells (Compositor loop), and
+the 1,100 cells add about 1 uW of leakage.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``DFFHQNx1``
+     - 2
+     - one more state bit, the flop that synthesis maps nearly every register to
+   * - ``INVx1``
+     - 4
+     - an inverted control, the QN of a spare flop
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - a gated control or enable
+   * - ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``OA21x2``
+     - 1 each
+     - a set or clear term, a changed condition
+   * - ``AO22x1``, ``OA22x2``, ``AO32x1``
+     - 1 each
+     - a 2:1 select, a compare of two bits, a three-term condition
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a toggle, parity or equality bit
+   * - ``BUFx2``
+     - 1
+     - drive for a long new wire
+   * - ``TIELOx1``
+     - 2
+     - ties for the cluster's inputs
+
+These are the kinds that synthesis uses most for control logic. About half
+of the compositor's and rasterizer's gates and a third of strip control's
+(mostly ``OAI22x1``) are of other kinds, so the ECO stage maps new logic onto
+the spare kinds again when it needs to (below). The smallest drive
+of each kind that synthesis may use is taken (the ``xp`` sizes are barred), at
+2.43 um\ :sup:`2` a cluster. Every spare input is tied low, the flops' ``D``
+and ``CLK`` included, through one of the two ties (23 pins each), and every
+output is left open.
+
+Count and placement
+-------------------
+
+Clusters stand on sites that the spare stage computes from the placed
+registers. A lattice at a 36 um pitch, with one point on the centre of the
+core, gives the first sites. A site is dropped or moved where its cluster,
+which runs 4.5 um either side of it along the row, would come within 2 um
+(the halo) of a macro or the core edge, or within 8 um of a macro's pin edge
+(the halo and the 6 um pin-front blockage). Every ``clk_core`` register that
+is then still more than 34 um (Manhattan) from a site gets one, at the free
+point nearest the register that covers most of the others left, until none is
+left. Registers of the compositor, the transform, the rasterizer, strip
+control and the pose latch, the units most likely to change, are then covered
+the same way to within 20 um. With the registers of a trial placement of this
+run, this gives 10 lattice sites, 21 for the edges and macro channels and 19
+for the dense units, 50 clusters or 1,100 cells (1.5% of the 71,920 placed
+cells of run 009) and 122 um\ :sup:`2` (0.25 points of the 49,095 um\ :sup:`2`
+core).
+
+A cluster is one row about 9 um long, so it takes little of any channel that
+the data flow needs (the 20 um ring channel carries about 520 nets in metal
+above the rows and keeps only a 10 um strip of rows between the pin-front
+blockage and the back of ring bank 2). Legalization moves a spare at most a
+micron or two, so every ``clk_core`` register has one spare of every kind
+within 40 um (Manhattan, between cell centres and spare origins).
+The ``clk_fab`` registers of the ingress FIFO are covered by the same sites,
+though the rule does not count them.
+
+Spare leakage is state dependent, about 23 nW a cluster at TT and 0.21 uW at
+SS with the inputs low, so 1.2 uW at TT and 11 uW at SS for the block, at
+both grades since the spares never switch.
+
+Flow and sign-off
+-----------------
+
+The spares are created in stage 3_3_place, after the second global placement
+and the first design repair and before the first legalization, so they are
+legalized with the other cells and never overlap a row pin. They are then made
+``FIXED`` and ``dont_touch``, their tie nets too, so that no later repair,
+sizing, threshold swap, buffering or legalization moves, resizes or removes
+them. The flow writes the list of spares with their places at that stage, and
+``make spares`` checks the final layout against it: the count, area and
+leakage, the distance from every ``clk_core`` register to the nearest spare of
+each kind, and that no spare has moved, changed master or lost its tie.
+
+Spare flops are clocked from a tie, so the clock tree is built and balanced
+without them. They are in no scan chain, so the chains and the shift test stay
+as they are. Nearly every register sits behind a clock gate, so an ECO takes a
+new flop's clock from the changed netlist: the flop gets the leaf net of the
+nearest register that shares its gated clock there, one more sink on a leaf
+buffer (27 compositor leaves carry up to 32 sinks). A spare flop under another
+unit's gate would load on that unit's enable, and its clock would arrive
+about 12 ps late. The new flop cannot be scanned, so its cone lowers stuck-at
+coverage slightly, and its hold at FF is checked like any path. A metal-only
+change cannot add delay cells, so hold can be mended only with spare buffers
+and inverter pairs, and the trial is signed off at sign-off's own margin. The spares
+drive nothing, so they add no register, output or path to the netlist that
+equivalence and timing compare. The unit picture draws them in a colour of
+their own.
+
+Metal-only changes
+------------------
+
+In this kit a cell is drawn on the device layers, ``V0`` and ``M1``, and its
+pins are on ``M1`` (a few, such as ``XOR2x1`` and ``SDFHx1``, also have
+``M2`` and ``V1`` shapes inside the cell). Signals route on ``M2`` to ``M7``
+and reach the pins through ``V1``. A metal-only change may therefore redraw
+the signal wires on ``V1`` to ``V6`` and ``M2`` to ``M7``. The cells, fill
+and taps keep their masters, places and orientations, ``M1`` keeps its
+shapes, and the supply mesh on ``M8`` and ``M9`` with ``V7`` and ``V8`` is
+not touched. The supply's followpins and straps on ``M2`` to ``M6`` are
+special wires, which the router never redraws. The metal-only ECO stage
+checks the cells on its own result, and its sign-off configurations hold
+ports, placement, base layers, pins, outline and the clock tree with
+``[frozen]``, with ``M1``, ``M8``, ``M9``, ``V7`` and ``V8`` unchanged.
+
+The metal-only ECO stage is apart from the flow's own ECO stage (5_3_eco),
+which sizes cells, swaps thresholds and adds buffers before the base layers
+are made. It runs no repair at all. A fix on the compositor loop costs
+about 28 ps for each x1 gate put in series, and about 1 ps more for each
+micron of detour at 909 ps, so two gates 20 um off the path leave about
++43 ps of the loop's +157.6 ps, under the release floor of +107.9 ps. The
+release floors hold for the release. An ECO on the loop is judged by
+sign-off timing on its own layout, with the floors stated again for it.
+
+The metal-only ECO stage takes the released routed database and a patch of the RTL,
+synthesizes the patched RTL as the release was synthesized, and finds every
+register, macro pin, clock gate and output whose input function changed
+(registers match by name). Synthesis of a changed text draws much of the
+netlist anew, so the stage compares functions, not gates. It simulates the
+released and the changed netlist and the routed one on the same 4,096 random
+states of every register, macro output and input, so that each net has a
+value word. A sink whose word differs between the two syntheses is changed if
+the patched modules or an added register feed it. A net of the changed netlist
+whose word some routed net has is taken from the layout as it stands, and the
+gates above that are new. New gates of a kind that no spare has are mapped
+again, all together, onto the spare kinds by synthesis of a small module, and
+the result must give the same words. Each new gate then takes the nearest free
+spare of its kind, working outward from the sinks, and fails with the reason
+when none is within 40 um of its loads and inputs. A new flop's clock comes
+from the leaf net of the nearest register that shares its clock in the changed
+netlist. Gates that only fed the old cone get their inputs tied low. The nets
+whose pins changed lose their wires and are routed again, with every cell in
+its place, and the stage writes the map of each new gate, its spare and its
+distance. Equivalence at sign-off proves the patched layout against the
+changed synthesis, so a word that matched by chance cannot pass unseen.
