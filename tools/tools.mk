@@ -33,3 +33,7 @@ HOLD_REPAIR_ARGS = -hold_missed_only
 
 # Summary lines of the detailed router's log
 ROUTE_SUMMARY = Number of violations|ANT-000
+
+# Metal-only ECO: the new logic of a changed cone, mapped onto the spare kinds
+# (the cone finder fills in the three file names)
+METAL_ECO_REMAP = $(SYNTH_TOOL) tools/eco_remap.tcl {cone} {netlist} {cells}
