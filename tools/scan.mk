@@ -145,3 +145,24 @@ clock-check-fault: $(BUILD_DIR)/3_3_place.def $(CLOCK_SDC) scripts/check_clocks.
 	@if $(call clock_run,tt,$(BUILD_DIR)/3_3_place.def,,1,$(CLOCK_DIR)/untreed_tt.log); then \
 	  echo "clock check passed an untreed design"; false; fi
 	@grep -E "^(Clock|PASS|FAIL)" $(CLOCK_DIR)/untreed_tt.log
+
+# Metal-only ECO trial: the locked bench on the ECO netlist, the patched RTL
+# and the released netlist, whose logs eco/check_strip_parity.py compares
+METAL_ECO_SIM_DIR  := $(METAL_ECO_DIR)/sim
+METAL_ECO_SIM_TEST ?= strips
+METAL_ECO_SIM_ARGS := --top $(TB_TOP) +test=$(METAL_ECO_SIM_TEST) +period_ns=1
+
+.PHONY: metal-eco-sim
+metal-eco-sim: $(METAL_ECO_DIR)/final.v $(METAL_ECO_RTL)/.patched $(BUILD_DIR)/final.v eco/check_strip_parity.py
+	@mkdir -p $(METAL_ECO_SIM_DIR)
+	python3 scripts/gen_cell_wrappers.py --models $(CELL_MODEL_DIR) --output $(METAL_ECO_SIM_DIR)/lvt_slvt.v $(METAL_ECO_DIR)/final.v
+	@printf '%s\n' $(CELL_MODELS) $(METAL_ECO_SIM_DIR)/lvt_slvt.v $(MACRO_MODELS) $(METAL_ECO_DIR)/final.v \
+	  tb/$(TB_TOP).sv > $(METAL_ECO_SIM_DIR)/eco.f
+	@printf '%s\n' $(CELL_MODELS) $(METAL_ECO_SIM_DIR)/lvt_slvt.v $(MACRO_MODELS) $(BUILD_DIR)/final.v \
+	  tb/$(TB_TOP).sv > $(METAL_ECO_SIM_DIR)/released.f
+	@printf '%s\n' $(METAL_ECO_RTL)/olc_pkg.sv $(filter-out $(METAL_ECO_RTL)/olc_pkg.sv,$(wildcard $(METAL_ECO_RTL)/*.sv)) \
+	  $(MACRO_MODELS) $(FOUR_STATE_ICG) tb/$(TB_TOP).sv > $(METAL_ECO_SIM_DIR)/rtl.f
+	-$(POPPY_SIM) -f $(METAL_ECO_SIM_DIR)/eco.f -nospecify $(METAL_ECO_SIM_ARGS) > $(METAL_ECO_SIM_DIR)/eco.log 2>&1
+	-$(POPPY_SIM) -f $(METAL_ECO_SIM_DIR)/rtl.f $(METAL_ECO_SIM_ARGS) > $(METAL_ECO_SIM_DIR)/rtl.log 2>&1
+	-$(POPPY_SIM) -f $(METAL_ECO_SIM_DIR)/released.f -nospecify $(METAL_ECO_SIM_ARGS) > $(METAL_ECO_SIM_DIR)/released.log 2>&1
+	python3 eco/check_strip_parity.py $(METAL_ECO_SIM_DIR)/eco.log $(METAL_ECO_SIM_DIR)/rtl.log $(METAL_ECO_SIM_DIR)/released.log
