@@ -31,6 +31,8 @@ export TYPICAL_LIBS FAST_LIBS CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARG
 export SRAM_CLOCK_PIN SRAM_CLOCK_LEAD SRAM_TAP_BUFFER SRAM_TAP_DELAY SRAM_TAP_TOLERANCE SRAM_TAP_TRIES
 export SRAM_TAP_REACH SRAM_TAP_COST GRT_ITERATIONS ROUTE_SEED FILL_CELLS
 export HOLD_TRACE_WINDOW HOLD_REPAIR_ARGS LOOP_SYNTH_RESERVE LOOP_HOLD_PATHS LOOP_HOLD_WINDOW SRAM_TAP_TRIM_CELLS SRAM_TAP_MAX_SLEW SRAM_TAP_DELAYS SRAM_TAP_FEED_EARLY
+export METAL_ECO_DIR
+export SPARE_PREFIX SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_PIN SPARE_TIES SPARE_PITCH SPARE_CLEARANCE SPARE_SITE_REACH SPARE_DENSE_REACH SPARE_DENSE_UNITS SPARE_REACH
 export BUILD_DIR FLOW_DIR SDC_DIR SDC_FILE RTL_FILES SYNTH_DIR NETLIST REPORT_DIR
 
 COMMON        := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk
@@ -88,9 +90,9 @@ $(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_place_gp.odb $(FLOW_DIR)/scan
 	$(RUN_LAYOUT) $(FLOW_DIR)/scan_stitch.tcl > $(LOG_DIR)/3_2_scan_stitch.log 2>&1 || (tail -20 $(LOG_DIR)/3_2_scan_stitch.log; false)
 	@grep -E "^Scan" $(LOG_DIR)/3_2_scan_stitch.log
 
-$(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/reports.tcl $(COMMON)
+$(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl scripts/spares.py $(FLOW_DIR)/reports.tcl $(COMMON)
 	$(RUN_LAYOUT) $(FLOW_DIR)/place.tcl > $(LOG_DIR)/3_3_place.log 2>&1 || (tail -20 $(LOG_DIR)/3_3_place.log; false)
-	@grep -E "^Place" $(LOG_DIR)/3_3_place.log
+	@grep -E "^(Place|Spares)" $(LOG_DIR)/3_3_place.log
 
 # Clock tree, scan chains in tree order, SRAM clock taps, repair at both corners
 cts: $(BUILD_DIR)/4_cts.odb
@@ -173,6 +175,57 @@ $(LOG_DIR)/6_final_%.log: $(BUILD_DIR)/final.spef $(BUILD_DIR)/final_openroad.od
 $(REPORT_DIR)/6_final_timing.rpt: $(TIMING_LOGS)
 	grep -hE "^(Final|Hold):" $^ > $@
 	@cat $@
+
+# Spare cells of the final layout: count, area, power, the distance from
+# every clk_core register to the nearest spare of each kind, and whether each
+# spare is where, and as, stage 3_3_place left it
+SPARES_ODB   ?= $(BUILD_DIR)/final.odb
+SPARES_LIST  ?= $(REPORT_DIR)/3_3_place_spares.tsv
+SPARES_OUT   ?= $(REPORT_DIR)/spares
+SPARES_FLAGS ?=
+export SPARES_ODB SPARES_OUT
+
+.PHONY: spares
+spares: $(FLOW_DIR)/spares_check.tcl $(FLOW_DIR)/spares.tcl scripts/spares.py
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(RUN_LAYOUT) $(FLOW_DIR)/spares_check.tcl > $(LOG_DIR)/spares.log 2>&1 || (tail -20 $(LOG_DIR)/spares.log; false)
+	@grep -E "^Spares:" $(LOG_DIR)/spares.log
+	python3 scripts/spares.py check $(SPARES_OUT)_objects.tsv $(SPARES_LIST) --reach $(SPARE_REACH) \
+	  --ties $(SPARE_TIE_CELL) --power $(SPARES_OUT)_power_tt.rpt $(SPARES_OUT)_power_ss.rpt $(SPARES_FLAGS) \
+	  | tee $(SPARES_OUT).txt
+
+# Metal-only ECO on the released routed layout
+# The patched RTL is synthesized like the release, and its new logic goes onto
+# spare cells with every cell in its place; only the changed nets are routed
+# again. Its own sign-off configurations hold the base layers with [frozen].
+METAL_ECO_RTL     := $(METAL_ECO_DIR)/rtl
+METAL_ECO_NETLIST := $(METAL_ECO_DIR)/synth/$(DESIGN).v
+export METAL_ECO_SCOPE METAL_ECO_REMAP
+
+.PHONY: metal-eco
+metal-eco: $(METAL_ECO_DIR)/final.def $(METAL_ECO_DIR)/final.gds
+
+$(METAL_ECO_RTL)/.patched: $(RTL_FILES) $(METAL_ECO_PATCH)
+	rm -rf $(METAL_ECO_RTL)
+	mkdir -p $(METAL_ECO_RTL)
+	cp $(RTL_FILES) $(METAL_ECO_RTL)/
+	patch -p1 -d $(METAL_ECO_DIR) --no-backup-if-mismatch < $(METAL_ECO_PATCH)
+	touch $@
+
+$(METAL_ECO_NETLIST): $(METAL_ECO_RTL)/.patched tools/synth.tcl $(SDC_FILE) flow/settings.mk
+	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_ECO_DIR) RTL_DIR=$(METAL_ECO_RTL) synth
+
+$(METAL_ECO_DIR)/final.def: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(NETLIST) $(METAL_ECO_NETLIST) \
+                            $(FLOW_DIR)/metal_eco.tcl scripts/eco_cones.py tools/eco_remap.tcl $(COMMON)
+	@mkdir -p $(METAL_ECO_DIR)/reports $(METAL_ECO_DIR)/logs
+	METAL_ECO_START=$(BUILD_DIR)/final.odb METAL_ECO_ROUTED=$(BUILD_DIR)/final.v METAL_ECO_RELEASED=$(NETLIST) \
+	  METAL_ECO_CHANGED=$(METAL_ECO_NETLIST) BUILD_DIR=$(METAL_ECO_DIR) REPORT_DIR=$(METAL_ECO_DIR)/reports \
+	  $(RUN_LAYOUT) $(FLOW_DIR)/metal_eco.tcl > $(METAL_ECO_DIR)/logs/metal_eco.log 2>&1 \
+	  || (grep -E "^ECO" $(METAL_ECO_DIR)/logs/metal_eco.log; tail -20 $(METAL_ECO_DIR)/logs/metal_eco.log; false)
+	@grep -E "^ECO:" $(METAL_ECO_DIR)/logs/metal_eco.log
+
+$(METAL_ECO_DIR)/final.gds: $(METAL_ECO_DIR)/final.def $(FLOW_DIR)/gds.py
+	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_ECO_DIR) -o $(METAL_ECO_DIR)/final.def $(METAL_ECO_DIR)/final.gds
 
 # Path report of the compositor loop at each speed grade, from that grade's
 # sign-off layout and parasitics: doc/compositor_loop.rpt at 1.0 GHz and
@@ -344,6 +397,7 @@ picture-units: $(PICTURE_UNITS)
 $(PICTURE_UNITS): $(BUILD_DIR)/$(PICTURE_UNITS_STAGE).odb $(NETLIST) $(FLOW_DIR)/picture_units.py
 	klayout -zz -r $(FLOW_DIR)/picture_units.py -rd def_file=$(BUILD_DIR)/$(PICTURE_UNITS_STAGE).def \
 	  -rd netlist=$(NETLIST) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd picture=$@ -rd width=$(PICTURE_WIDTH) \
+	  -rd spare_prefix=$(SPARE_PREFIX) \
 	  > $(LOG_DIR)/picture_units.log 2>&1 || (tail -20 $(LOG_DIR)/picture_units.log; false)
 	@grep -E "^Picture:" $(LOG_DIR)/picture_units.log
 

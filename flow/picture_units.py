@@ -1,7 +1,7 @@
 # Picture of the placed block with the standard cells coloured by unit
 #
 # Run as: klayout -zz -r flow/picture_units.py -rd def_file=D -rd netlist=V
-#   -rd lefs="LEF..." -rd picture=PNG -rd width=PIXELS
+#   -rd lefs="LEF..." -rd picture=PNG -rd width=PIXELS -rd spare_prefix=PREFIX
 import collections
 import re
 
@@ -30,6 +30,10 @@ ROLES = [
 # Cells without a unit prefix
 BETWEEN_UNITS = ("glue between units", "#7f7f7f")
 LAYOUT_ADDED = ("layout additions", "#d9d9d9")
+
+# Spare cells, drawn larger than they are so that each cluster shows
+SPARES = ("spare cells", "#000000")
+SPARE_MARGIN_UM = 1.5
 
 MACRO_COLOUR = "#f4f4f4"
 INK = "#000000"
@@ -141,6 +145,7 @@ def main():
     unit_shapes = [layer(colour, colour) for _, _, colour in UNITS]
     between_shapes = layer(BETWEEN_UNITS[1], BETWEEN_UNITS[1])
     added_shapes = layer(LAYOUT_ADDED[1], LAYOUT_ADDED[1])
+    spare_shapes = layer(SPARES[1], SPARES[1])
     macro_shapes = layer(MACRO_COLOUR, INK, line=2)
     die_shapes = layer(None, INK, solid=False)
     ink = layer(INK, INK)
@@ -157,6 +162,10 @@ def main():
         unit = unit_of(name)
         if cell.startswith("fakeram"):
             macros.append((name, box))
+        elif name.startswith(spare_prefix):
+            margin = round(SPARE_MARGIN_UM * scale)
+            spare_shapes.insert(box.enlarged(margin, margin))
+            counts[SPARES[0]] += 1
         elif unit is not None:
             unit_shapes[unit].insert(box)
             counts[unit] += 1
@@ -184,6 +193,7 @@ def main():
     entries = [(name, unit_shapes[index]) for index, (name, _, _) in enumerate(UNITS)]
     entries.append((BETWEEN_UNITS[0], between_shapes))
     entries.append((LAYOUT_ADDED[0], added_shapes))
+    entries.append((SPARES[0], spare_shapes))
     rows = (len(entries) + 1) // 2
     swatch = round(6.0 * scale)
     pitch = round(9.0 * scale)
@@ -225,7 +235,7 @@ def main():
 
     for index, (name, _, _) in enumerate(UNITS):
         print(f"Picture: {counts[index]:6d} cells in {name}")
-    for name, _ in (BETWEEN_UNITS, LAYOUT_ADDED):
+    for name, _ in (BETWEEN_UNITS, LAYOUT_ADDED, SPARES):
         print(f"Picture: {counts[name]:6d} cells in {name}")
     print(f"Picture: {len(macros)} macros, {image_width} x {image_height} px, {picture}")
 

@@ -1,6 +1,7 @@
 # Second global placement, repair and legal placement
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_stage 3_2_scan_stitch
 
 set_max_fanout $::env(MAX_FANOUT) [current_design]
@@ -27,7 +28,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Spare cells, legalized with the rest and then held
+place_spares 3_3_place
 detailed_placement
+fix_spares 3_3_place
 
 # Setup repair at the SS corner, with ideal clocks
 # The repair also pads a few scan inputs for hold. The rest of hold waits for

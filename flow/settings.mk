@@ -88,6 +88,31 @@ PLACE_DENSITY_MARGIN ?= 0.10
 PLACE_SEED       ?= 1
 MAX_FANOUT       ?= 24
 
+# Spare cells
+# Clusters of SPARE_CELLS stand on a lattice of SPARE_PITCH um centred on the
+# core, with more sites until every clk_core register lies within
+# SPARE_SITE_REACH um of one, and within SPARE_DENSE_REACH um in the units that
+# most often change. A cluster's ends keep SPARE_CLEARANCE um (the halo) from
+# macros and the core edge, and PIN_CHANNEL um more in front of macro pins.
+# The check allows SPARE_REACH um to the nearest spare of each kind, the
+# site's reach and the cluster's half length. Each cluster ties its inputs low
+# through SPARE_TIES ties.
+SPARE_PREFIX      ?= spare_
+SPARE_CELLS       ?= DFFHQNx1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 4 \
+                     NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 \
+                     AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 \
+                     AO22x1_ASAP7_75t_L 1 OA22x2_ASAP7_75t_L 1 AO32x1_ASAP7_75t_L 1 \
+                     XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
+SPARE_TIE_CELL    ?= TIELOx1_ASAP7_75t_L
+SPARE_TIE_PIN     ?= L
+SPARE_TIES        ?= 2
+SPARE_PITCH       ?= 36
+SPARE_CLEARANCE   ?= 2
+SPARE_SITE_REACH  ?= 34
+SPARE_DENSE_REACH ?= 20
+SPARE_DENSE_UNITS ?= u_back.u_compositor u_geometry.u_transform u_back.u_rasterizer u_ctrl u_pose
+SPARE_REACH       ?= 40
+
 # Clock tree
 # Each SRAM clock pin is driven by a buffer of its own, fed from the register
 # tree so that the pin switches SRAM_CLOCK_LEAD ahead of the register mean at
@@ -189,6 +214,15 @@ PORT_BUFFER_REACH ?= 30
 PORT_BUFFER_INSET ?= 4
 PORT_BUFFER_CELL  ?= BUFx4_ASAP7_75t_R
 PORT_BUFFER_SKIP  ?= clk_core clk_fab
+
+# Metal-only ECO
+# The ECO stage applies METAL_ECO_PATCH to a copy of the RTL, synthesizes it
+# and maps its changed cones onto the spares of the released routed layout in
+# METAL_ECO_DIR. METAL_ECO_SCOPE names the instances of the modules that the
+# patch changes. The patch in eco/ is a trial of the flow and never released.
+METAL_ECO_PATCH  ?= eco/strip_parity.patch
+METAL_ECO_SCOPE  ?= u_back.u_compositor
+METAL_ECO_DIR    ?= build/$(DESIGN)_eco
 
 # Pictures
 # The unit picture shows the placed design, before the clock tree and fill.

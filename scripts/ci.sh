@@ -45,6 +45,10 @@ step floorplan-test env FLOORPLAN_DEF="$placed" python3 -m pytest -q -p no:cache
 
 step vt-share make vt-check
 
+step spares make spares SPARES_ODB=build/tarakihi_olc/3_3_place.odb
+
+step spares-test python3 -m pytest -q -p no:cacheprovider scripts/test_spares.py
+
 step vt-share-test make vt-check-test
 
 step scan-shift make scan-shift

@@ -1,10 +1,5 @@
-# Tarakihi-OLC sign-off: what both speed grades share (files, macros, scan, power, crossings, views).
-# Each grade's configuration includes this file beside its locked limits and sets the clk_core period of its modes.
-
-[files]
-synth = "build/tarakihi_olc/synth/tarakihi_olc.v"
-def = "build/tarakihi_olc/final.def"
-gds = "build/tarakihi_olc/final.gds"
+# Tarakihi-OLC sign-off: what every configuration shares (macros, scan, crossings).
+# Each configuration includes this file beside its locked limits and sets the clk_core period of its modes.
 
 # SRAM macros, with our own behavioural models
 [[macro]]
@@ -47,48 +42,3 @@ reason = "FIFO Gray pointers into two-flop synchronizers of the other domain, an
 scheme = "qualified"
 from = ["u_fifo.entry_q*"]
 reason = "FIFO words are read into clk_core only below the synchronized write pointer, so they have settled"
-
-# Hand-off views, committed as make views writes them from the signed-off layout
-[[rebuilt]]
-committed = "views/tarakihi_olc.lef"
-built = "build/tarakihi_olc/views/tarakihi_olc.lef"
-
-[[rebuilt]]
-committed = "views/tarakihi_olc_func_ss.lib"
-built = "build/tarakihi_olc/views/tarakihi_olc_func_ss.lib"
-
-[[rebuilt]]
-committed = "views/tarakihi_olc_shift_ss.lib"
-built = "build/tarakihi_olc/views/tarakihi_olc_shift_ss.lib"
-
-[[rebuilt]]
-committed = "views/tarakihi_olc_func_tt.lib"
-built = "build/tarakihi_olc/views/tarakihi_olc_func_tt.lib"
-
-[[rebuilt]]
-committed = "views/tarakihi_olc_shift_tt.lib"
-built = "build/tarakihi_olc/views/tarakihi_olc_shift_tt.lib"
-
-[[rebuilt]]
-committed = "views/tarakihi_olc_func_ff.lib"
-built = "build/tarakihi_olc/views/tarakihi_olc_func_ff.lib"
-
-[[rebuilt]]
-committed = "views/tarakihi_olc_shift_ff.lib"
-built = "build/tarakihi_olc/views/tarakihi_olc_shift_ff.lib"
-
-[[rebuilt]]
-committed = "views/tarakihi_olc_func.sdc"
-built = "build/tarakihi_olc/views/tarakihi_olc_func.sdc"
-
-[[rebuilt]]
-committed = "views/tarakihi_olc_shift.sdc"
-built = "build/tarakihi_olc/views/tarakihi_olc_shift.sdc"
-
-[[rebuilt]]
-committed = "views/tarakihi_olc_func_1100.sdc"
-built = "build/tarakihi_olc/views/tarakihi_olc_func_1100.sdc"
-
-[[rebuilt]]
-committed = "views/tarakihi_olc_shift_1100.sdc"
-built = "build/tarakihi_olc/views/tarakihi_olc_shift_1100.sdc"

@@ -1,5 +1,6 @@
 # Tarakihi-OLC sign-off at the 1.0 GHz speed grade (clk_core 1000 ps)
-include = ["signoff/tarakihi_olc.limits.toml", "signoff/tarakihi_olc.common.toml"]
+include = ["signoff/tarakihi_olc.limits.toml", "signoff/tarakihi_olc.common.toml",
+           "signoff/tarakihi_olc.release.toml"]
 design = "design.json"
 
 # Modes

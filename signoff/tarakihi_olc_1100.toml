@@ -1,5 +1,6 @@
 # Tarakihi-OLC sign-off at the 1.1 GHz speed grade (clk_core 909 ps)
-include = ["signoff/tarakihi_olc_1100.limits.toml", "signoff/tarakihi_olc.common.toml"]
+include = ["signoff/tarakihi_olc_1100.limits.toml", "signoff/tarakihi_olc.common.toml",
+           "signoff/tarakihi_olc.release.toml"]
 # The bench runs clk_core at 909 ps, with clk_fab kept at 2.5 ns through the
 # bench's clock ratio (2.5 / 0.909).
 design = "design_1100.json"
