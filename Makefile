@@ -202,6 +202,8 @@ METAL_ECO_RTL     := $(METAL_ECO_DIR)/rtl
 METAL_ECO_NETLIST := $(METAL_ECO_DIR)/synth/$(DESIGN).v
 export METAL_ECO_SCOPE METAL_ECO_REMAP
 
+# The stage's own synthesis and GDS run as the flow's, in METAL_ECO_DIR.
+ifneq ($(BUILD_DIR),$(METAL_ECO_DIR))
 .PHONY: metal-eco
 metal-eco: $(METAL_ECO_DIR)/final.def $(METAL_ECO_DIR)/final.gds
 
@@ -213,7 +215,8 @@ $(METAL_ECO_RTL)/.patched: $(RTL_FILES) $(METAL_ECO_PATCH)
 	touch $@
 
 $(METAL_ECO_NETLIST): $(METAL_ECO_RTL)/.patched tools/synth.tcl $(SDC_FILE) flow/settings.mk
-	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_ECO_DIR) RTL_DIR=$(METAL_ECO_RTL) synth
+	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_ECO_DIR) RTL_DIR=$(METAL_ECO_RTL) \
+	  RTL_FILES="$(patsubst $(RTL_DIR)/%,$(METAL_ECO_RTL)/%,$(RTL_FILES))" synth
 
 $(METAL_ECO_DIR)/final.def: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(NETLIST) $(METAL_ECO_NETLIST) \
                             $(FLOW_DIR)/metal_eco.tcl scripts/eco_cones.py tools/eco_remap.tcl $(COMMON)
@@ -226,6 +229,24 @@ $(METAL_ECO_DIR)/final.def: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(NETLIS
 
 $(METAL_ECO_DIR)/final.gds: $(METAL_ECO_DIR)/final.def $(FLOW_DIR)/gds.py
 	$(MAKE) --no-print-directory BUILD_DIR=$(METAL_ECO_DIR) -o $(METAL_ECO_DIR)/final.def $(METAL_ECO_DIR)/final.gds
+
+# Sign-off of the ECO layout at both grades. The trial changes pixel data on
+# purpose, so the locked bench, and the checks that run it, would fail by
+# design: the function and project groups are left out, and make
+# metal-eco-sim shows the change on the bench instead.
+METAL_ECO_SIGNOFF_NAMES ?= $(DESIGN)_eco $(DESIGN)_eco_1100
+METAL_ECO_SIGNOFF_ONLY  ?= logic,timing,layout,decks
+
+.PHONY: metal-eco-signoff
+metal-eco-signoff: $(METAL_ECO_DIR)/final.def $(METAL_ECO_DIR)/final.gds
+	@mkdir -p $(SIGNOFF_DIR)
+	status=0; \
+	for name in $(METAL_ECO_SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) --only $(METAL_ECO_SIGNOFF_ONLY) --out $(SIGNOFF_DIR)/$$name 2>&1 \
+	    | tee $(METAL_ECO_DIR)/logs/signoff_$$name.log || status=1; \
+	done; \
+	exit $$status
+endif
 
 # Path report of the compositor loop at each speed grade, from that grade's
 # sign-off layout and parasitics: doc/compositor_loop.rpt at 1.0 GHz and

@@ -30,7 +30,7 @@ exec python3 scripts/eco_cones.py --liberty {*}$::env(SLOW_LIBS) \
   --reach $::env(SPARE_REACH) --scope {*}$::env(METAL_ECO_SCOPE) \
   --spare-kinds {*}[dict keys [dict create {*}$::env(SPARE_CELLS)]] \
   --remap $::env(METAL_ECO_REMAP) --work $work \
-  --edits $work/edits.tcl --map $::env(REPORT_DIR)/metal_eco_map.tsv --nets $work/nets.txt >@ stdout
+  --edits $work/edits.tcl --map $::env(REPORT_DIR)/metal_eco_map.tsv --nets $work/nets.txt >@ stdout 2>@ stderr
 
 # Names in the database escape the brackets that the netlist writes plainly.
 proc eco_find {kind name} {
@@ -86,12 +86,17 @@ set handle [open $work/nets.txt]
 set names [split [string trim [read $handle]] "\n"]
 close $handle
 set touched 0
+set wires_before {}
+set rerouted {}
 foreach name [lsort -unique [concat $names [dict keys $::eco_left]]] {
   set net [eco_find Net $name]
   set wire [$net getWire]
+  dict set wires_before [$net getName] 0.0
   if {$wire ne "NULL"} {
+    dict set wires_before [$net getName] [expr {[$wire getLength] / double($dbu)}]
     odb::dbWire_destroy $wire
   }
+  lappend rerouted $net
   incr touched
 }
 global_route -end_incremental
@@ -103,6 +108,22 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
+# Wire of each net routed again, before and after
+set wires [open $::env(REPORT_DIR)/metal_eco_wires.tsv w]
+puts $wires "net\tpins\tbefore um\tafter um"
+set total_before 0.0
+set total_after 0.0
+foreach net $rerouted {
+  set wire [$net getWire]
+  set after [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+  set before [dict get $wires_before [$net getName]]
+  puts $wires [join [list [$net getName] [llength [$net getITerms]] [format %.1f $before] [format %.1f $after]] "\t"]
+  set total_before [expr {$total_before + $before}]
+  set total_after [expr {$total_after + $after}]
+}
+close $wires
+puts [format "ECO: %.1f um of wire on the nets routed again, %.1f um before" $total_after $total_before]
 
 # Cells, places and masters as released
 set changed 0

@@ -432,8 +432,9 @@ def remap_cone(args, library, changed, gates, order, rewires, logic, mask):
     with open(cells, "w") as handle:
         handle.write("\n".join(args.spare_kinds) + "\n")
     command = args.remap.format(cone=cone, netlist=mapped, cells=cells)
-    if subprocess.run(command, shell=True).returncode != 0:
-        sys.exit(f"eco: the remap failed ({command})")
+    with open(f"{args.work}/eco_cone_remap.log", "w") as log:
+        if subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            sys.exit(f"eco: the remap failed ({command}), see {args.work}/eco_cone_remap.log")
 
     ports_mapped, instances = read_netlist(mapped)
     by_port = {port: source for source, port in inputs.items()}
@@ -744,6 +745,7 @@ def main():
         sys.exit(1)
 
     # Connections
+    # Tcl lines; names go in braces, since they hold brackets and dollar signs.
     edits = []
     touched = set()
     new_nets = {}
@@ -762,8 +764,8 @@ def main():
             key = (source[1], source[2])
             if key not in new_nets:
                 new_nets[key] = f"eco_net_{len(new_nets)}"
-                edits.append(f"eco_create_net {new_nets[key]}")
-                edits.append(f"eco_connect {assigned[source[1]]} {source[2]} {new_nets[key]}")
+                edits.append(f"eco_create_net {{{new_nets[key]}}}")
+                edits.append(f"eco_connect {{{assigned[source[1]]}}} {source[2]} {{{new_nets[key]}}}")
             net = new_nets[key]
         touched.add(net)
         return net
@@ -771,7 +773,7 @@ def main():
     for name in order:
         spare = assigned[name]
         for pin, source in sorted(gates[name]["inputs"].items()):
-            edits.append(f"eco_connect {spare} {pin} {source_net(source, where(spare))}")
+            edits.append(f"eco_connect {{{spare}}} {pin} {{{source_net(source, where(spare))}}}")
 
     loads = {net: len(users) for net, users in routed.loads.items()}
     for (sink, pin), source in rewires:
@@ -790,7 +792,7 @@ def main():
         if old:
             touched.add(old)
             loads[old] -= 1
-        edits.append(f"eco_connect {sink} {pin} {source_net(source, where(sink))}")
+        edits.append(f"eco_connect {{{sink}}} {pin} {{{source_net(source, where(sink))}}}")
 
     # Gates left with no load get their inputs tied low, up their cones.
     tied = []
@@ -810,7 +812,7 @@ def main():
                 loads[source] -= 1
                 touched.add(source)
                 tie = nearest(ties, where(name))
-                edits.append(f"eco_connect {name} {pin} {tie}")
+                edits.append(f"eco_connect {{{name}}} {pin} {{{tie}}}")
                 touched.add(tie)
                 if loads[source] == 0 and source in routed.driver:
                     dead.append(source)
@@ -825,14 +827,15 @@ def main():
     with open(args.nets, "w") as handle:
         handle.write("\n".join(sorted(touched)) + "\n")
     with open(args.map, "w") as handle:
-        handle.write("gate\tsynthesized as\tspare\tspare master\tanchor x\tanchor y\tdistance um\n")
+        handle.write("gate\tsynthesized as\tspare\tspare master\tanchor x\tanchor y\tdistance um\toutput net\n")
         for name in order:
             gate = gates[name]
             spare = assigned[name]
+            outputs = ",".join(net for (owner, _), net in new_nets.items() if owner == name)
             handle.write(f"{name}\t{gate['master']}\t{spare}\t{places[spare][0]}\t"
-                         f"{gate['anchor'][0]:.2f}\t{gate['anchor'][1]:.2f}\t{gate['distance']:.1f}\n")
+                         f"{gate['anchor'][0]:.2f}\t{gate['anchor'][1]:.2f}\t{gate['distance']:.1f}\t{outputs}\n")
         for name in tied:
-            handle.write(f"{name}\t{routed.instances[name][0]}\tinputs tied low\t\t\t\t\n")
+            handle.write(f"{name}\t{routed.instances[name][0]}\tinputs tied low\t\t\t\t\t\n")
     print(f"ECO: {len(order)} gates on spares, {len(rewires)} sinks rewired, {len(tied)} gates left unused and tied, "
           f"{len(touched)} nets to route")
 
