@@ -194,6 +194,22 @@ spares: $(FLOW_DIR)/spares_check.tcl $(FLOW_DIR)/spares.tcl scripts/spares.py
 	  --ties $(SPARE_TIE_CELL) --power $(SPARES_OUT)_power_tt.rpt $(SPARES_OUT)_power_ss.rpt $(SPARES_FLAGS) \
 	  | tee $(SPARES_OUT).txt
 
+# The same check on a copy of the layout's dump and list without one cluster,
+# as if it had never been placed: the check must fail on the distance alone.
+SPARES_FAULT_CLUSTER ?= 20
+
+.PHONY: spares-fault
+spares-fault: scripts/spares.py
+	awk -F'\t' -v cluster=$(SPARES_FAULT_CLUSTER) '!($$1 == "spare" && $$8 == cluster)' $(SPARES_OUT)_objects.tsv \
+	  > $(SPARES_OUT)_fault_objects.tsv
+	grep -v "^$(SPARE_PREFIX)$(SPARES_FAULT_CLUSTER)_" $(SPARES_LIST) > $(SPARES_OUT)_fault_list.tsv
+	@if python3 scripts/spares.py check $(SPARES_OUT)_fault_objects.tsv $(SPARES_OUT)_fault_list.tsv \
+	  --reach $(SPARE_REACH) --ties $(SPARE_TIE_CELL) > $(SPARES_OUT)_fault.txt; then \
+	  echo "the spare check passed a layout without cluster $(SPARES_FAULT_CLUSTER)"; false; fi
+	@grep -E "FAIL" $(SPARES_OUT)_fault.txt | head -5
+	@! grep -vE "FAIL .* um from the nearest .* over|FAIL and [0-9]+ more" $(SPARES_OUT)_fault.txt | grep -q FAIL
+	@echo "the spare check fails on the distance alone without cluster $(SPARES_FAULT_CLUSTER)"
+
 # Metal-only ECO on the released routed layout
 # The patched RTL is synthesized like the release, and its new logic goes onto
 # spare cells with every cell in its place; only the changed nets are routed
@@ -345,7 +361,8 @@ $(POWER_DIR)/split_%.tsv: $(BUILD_DIR)/final_openroad.odb $(BUILD_DIR)/final.spe
 $(POWER_DIR)/breakdown_%.txt: $(POWER_DIR)/split_%.tsv scripts/power_breakdown.py $(BUILD_DIR)/final.v
 	python3 scripts/power_breakdown.py --split $< --signoff $(SIGNOFF_DIR)/$(DESIGN)$(call grade_suffix,$*) \
 	  --netlist $(BUILD_DIR)/final.v --route-def $(BUILD_DIR)/5_2_route.def --final-def $(BUILD_DIR)/final.def \
-	  --limits $(call POWER_LIMITS,$*) --title "$* MHz: " --json $(POWER_DIR)/breakdown_$*.json > $@.part
+	  --limits $(call POWER_LIMITS,$*) --spare-prefix $(SPARE_PREFIX) --title "$* MHz: " \
+	  --json $(POWER_DIR)/breakdown_$*.json > $@.part
 	mv $@.part $@
 	@cat $@
 
@@ -436,6 +453,7 @@ signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(NETLIST) $(REPORT_DIR)/
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def 2>&1 | tee $(LOG_DIR)/check_floorplan.log || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory spares spares-fault || status=1; \
 	exit $$status
 
 # Hand-off views of the signed-off layout, built in VIEWS_DIR. The text views

@@ -47,6 +47,8 @@ step vt-share make vt-check
 
 step spares make spares SPARES_ODB=build/tarakihi_olc/3_3_place.odb
 
+step spares-fault make spares-fault
+
 step spares-test python3 -m pytest -q -p no:cacheprovider scripts/test_spares.py
 
 step vt-share-test make vt-check-test

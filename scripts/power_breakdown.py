@@ -156,6 +156,7 @@ def main():
     parser.add_argument("--final-def", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--title", default="")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("--json")
     args = parser.parse_args()
 
@@ -202,7 +203,10 @@ def main():
         clock_only = split[name]
         dynamic = row["internal_w"] + row["switching_w"]
         leakage_vt[vt_of(cell)] += row["leakage_w"] * 1e3
-        if cell.startswith("fakeram"):
+        if name.startswith(args.spare_prefix):
+            # Spares are tied low and unclocked until an ECO takes them.
+            add("spare cells", dynamic)
+        elif cell.startswith("fakeram"):
             if name not in sinks:
                 fail(f"no clock reaches macro {name}")
             clock_part = clock_only["clock_internal_w"]
