@@ -43,9 +43,9 @@ if {[info exists ::SIGNOFF_CORNER]} {
   set corner [string tolower $::SIGNOFF_CORNER]
 }
 set register_arrival [dict get {
-  ss {clk_core {228.337 272.173} clk_fab {115.100 140.793}}
-  tt {clk_core {172.956 203.342} clk_fab {86.676 105.171}}
-  ff {clk_core {141.482 165.722} clk_fab {71.090 85.005}}
+  ss {clk_core {231.334 277.095} clk_fab {109.103 136.090}}
+  tt {clk_core {175.622 207.252} clk_fab {82.417 101.343}}
+  ff {clk_core {144.534 168.670} clk_fab {67.757 82.319}}
 } $corner]
 create_clock -name clk_core_early -period 1000
 set_clock_uncertainty -setup 30 [get_clocks clk_core_early]
