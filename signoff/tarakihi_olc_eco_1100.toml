@@ -1,7 +1,7 @@
 # Tarakihi-OLC metal-only ECO trial at the 1.1 GHz speed grade (clk_core 909 ps). The strip parity
 # change of eco/strip_parity.patch exists only to try the ECO flow and is never released.
 include = ["signoff/tarakihi_olc_1100.limits.toml", "signoff/tarakihi_olc.common.toml"]
-design = "design_eco.json"
+design = "design_eco_1100.json"
 
 [files]
 synth = "build/tarakihi_olc_eco/synth/tarakihi_olc.v"
