@@ -494,7 +494,8 @@ stated otherwise.
        ``M6`` open to change, and some cells have ``M2`` and ``V1`` shapes.
      - The supply wires are special wires that the router never redraws, and
        the cells' own shapes stay with the cells, which ``[frozen]`` holds;
-       ``M1``, ``M8``, ``M9``, ``V7`` and ``V8`` are held whole.
+       ``M8``, ``M9``, ``V7`` and ``V8`` are held whole. ``M1`` takes the
+       landings of new ``V1`` vias on cell pins.
      - Sign-off ``frozen`` and ``grid`` on the trial ECO (run 010).
    * - DR-47
      - low

@@ -12,10 +12,10 @@ behaviour in the Tarakihi-OLC interface.
 The block is released in two speed grades, with ``clk_core`` at 1.0 GHz or at
 1.1 GHz. The grades share one layout, which is signed off at each of them, and
 differ only in the ``clk_core`` period that the constraints and the top level
-use. The figures below come from run 009, the layout that version 1.4
-releases (layout from commit 63252df, signed off at both grades on that layout
+use. The figures below come from run 010, the layout that version 1.5
+releases (layout from commit fec144f, signed off at both grades on that layout
 with its own views). Where a figure is compared, the earlier one is from
-run 008, the layout of version 1.3. The last section says which report each
+run 009, the layout of version 1.4. The last section says which report each
 figure comes from, so that the tables can be refreshed after the next layout.
 
 Hand-off views
@@ -91,8 +91,8 @@ with the routed DEF, with the edge rules and with the frozen pin locations
 Liberty views with the flat slack of the routed netlist in the same mode,
 port group by port group, setup and hold, at SS, TT and FF with ``clk_core``
 at 1000 ps, and once more in func at SS at 909 ps through the 1.1 GHz SDC,
-within 5 ps. In run 009 all 70 comparisons passed, the largest gap being
-3.66 ps (``s_axis`` hold at SS), and a view with one setup arc 40 ps too long
+within 5 ps. In run 010 all 70 comparisons passed, the largest gap being
+2.90 ps (``strip`` setup in shift at SS), and a view with one setup arc 40 ps too long
 failed in each mode (Tarakihi-OLC hand-off views, Checks).
 
 Outline and pins
@@ -126,7 +126,7 @@ arrival. Every output leaves from a flop, and every input reaches only flops
 through at most a gate or a mux select, so the block adds no combinational
 path between its ports. From version 1.4 on, an output whose flop lies more
 than 30 um from its pin leaves through a buffer near the pin, as such inputs
-enter through one (133 outputs and 77 inputs in run 009).
+enter through one (134 outputs and 75 inputs in run 010).
 
 .. list-table:: Port budgets by mode
    :header-rows: 1
@@ -217,14 +217,14 @@ The top level must balance its tree so that the neighbours' flops see the
 clock together with the block's port registers. In other words, the block's
 clock pin must be reached earlier by the block's insertion delay. The table
 gives the insertion delay from the clock pin to the register clock pins, from
-the flow's final clock report of run 009 (one OpenROAD session a corner on the
+the flow's final clock report of run 010 (one OpenROAD session a corner on the
 extracted layout, as sign-off times it), and the mean arrival at the port
 registers and their largest distance from that mean, which sign-off measured
 on the same layout and which is what the budgets count from. The two agree on
 the means to the 0.1 ps shown. Both grades use the one layout and so the same
 clock tree, and the figures hold for both.
 
-.. list-table:: Clock insertion delay and skew (ps), run 009
+.. list-table:: Clock insertion delay and skew (ps), run 010
    :header-rows: 1
 
    * - clock
@@ -237,54 +237,54 @@ clock tree, and the figures hold for both.
      - sign-off port skew
    * - ``clk_core``
      - SS
-     - 248.7
-     - 260.9
-     - 273.1
-     - 24.4
-     - 260.9
-     - 11.7
+     - 250.2
+     - 264.0
+     - 277.3
+     - 27.2
+     - 264.0
+     - 11.3
    * - ``clk_core``
      - TT
-     - 185.7
-     - 195.2
-     - 204.9
-     - 19.3
-     - 195.2
-     - 8.2
+     - 188.5
+     - 198.1
+     - 210.0
+     - 21.5
+     - 198.1
+     - 7.9
    * - ``clk_core``
      - FF
-     - 149.8
-     - 158.6
-     - 166.8
-     - 17.0
-     - 158.6
-     - 7.5
+     - 153.4
+     - 161.2
+     - 172.1
+     - 18.6
+     - 161.2
+     - 6.4
    * - ``clk_fab``
      - SS
-     - 143.7
-     - 146.0
-     - 149.9
-     - 6.2
-     - 146.0
-     - 3.4
+     - 136.5
+     - 139.6
+     - 144.8
+     - 8.3
+     - 139.6
+     - 5.2
    * - ``clk_fab``
      - TT
-     - 105.5
-     - 107.6
-     - 111.0
-     - 5.5
-     - 107.6
-     - 3.1
+     - 100.1
+     - 102.8
+     - 107.5
+     - 7.4
+     - 102.8
+     - 4.8
    * - ``clk_fab``
      - FF
-     - 83.5
-     - 86.0
-     - 89.2
-     - 5.7
-     - 86.0
-     - 3.1
+     - 79.8
+     - 82.3
+     - 86.9
+     - 7.1
+     - 82.3
+     - 4.5
 
-The port registers are 418 flops on ``clk_core`` and 1,035 on ``clk_fab``.
+The port registers are 420 flops on ``clk_core`` and 1,035 on ``clk_fab``.
 The worst register clock slew at TT is 32.3 ps by sign-off. The Liberty views
 carry the same insertion delay as their clock tree paths.
 
@@ -348,7 +348,7 @@ The kit's scan flop (``SDFH``) has only an inverting output, so every stage of
 a chain inverts. A chain of odd length returns its input inverted, and one of
 even length returns it true.
 
-.. list-table:: Scan chains (flow scan chain report, run 009)
+.. list-table:: Scan chains (flow scan chain report, run 010)
    :header-rows: 1
    :widths: 45 15 12 28
 
@@ -372,8 +372,9 @@ even length returns it true.
 The chain lengths and the flop order can change with every layout, because the
 chains are stitched by placement and then ordered along the clock tree, so
 that consecutive flops share a leaf net where they can. The test program must
-take them from the scan chain report of the released layout. In run 009 the
-chains have the same lengths as in version 1.1, and the scan shift
+take them from the scan chain report of the released layout. In run 010 the
+chains have the same lengths as in version 1.1 (the spare flops are in no
+chain), and the scan shift
 simulation passed a pattern through all 32 chains of the routed netlist.
 
 Power
@@ -390,26 +391,26 @@ from a simulation without cell delays, so glitch power is left out.
    :header-rows: 1
 
    * - part
-     - 1.0 GHz, run 007
      - 1.0 GHz, run 008
      - 1.0 GHz, run 009
-     - 1.1 GHz, run 007
+     - 1.0 GHz, run 010
      - 1.1 GHz, run 008
      - 1.1 GHz, run 009
+     - 1.1 GHz, run 010
    * - SRAM clock pins, fakeram views
-     - 24.21
      - 3.45
      - 3.45
-     - 26.63
+     - 3.45
+     - 3.76
      - 3.76
      - 3.76
    * - SRAM other pins and leakage, fakeram views
-     - 1.29
      - 1.30
      - 1.31
-     - 1.27
+     - 1.31
      - 1.31
      - 1.32
+     - 1.33
    * - SRAM estimates
      - 31.00
      - 31.00
@@ -418,40 +419,40 @@ from a simulation without cell delays, so glitch power is left out.
      - 31.00
      - 31.00
    * - clock tree buffers, inverters and gates
-     - 7.92
      - 7.22
      - 7.67
-     - 8.67
+     - 7.72
      - 7.89
      - 8.38
+     - 8.44
    * - flip-flop clock pins
-     - 3.07
      - 3.01
      - 3.00
-     - 3.34
+     - 3.01
+     - 3.28
      - 3.28
      - 3.28
    * - register data and logic
-     - 8.15
      - 7.83
      - 7.85
-     - 8.88
+     - 7.86
      - 8.53
      - 8.55
+     - 8.57
    * - standard cell leakage
-     - 0.19
      - 0.12
      - 0.11
-     - 0.19
+     - 0.12
      - 0.12
      - 0.11
+     - 0.12
    * - total
-     - 75.83
      - 53.93
      - 54.39
-     - 79.98
+     - 54.47
      - 55.89
      - 56.40
+     - 56.49
 
 The rows are the groups of the flow's power breakdown (``make
 power-breakdown``), which sorts sign-off's own power of every instance so that
@@ -459,8 +460,10 @@ the macros' clock pins stand apart, and they add up to the sign-off total.
 Sign-off's report groups the same power by clock network, sequential cells,
 other logic and macros.
 
-Run 009 (version 1.4) takes 0.46 mW more at 1.0 GHz and 0.51 mW more at
-1.1 GHz than run 008, nearly all of it in a clock tree with more buffers; its
+Run 010 (version 1.5) takes 0.08 and 0.09 mW more than run 009, mostly in the
+clock tree; its spares add 1.2 uW of leakage and no dynamic power. Run 009
+(version 1.4) took 0.46 mW more at 1.0 GHz and 0.51 mW more at 1.1 GHz than
+run 008, nearly all of it in a clock tree with more buffers; its
 SRAM clock taps take 0.15 mW. Nearly all of the drop from run 007 to run 008
 is in the macros' clock pins. The fakeram
 view charges 1.345 pJ on every rising and falling edge of the clock pin,
@@ -495,10 +498,10 @@ shape of both nets, because the analysis feeds all of them.
 
 Static IR drop inside the block is held to the specification's 3% of the
 supply per rail, counted from the M9 pins. Sign-off analysed it at TT with an
-ideal supply at every M9 shape and the power of each grade above. In run 009
-the worst drops lay at the same two places at both grades:
+ideal supply at every M9 shape and the power of each grade above. In run 010
+the worst drops lay at the same place at both grades:
 
-.. list-table:: Worst static IR drop (sign-off, run 009)
+.. list-table:: Worst static IR drop (sign-off, run 010)
    :header-rows: 1
 
    * - rail
@@ -507,18 +510,18 @@ the worst drops lay at the same two places at both grades:
      - 1.0 GHz
      - 1.1 GHz
    * - VDD
-     - (198.5, 161.2)
-     - ``clk_core`` tree leaf buffer ``clkbuf_leaf_223_clk_core``
-     - 0.63% (4.41 mV)
-     - 0.69% (4.84 mV)
+     - (198.5, 180.6)
+     - ``clk_core`` tree leaf buffer ``clkbuf_leaf_86_clk_core``
+     - 0.53% (3.68 mV)
+     - 0.58% (4.04 mV)
    * - VSS
-     - (198.5, 169.0)
-     - ``clk_core`` tree buffer ``clkbuf_4_9__f_clk_core``
-     - 0.50% (3.47 mV)
-     - 0.54% (3.81 mV)
+     - (198.5, 180.9)
+     - the same buffer
+     - 0.65% (4.55 mV)
+     - 0.71% (5.00 mV)
 
-Run 008 had 0.65% on VDD and 0.84% on VSS at 1.0 GHz, and 0.71% and 0.92% at
-1.1 GHz, each at a leaf buffer of the tree. The worst drop still lies at the
+Run 009 had 0.63% on VDD and 0.50% on VSS at 1.0 GHz, and 0.69% and 0.54% at
+1.1 GHz, each at a buffer of the tree. The worst drop still lies at the
 clock tree's buffers, which switch every cycle, and not at the SRAM taps.
 Both rails stay far inside the 3%.
 
@@ -549,12 +552,50 @@ takes a request, and in every cycle while ``scan_en`` is high, as in scan
 shift. The gates take their clock from the ``clk_core`` tree through buffers whose
 cells are trimmed so that each macro pin switches 40 ps ahead of the register
 mean at SS, which lets the macros' input hold pass with few delay cells. On
-the routed layout of run 009 the nine macro pins switch 38.5 to 43.6 ps ahead
-of the register mean at SS and 30.2 to 44.0 ps ahead at FF (16 to 78 ps at SS
-in run 008). ``make sram-taps`` lists the lead of each pin on sign-off's
+the routed layout of run 010 the nine macro pins switch 40.6 to 43.0 ps ahead
+of the register mean at SS and 30.7 to 43.5 ps ahead at FF (16 to 78 ps at SS
+in run 008, before the trim). ``make sram-taps`` lists the lead of each pin on sign-off's
 parasitics, and fails where a pin lands more than 15 ps off 40 ps at SS. The
 macros are inside the block, so the top level sees only the block's clock
 insertion below.
+
+Spare cells and metal-only ECOs
+===============================
+
+From version 1.5 the block carries 1,100 spare cells in 50 clusters of 22
+(specification, Spare cells and ECOs). Each cluster holds two ``DFFHQNx1``,
+four ``INVx1``, one each of ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``OA22x2``,
+``AO32x1``, ``XOR2x1``, ``XNOR2x1`` and ``BUFx2``, all at LVT, and two
+``TIELOx1`` that tie every spare input low. The clusters stand on a 36 um
+lattice and wherever a ``clk_core`` register would be farther than that, more
+closely in the compositor, transform, rasterizer and strip control, so every
+``clk_core`` register has a spare of each kind within 40 um. They take
+121.7 um\ :sup:`2` and about 1.2 uW of leakage at TT, and they are named
+``spare_CLUSTER_INDEX_KIND`` in the netlist and DEF. The spares drive
+nothing, their flops are clocked from a tie and are in no scan chain, so the
+views, the port budgets and the scan chains are those of a block without them.
+
+A logic fix found after the base layers are made is done in metal alone. The
+fix changes the signal wires on ``M2`` to ``M7`` and the vias ``V1`` to
+``V6``. Every cell, fill and tap cell keeps its master, place and orientation,
+``M1`` changes only where a new ``V1`` via lands on a cell pin, and the
+supply mesh on ``M8`` and ``M9`` is not touched, so the base masks and the
+top two metal masks stay as they are. The
+block's pins, outline, views and port budgets stay unchanged unless the fix
+changes what a port does.
+
+To ask for a fix, send the change of the RTL as a patch against the released
+commit, with the modules it touches. ``make metal-eco METAL_ECO_PATCH=PATCH
+METAL_ECO_SCOPE=INSTANCES`` then synthesizes the patched RTL, maps its changed
+cones onto the nearest spares, routes the changed nets and writes the layout
+to ``build/tarakihi_olc_eco``, with the map of every new gate and its spare in
+``reports/metal_eco_map.tsv``. The stage fails, and says why, when a gate has
+no free spare of its kind within 40 um. A fix on the compositor loop costs
+about 28 ps for each gate put in series and about 1 ps for each micron of
+detour at 909 ps, so it may not keep the loop's release margin. The patched
+layout is signed off with its own configurations, ``[frozen]`` against the
+released layout included, before the changed masks are released.
 
 What the top level supplies
 ===========================

@@ -1401,13 +1401,15 @@ pins are on ``M1`` (a few, such as ``XOR2x1`` and ``SDFHx1``, also have
 ``M2`` and ``V1`` shapes inside the cell). Signals route on ``M2`` to ``M7``
 and reach the pins through ``V1``. A metal-only change may therefore redraw
 the signal wires on ``V1`` to ``V6`` and ``M2`` to ``M7``. The cells, fill
-and taps keep their masters, places and orientations, ``M1`` keeps its
-shapes, and the supply mesh on ``M8`` and ``M9`` with ``V7`` and ``V8`` is
-not touched. The supply's followpins and straps on ``M2`` to ``M6`` are
-special wires, which the router never redraws. The metal-only ECO stage
-checks the cells on its own result, and its sign-off configurations hold
-ports, placement, base layers, pins, outline and the clock tree with
-``[frozen]``, with ``M1``, ``M8``, ``M9``, ``V7`` and ``V8`` unchanged.
+and taps keep their masters, places and orientations, ``M1`` changes only
+where a new ``V1`` via lands on a cell pin, and the supply mesh on ``M8`` and
+``M9`` with ``V7`` and ``V8`` is not touched. The supply's followpins and
+straps on ``M2`` to ``M6`` are special wires, which the router never redraws.
+The metal-only ECO stage checks the cells on its own result, and its sign-off
+configurations hold ports, placement, base layers, pins, outline and the
+clock tree with ``[frozen]``, with ``M8``, ``M9``, ``V7`` and ``V8``
+unchanged. The sign-off check counts each new ``V1`` landing as a change on
+``M1``, so ``M1`` is held through the cells' own shapes alone.
 
 The metal-only ECO stage is apart from the flow's own ECO stage (5_3_eco),
 which sizes cells, swaps thresholds and adds buffers before the base layers

@@ -2,6 +2,162 @@
 Tarakihi-OLC release notes
 ===========================
 
+Version 1.5
+===========
+
+Version 1.5 adds spare cells for metal-only ECOs and an ECO stage that has
+been tried on them. The RTL is version 1.4's (synthesis gives the same 65,648
+cells), and the outline, floorplan, pins (the LEF equals 1.4's byte for byte),
+power grid and scan ports are unchanged. The layout, the views and every
+figure below come from run 010: ``make final gds`` on commit fec144f and
+``make signoff`` with ``--record`` on the views of that layout. Versions 1.0
+(57bd9e7), 1.1 (7e4b926), 1.2 (8671421), 1.3 (c82dd6a) and 1.4 (04c8852)
+stay buildable from their commits. The release commit of 1.5 is 9adfbfd, the
+one that holds run 010's views and record; this section and the other
+documents of the release follow it in later commits, which change no input of
+the build, and its release run (``make signoff`` with
+``SIGNOFF_FLAGS=--release`` from a clean clone) is recorded in
+``runs/README.rst`` (Release 1.5).
+
+What changed, and why
+---------------------
+
+* Spare cells. A fix found after the base layers are made could only be
+  mended by a new layout. The block now carries 1,100 spare cells in 50
+  clusters of 22 LVT cells (two ``DFFHQNx1``, four ``INVx1``, 14 gates of
+  other kinds and two ties), placed so that every ``clk_core`` register has
+  a spare of every kind within 40 um, and denser in the compositor,
+  transform, rasterizer and strip control (specification, Spare cells and
+  ECOs). They are fixed and dont_touch from placement on, tied low and
+  unclocked, and in no scan chain, so the clock tree, scan chains, views and
+  port budgets are those of a block without them. They take 121.7 um\ :sup:`2`
+  and 1.2 uW of leakage at TT.
+* Metal-only ECO stage. ``make metal-eco`` maps a patched RTL onto the spares
+  of the released routed layout with every cell in its place and only the
+  changed nets routed again, and its own sign-off configurations hold the
+  base layers with ``[frozen]``. The integration notes give the procedure
+  (Spare cells and metal-only ECOs). A trial change, which exists only to try
+  the stage and is not part of this release, put five flops and ten gates onto
+  spares and passed ``[frozen]``, equivalence, timing at both periods, DRC,
+  LVS and IR (``runs/010_spares_and_eco.rst``).
+
+Views of 1.5
+------------
+
+``make views`` writes the sums below to ``manifest.txt``; they are those of
+run 010's build. The text views are committed in ``views/``; the LEF equals
+version 1.4's byte for byte. The GDS and the SPEF files hold the date they
+were written in their headers, so a rebuild gives them other sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - file
+     - bytes
+     - SHA-256
+   * - ``tarakihi_olc.lef``
+     - 93,291
+     - ``98f10e777de55a16c76bc59dd62476dda0b22a64259140b809dce4f3244d76ec``
+   * - ``tarakihi_olc_func_ss.lib``
+     - 1,556,727
+     - ``cb9ca22f86065f818e00725bad7bb82b12015196752da7c9f57d1e58c543f3b6``
+   * - ``tarakihi_olc_func_tt.lib``
+     - 1,629,931
+     - ``3e19f5bc6f1ddc937691a7955bfb4bc54f49e8a6eb9eabb7e9d8e6d89c506de3``
+   * - ``tarakihi_olc_func_ff.lib``
+     - 1,604,845
+     - ``2ae7ee326f76c06ffe3782fb137bf6b3375d6efbed291112fae235b0c7ad1003``
+   * - ``tarakihi_olc_shift_ss.lib``
+     - 1,556,725
+     - ``9a00b809ce1745ac008a16ba520ad0b302d4d662351e9b4cb28e03dab3b95c5c``
+   * - ``tarakihi_olc_shift_tt.lib``
+     - 1,629,928
+     - ``c1f521c533002283e90d157828d4e65364a66d8174e75e8202cdd77b42e79b5c``
+   * - ``tarakihi_olc_shift_ff.lib``
+     - 1,604,845
+     - ``7c11bb9904b600c8c7576a51264569d14b440e2a61eb339ba02e59dcc42ecea1``
+   * - ``tarakihi_olc_func.sdc``
+     - 9,313
+     - ``6c3ac37c9ead87eb97395d06b003a3d996bc46d7a5fbfd10a95c72860e28e543``
+   * - ``tarakihi_olc_func_1100.sdc``
+     - 9,306
+     - ``91de47720497ed8cb192cfe520d1448c372ccb3c7c4e57d750c3994762589db2``
+   * - ``tarakihi_olc_shift.sdc``
+     - 8,605
+     - ``7f94fc838b75ac3b950f346f1c487eaeaa90a34095b761fd2696bbc05b64da42``
+   * - ``tarakihi_olc_shift_1100.sdc``
+     - 8,601
+     - ``fbbb94583c2a965a47ca13c2bbf84b1be600f0ef5dd4c47a21097f10f83cad6b``
+   * - ``tarakihi_olc.gds`` (built)
+     - 141,504,826
+     - ``1eb23c6274113bef5207ecc6f039f16e438c5d5fe019db90581dfc7420b2885b``
+   * - ``tarakihi_olc.v`` (built)
+     - 17,350,141
+     - ``d271fe1b945986943af7d27c48f600ca2c1d9196442f5f6ba9b1275de08dcbfa``
+   * - ``tarakihi_olc_physical.v`` (built)
+     - 49,061,460
+     - ``4315cc2c92d4cd465d831213b97c4139fe232536b949fd031dce6fdc8e0ad665``
+   * - ``tarakihi_olc_ss.spef`` (built)
+     - 139,100,266
+     - ``afc833adba0a6829afbadaf21f4d39cb13189e40e31f877ea555644e5971d744``
+   * - ``tarakihi_olc_tt.spef`` (built)
+     - 139,100,266
+     - ``66ca45ddd79287d71dc73c65f6001d542e79c15134eb653bf18e11cbf79f83f7``
+   * - ``tarakihi_olc_ff.spef`` (built)
+     - 139,100,266
+     - ``1708f7156ef259906a0c66d6252e8047ead7288e003644cb6921c5b1459a2523``
+
+Checks of the views, run 010 (``make views-check``): the LEF's pins agree with
+the routed DEF and with ``flow/pin_locations.tcl``, and both planted LEF
+faults fail. In func and in shift, at SS, TT and FF, and in func at SS at
+909 ps, every port group's setup and hold slack through the views is within
+5 ps of the flat layout's: 70 of 70 comparisons, largest gap 2.90 ps
+(``strip`` setup in shift at SS). A func and a shift view with one
+``pose_valid`` setup arc 40 ps too long each fail.
+
+Figures of 1.5
+--------------
+
+.. list-table:: Sign-off of run 010
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - power at TT, bench workload (goal)
+     - 54.5 mW (68.0), 54.4 in 1.4
+     - 56.5 mW (72.0), 56.4 in 1.4
+   * - setup, func, SS
+     - +122.9 ps
+     - +31.9 ps
+   * - compositor loop, SS
+     - +244.4 ps
+     - +153.4 ps
+   * - setup, shift, SS
+     - +655.5 ps
+     - +564.5 ps
+   * - hold, worst corner (FF)
+     - +7.2 ps
+     - +7.2 ps
+   * - SRAM clock pin lead at SS (``make sram-taps``)
+     - 40.6 to 43.0 ps
+     - 40.6 to 43.0 ps
+   * - static IR drop, VDD and VSS
+     - 0.53%, 0.65%
+     - 0.58%, 0.71%
+   * - cells synthesized and placed (spares), SLVT share
+     - 65,648 and 73,132 (1,100), 7.70%
+     - same layout
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+
+Open after 1.5: a metal-only fix on the compositor loop was not tried, and by
+estimate would not keep the release's loop margin; the trial ECO left hold at
+FF at +2.9 ps on its own path and its flops outside the scan chains. The
+README lists the rest.
+
 Version 1.4
 ===========
 

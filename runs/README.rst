@@ -9,7 +9,7 @@ detailed router's own count was 0 in run 003). Area is the standard-cell area
 at synthesis, before the scan swap and without the 15,704 um2 of macros. For
 run 003 the sign-off command, timing one corner at a time, read setup +14.9 ps
 and hold +7.0 ps where the flow read +40.6 ps and -16.3 ps. The slack of runs
-004 to 009 is the sign-off command's; from run 005 on, the flow's final
+004 to 010 is the sign-off command's; from run 005 on, the flow's final
 figures agree with it (run 005 gives the table). The record of each run that decided something is beside this file
 under its number.
 
@@ -48,6 +48,11 @@ Run    Commit    Stage reached   Setup WNS (ps)   TNS (ps)   Hold    Overflow  D
                                  +122.4 (1000)                                                hold repairs on missed ends,
                                                                                               SRAM taps trimmed, output
                                                                                               buffers; 54.4 and 56.4 mW;
+                                                                                              SIGNOFF PASS at both grades
+010    fec144f   GDS, sign-off   +31.9 (909 ps)   0          +7.2    0         0    10,405    1,100 spare cells in 50
+                                 +122.9 (1000)                                                clusters, metal-only ECO
+                                                                                              stage tried on a trial
+                                                                                              change; 54.5 and 56.5 mW;
                                                                                               SIGNOFF PASS at both grades
 =====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================
 

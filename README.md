@@ -13,54 +13,71 @@ is `doc/plan.rst`, the port behaviour `doc/interface.rst`.
 
 ![Placed design, standard cells coloured by unit](doc/layout_units.png)
 
-The placed design of run 009, drawn by KLayout from the placement
+The placed design of run 010, drawn by KLayout from the placement
 (`make picture-units`): macros outlined and named, standard cells coloured by
-the unit that owns them. Data flows from west to east: the ingress FIFO and
+the unit that owns them, and the 50 clusters of spare cells in black, each
+drawn larger than it is. Data flows from west to east: the ingress FIFO and
 parser with the vertex memories on the west edge, the transform and setup with
 the attribute and edge-coefficient memories on the north and south edges, then
 the rasterizer and compositor, and the strip ring and scanout with the ring
 memories on the east. Synthesis names every cell after its module's instance
-path, and the colours come from those names alone. The 1,179 cells that
+path, and the colours come from those names alone. The 1,177 cells that
 synthesis placed between the sub-units carry only their parent's path and are
-dark grey, and the 4,104 buffers that the layout flow added are light grey.
+dark grey, and the 4,231 buffers that the layout flow added are light grey.
 The routed design is in `doc/layout.png` (`make picture`).
 
 ## Targets and results
 
-The block is signed off at both speed grades on one layout: run 009
-(`make final gds` on commit 63252df, then `make signoff` with `--record`,
+The block is signed off at both speed grades on one layout: run 010
+(`make final gds` on commit fec144f, then `make signoff` with `--record`,
 which runs the whole sign-off of `signoff/tarakihi_olc.toml` and
-`signoff/tarakihi_olc_1100.toml` with the views of that layout) ended with
-SIGNOFF PASS at all 29 checks that apply in each configuration, with the
-locked goals (`bench_compositor_cycles_per_primitive`, `die_area_um2` and,
-from version 1.3 on, `power_mw`). Figures are from that run unless another
-script is named; `runs/009_margin_and_repair.rst` holds its record, with the
-tables before and after by path class, hold delay cells by stage, SRAM pin
-lead by macro and output wire, and report excerpts.
+`signoff/tarakihi_olc_1100.toml` with the views of that layout; the views and
+record are commit 9adfbfd) ended with SIGNOFF PASS at all 29 checks that
+apply in each configuration, with the locked goals
+(`bench_compositor_cycles_per_primitive`, `die_area_um2` and `power_mw`).
+Figures are from that run unless another script is named;
+`runs/010_spares_and_eco.rst` holds its record, with the spares, the ECO
+trial, the tables before and after by path class, and report excerpts.
 
 | Target | Specification | 1.0 GHz grade | 1.1 GHz grade | Where |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | clk_core 1000 ps or 909 ps, clk_fab 400 MHz | +122.4 ps worst | +31.4 ps worst | sign-off `slack`, run 009 |
-| Setup, shift | 100 MHz test clocks | +669.0 ps | +578.0 ps | sign-off `slack`, run 009 |
-| Hold, every corner, both modes | met | +6.7 ps worst (FF) | +6.7 ps worst (FF) | sign-off `slack`, run 009 |
-| Compositor loop in one cycle | own path group, no multicycle | +248.6 ps at SS (`doc/compositor_loop.rpt`) | +157.6 ps at SS (`doc/compositor_loop_1100.rpt`) | sign-off `slack`, `make loop-report`, run 009 |
-| Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | 6,343 | bench `workload`, sign-off `goals`, run 009 |
-| One primitive per span per cycle | sustained, goal exactly 1.0 | 1.00 cycle per extra composite | 1.00 cycle per extra composite | bench `rate`, sign-off `goals`, run 009 |
-| Power (TT, bench workload) | goal at most 68.0 mW (1.0 GHz) and 72.0 mW (1.1 GHz) | 54.4 mW at 1000 ps (53.9 in version 1.3), of it 35.8 mW the SRAMs (31.0 mW estimates) | 56.4 mW at 909 ps (55.9 in version 1.3), of it 36.1 mW the SRAMs (31.0 mW estimates) | sign-off `power` and `goals`, `make power-breakdown`, run 009 |
-| Static IR drop | 3% per rail | 0.63% VDD, 0.50% VSS | 0.69% VDD, 0.54% VSS | sign-off `ir`, run 009 |
-| Size | about 50,000 cells (100,000 ceiling) | 65,648 synthesized, 71,920 placed | same layout | sign-off `size`, `placement`, run 009 |
-| Outline | about 1.4:1, long side east-west; frozen die at most 51,060 um2 | 1.39:1, die 266.3 x 191.7 um, 51,055 um2 | same layout | sign-off `goals`, run 009 |
-| Utilization | 56% at the floorplan | 58.3% routed (core 262.0 x 187.4 um) | same layout | sign-off, run 009 |
-| Pins | west and east edges only; frozen from 1.2 on | pass, all 571 where version 1.1 has them | same layout | floorplan check, `make views-check-pins`, run 009 |
-| Layers | signals M1 to M7, M8 and M9 power only | pass | same layout | sign-off `routing`, floorplan check, run 009 |
-| Scan | full scan | 32 chains, 30 x 546 or 547 (clk_core), 2 x 527 (clk_fab); shift simulation passes | same layout | `make scan-shift`, run 009 |
-| Clocks | slew at most 60 ps at TT; port registers within 30 ps | 32.3 ps; port skew 11.7 ps (SS); skew 24.4 ps | same tree | sign-off `clocks`, run 009 |
-| SLVT share | at most 35% of cells | 7.50% | same layout | `make vt-check`, run 009 |
-| DRC and LVS | no class beyond a stock block's | pass, pass | pass, pass | sign-off `drc`, `lvs`, run 009 |
-| Equivalence, routed netlist with the RTL | proven | exit 0, x values of the RTL free | same netlist | `make equivalence-final`, run 009 |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | clk_core 1000 ps or 909 ps, clk_fab 400 MHz | +122.9 ps worst | +31.9 ps worst | sign-off `slack`, run 010 |
+| Setup, shift | 100 MHz test clocks | +655.5 ps | +564.5 ps | sign-off `slack`, run 010 |
+| Hold, every corner, both modes | met | +7.2 ps worst (FF) | +7.2 ps worst (FF) | sign-off `slack`, run 010 |
+| Compositor loop in one cycle | own path group, no multicycle; at least version 1.4's +198.9 / +107.9 ps | +244.4 ps at SS (`doc/compositor_loop.rpt`) | +153.4 ps at SS (`doc/compositor_loop_1100.rpt`) | sign-off `slack`, `make loop-report`, run 010 |
+| Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | 6,343 | bench `workload`, sign-off `goals`, run 010 |
+| One primitive per span per cycle | sustained, goal exactly 1.0 | 1.00 cycle per extra composite | 1.00 cycle per extra composite | bench `rate`, sign-off `goals`, run 010 |
+| Power (TT, bench workload) | goal at most 68.0 mW (1.0 GHz) and 72.0 mW (1.1 GHz) | 54.5 mW at 1000 ps (54.4 in version 1.4), of it 35.8 mW the SRAMs (31.0 mW estimates) | 56.5 mW at 909 ps (56.4 in version 1.4), of it 36.1 mW the SRAMs (31.0 mW estimates) | sign-off `power` and `goals`, `make power-breakdown`, run 010 |
+| Static IR drop | 3% per rail | 0.53% VDD, 0.65% VSS | 0.58% VDD, 0.71% VSS | sign-off `ir`, run 010 |
+| Size | about 50,000 cells (100,000 ceiling) | 65,648 synthesized, 73,132 placed (1,100 of them spares) | same layout | sign-off `size`, `placement`, run 010 |
+| Spare cells | about 1 to 2% of placed cells, each kind within 40 um of every clk_core register | 1,100 (1.5%) in 50 clusters, 121.7 um2, 1.2 uW at TT; farthest register 38.0 um | same layout | `make spares`, `make spares-fault`, run 010 |
+| Metal-only ECO | scripted stage, tried once | trial change on spares: 5 flops, 10 gates, 0 cells moved, base layers unchanged; `[frozen]`, `equiv`, `rtl`, timing, DRC, LVS and IR pass | same; hold at FF +2.9 ps | `make metal-eco`, `make metal-eco-signoff`, `make metal-eco-sim`, run 010 |
+| Outline | about 1.4:1, long side east-west; frozen die at most 51,060 um2 | 1.39:1, die 266.3 x 191.7 um, 51,055 um2 | same layout | sign-off `goals`, run 010 |
+| Utilization | 56% at the floorplan | 58.5% routed (core 262.0 x 187.4 um) | same layout | sign-off, run 010 |
+| Pins | west and east edges only; frozen from 1.2 on | pass, all 571 where version 1.1 has them | same layout | floorplan check, `make views-check-pins`, run 010 |
+| Layers | signals M1 to M7, M8 and M9 power only | pass | same layout | sign-off `routing`, floorplan check, run 010 |
+| Scan | full scan | 32 chains, 30 x 546 or 547 (clk_core), 2 x 527 (clk_fab); shift simulation passes | same layout | `make scan-shift`, run 010 |
+| Clocks | slew at most 60 ps at TT; port registers within 30 ps | 32.3 ps; port skew 11.3 ps (SS); skew 27.2 ps | same tree | sign-off `clocks`, run 010 |
+| SLVT share | at most 35% of cells | 7.70% | same layout | `make vt-check`, run 010 |
+| DRC and LVS | no class beyond a stock block's | pass, pass | pass, pass | sign-off `drc`, `lvs`, run 010 |
+| Equivalence, routed netlist with the RTL | proven | exit 0, x values of the RTL free | same netlist | `make equivalence-final`, run 010 |
 | Equivalence, RTL with version 1.2's RTL | proven where the registers stay | exit 0 apart from the nine SRAM clock pins, which the bench carries | same RTL | `make equivalence-rtl`, run 008 |
-| Hand-off views | time as the flat layout | 60 of 60 port-group comparisons within 5 ps at SS, TT, FF in func and shift (largest gap 3.7 ps) | func at SS within 5 ps through the 909 ps SDC (10 of 10) | `make views-check`, run 009 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | run 009 |
+| Hand-off views | time as the flat layout | 60 of 60 port-group comparisons within 5 ps at SS, TT, FF in func and shift (largest gap 2.9 ps) | func at SS within 5 ps through the 909 ps SDC (10 of 10) | `make views-check`, run 010 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | run 010 |
+
+Version 1.5's power by group (`make power-breakdown`, run 010, mW at TT on
+the bench workload; the spare cells' 1.2 uW sit in the leakage row):
+
+| Group | 1.0 GHz | 1.1 GHz |
+|---|---|---|
+| SRAM clock pins, fakeram views | 3.45 | 3.76 |
+| SRAM other pins and leakage, fakeram views | 1.31 | 1.33 |
+| SRAM estimates | 31.00 | 31.00 |
+| clock tree buffers, inverters and gates | 7.72 | 8.44 |
+| flip-flop clock pins | 3.01 | 3.28 |
+| register data and logic | 7.86 | 8.57 |
+| standard cell leakage | 0.12 | 0.12 |
+| total | 54.47 | 56.49 |
 
 Version 1.3 gates each SRAM's clock in its wrapper, so a macro is clocked only
 in the cycles in which it takes a request. That took the SRAM clock pins from
@@ -86,12 +103,12 @@ same worst slack in both).
 ## Status
 
 Closed: the RTL of versions 1.0 to 1.2 is commit 8b719ce, and versions 1.3
-and 1.4 add only a clock gate in each SRAM wrapper (57a154b), proven equal to it
+to 1.5 add only a clock gate in each SRAM wrapper (57a154b), proven equal to it
 apart from the macro clock pins; the outline is frozen at
 266.3 x 191.7 um and is a locked goal, and from version 1.2 on the pins are
 frozen at version 1.1's places (`flow/pin_locations.tcl`, checked by `make
 views-check-pins`). One layout signs off at both speed grades inside that
-outline (run 009), under the power goals: `signoff/tarakihi_olc.toml` with `clk_core` at 1000 ps and
+outline (run 010), under the power goals: `signoff/tarakihi_olc.toml` with `clk_core` at 1000 ps and
 `signoff/tarakihi_olc_1100.toml` at 909 ps. The constraints of the two grades
 differ only in that period, which they read from `CLK_CORE_PERIOD`. The
 hand-off views (GDS, LEF, Liberty for the func and shift modes at SS, TT and
@@ -99,13 +116,33 @@ FF, netlists, SPEF, func and shift SDC for each grade) are built by
 `make views` from the signed-off layout, the text ones are committed in
 `views/`, and their checks pass in both modes and at both periods. Releases
 are named by their commits: version 1.0 is commit 57bd9e7, version 1.1 is
-commit 7e4b926, version 1.2 is commit 8671421 and version 1.3 is commit
-c82dd6a. Each one's `make signoff` with the release bars from a clean clone
+commit 7e4b926, version 1.2 is commit 8671421, version 1.3 is commit
+c82dd6a, version 1.4 is commit 04c8852 and version 1.5 is commit 9adfbfd.
+Each one's `make signoff` with the release bars from a clean clone
 ended with SIGNOFF PASS (for 1.2 and 1.3 at both grades, 30 checks each; for
 1.3 in 95 minutes) and reproduced its run's figures (`runs/README.rst`);
 `doc/release_notes.rst` describes every release.
 
-Version 1.4 (run 009) closes four places where the flow, not a plan, had
+Version 1.5 (run 010) adds 1,100 spare cells for metal-only ECOs and an ECO
+stage that has been tried on them (`runs/010_spares_and_eco.rst`,
+`doc/plan.rst` Spare cells and ECOs, `doc/integration.rst` Spare cells and
+metal-only ECOs). The spares stand in 50 clusters of 22 LVT cells (two
+flops, four inverters and 14 gates of other kinds, two ties), placed in stage
+3_3_place, fixed and dont_touch, with every kind within 40 um of every
+`clk_core` register (`make spares`, which fails without one cluster in `make
+spares-fault`). `make metal-eco` applies an RTL patch from `eco/` to a copy,
+synthesizes it, finds the changed cones by simulating the released, changed
+and routed netlists on random states, maps the new logic onto the nearest
+spares and routes only the changed nets. The trial change in
+`eco/strip_parity.patch` exists only to try that flow and is not released:
+five flops and ten gates went onto spares with no cell moved, and its own
+configurations pass `[frozen]`, equivalence with the changed synthesis,
+timing at both periods, DRC, LVS and IR (`make metal-eco-signoff`), while
+`make metal-eco-sim` shows the changed pixels on the bench. The trial's
+sign-off leaves out the function and project groups, because the locked
+bench fails on the changed pixels by design. Every figure of 1.4 holds.
+
+Version 1.4 (run 009) closed four places where the flow, not a plan, had
 decided the layout, each shown by run 009 (`runs/009_margin_and_repair.rst`):
 
 - Compositor loop: +248.6 ps at 1000 ps and +157.6 ps at 909 ps (+132.7 and
@@ -138,10 +175,24 @@ Open or weak, each with its reason in the named document:
   which the equivalence checker compares as outputs; the bench carries them
   (`tools/README.rst`, Equivalence).
 - The SRAM clock taps are trimmed at SS alone, so at FF the pins lead the
-  register mean by 30.2 to 44.0 ps; hold at FF passes
-  (`runs/009_margin_and_repair.rst`).
+  register mean by 30.7 to 43.5 ps (40.6 to 43.0 ps at SS, run 010); hold at
+  FF passes (`runs/009_margin_and_repair.rst`).
 - The clock tree of run 009 has 222 more buffers than run 008's (0.58 mW at
-  1.0 GHz); the cause was not traced (`runs/009_margin_and_repair.rst`).
+  1.0 GHz), and run 010 keeps it; the cause was not traced
+  (`runs/009_margin_and_repair.rst`).
+- A metal-only fix on the compositor loop was not tried; by the review's
+  estimate two gates 20 um off the path leave about +43 ps at 909 ps, under
+  the release floor (DR-39 in `doc/design_review.rst`).
+- The ECO trial leaves hold at FF at +2.9 ps on its own new flop-to-flop path,
+  under the flow's 6 ps margin, and its five flops are not in a scan chain.
+  Its sign-off leaves out the function and project groups, and its first run
+  failed `frozen` and, at 1.1 GHz, `power` and `ir` on faults of its own
+  configuration, which were corrected and those checks run again alone
+  (`runs/010_spares_and_eco.rst`).
+- The ECO stage patches only sinks that the named modules or an added
+  register feed; a sink that the two syntheses code differently elsewhere
+  (`u_parser.state_q[2]` in the trial) is left as released for equivalence to
+  judge, so a wrongly named scope would show only there.
 - The LEF abstract carries no antenna data, because the kit has no antenna
   rules.
 - Neither Liberty view carries an arc on `scan_en`, because each mode holds
@@ -156,10 +207,10 @@ Open or weak, each with its reason in the named document:
   cannot stand nearer than the macro's far side (`runs/009_margin_and_repair.rst`).
 - Power comes from an activity run without cell delays, so glitch power is
   left out.
-- In the unit picture, 1,179 cells that synthesis put between sub-units carry
+- In the unit picture, 1,177 cells that synthesis put between sub-units carry
   only their parent's path, and the layout's own buffers carry no unit.
 
-The block has 65,648 cells at synthesis (run 009) against the first estimate of 50,000;
+The block has 65,648 cells at synthesis (runs 009 and 010) against the first estimate of 50,000;
 `doc/plan.rst` (Size) states the planned size at `SPAN_PX` = 6 with its
 breakdown, and run 000 gives the history.
 
@@ -172,12 +223,15 @@ bench, mutant and coverage checks, its lock check through the 1.1 GHz
 configuration, synthesis through placement with its checks, the equivalence
 check of the placed netlist, the early sign-off of both grades on the placed
 DEF, the model's self-test, the floorplan check, the Vt share check, the scan
-shift simulation and the four-state reset check, each own check with its
-failing-input test. It took 10 minutes on this machine (16 steps, clean clone
-of c82dd6a, empty HOME). `make signoff` rebuilds the design from synthesis to
-GDS, builds the views and runs the whole sign-off of both grades in turn and
-the project's own checks on the one layout (95 minutes on this machine with
-`THREADS=8 SIGNOFF_JOBS=8` from a clean clone of c82dd6a). `make place`
+shift simulation, the four-state reset check and the spare check on the
+placed design, each own check with its failing-input test (19 steps).
+`make signoff` rebuilds the design from synthesis to GDS, builds the views and
+runs the whole sign-off of both grades in turn and the project's own checks
+on the one layout, the spare check included. The ECO trial is not part of the
+released block, so `make signoff` leaves it out: `make metal-eco`,
+`make metal-eco-sim` and `make metal-eco-signoff` build and check it after
+`make signoff` (the stage took 2 minutes in run 010, its two sign-off runs
+about an hour each beside other work). `make place`
 alone builds the placed design in about a minute, `make path-classes` gives
 the setup slack of every path class at both periods, `make loop-report` the
 compositor loop's worst path at both grades, `make power-breakdown` each
@@ -204,9 +258,10 @@ when missing).
 | `model/` | bit-exact Python reference model and its self-test |
 | `tb/`, `tests/` | self-checking testbench; generated cases and their generator |
 | `constraints/` | SDC for the flow and for the sign-off modes func and shift, with the `clk_core` period from `CLK_CORE_PERIOD` |
-| `flow/` | floorplan, macro and pin placement, power grid, scan, placement scripts and settings |
+| `flow/` | floorplan, macro and pin placement, power grid, scan, spare cells, placement, routing and ECO scripts and settings |
+| `eco/` | RTL patches for the metal-only ECO stage: the trial change, never released, and its bench check |
 | `tools/` | everything that names the tools |
-| `signoff/` | sign-off configuration of each speed grade and their shared part, locked limits |
+| `signoff/` | sign-off configuration of each speed grade, of the ECO trial at each grade, their shared parts, locked limits |
 | `scripts/` | CI steps and the floorplan and scan check |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
