@@ -18,12 +18,27 @@ load_corner
 
 # Unconstrained endpoints, unclocked registers, missing port delays
 with_output_to_variable setup_log {
-  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 }
-if {!$clean || [string trim $setup_log] ne ""} {
+# Spare flops are clocked from a tie until an ECO takes them, so their clock
+# pins are the one kind of unclocked pin allowed, and only these.
+set unclocked 0
+set spare_clocks 0
+set gaps {}
+foreach line [split $setup_log "\n"] {
+  if {[regexp "^\\s*$::env(SPARE_PREFIX)\[0-9\]+_\[0-9\]+_\[a-z0-9\]+/CLK\$" $line]} {
+    incr spare_clocks
+  } elseif {[regexp {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $line -> unclocked]} {
+  } elseif {[string trim $line] ne ""} {
+    lappend gaps $line
+  }
+}
+if {$unclocked != $spare_clocks || [llength $gaps]} {
   puts $setup_log
   puts "Check: check_setup found gaps in the constraints"
   incr faults
+} else {
+  puts "Check: constraints complete, $spare_clocks unclocked pins all spare flops' clocks"
 }
 
 # Macros: inside the core, on the manufacturing and site grids, fixed, no overlap
