@@ -471,7 +471,9 @@ stated otherwise.
        which a structure, clock or equivalence check might count, and an ECO
        flop keeps its spare's name.
      - None in the plan. The sign-off command takes spares without an entry
-       (its own notes), and the run shows it.
+       (its own notes), and the run shows it. The flow's own placement check
+       in CI counted the 100 spare clock pins as unclocked, and now allows
+       those pins and no other.
      - Run 010 sign-off (``structure``, ``clocks``, ``constrained``,
        ``equiv``) at both grades on the layout with spares, and on the trial
        ECO.

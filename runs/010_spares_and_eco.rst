@@ -322,6 +322,10 @@ What failed or went unchecked
 * The first ``make signoff`` of this run ran before ``make spares`` and
   ``make spares-fault`` joined it; both were run by hand on the same layout,
   and the release run has them.
+* CI's placement check (``flow/checks.tcl``) failed on the first CI run of
+  this release, because ``check_setup`` lists the 100 spare flops' clock pins
+  as unclocked, as the review expected (DR-43). The check now allows exactly
+  those pins and fails on any other (seen with another spare prefix).
 * ``make power-breakdown`` stopped on the spare flops, which no clock reaches;
   the spares are now a group of their own (0.000 mW dynamic, their leakage in
   the LVT row).
