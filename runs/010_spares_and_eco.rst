@@ -278,7 +278,7 @@ setup, func, SS                             +122.9 ps (release +122.9)  +31.9 ps
 ``in_data_q[24]`` setup, SS (changed end)   +611.5 ps (release +762.2)  +520.5 ps (release +671.2)
 new flops' setup, SS, worst                 +545.6 ps (parity bit)      +454.6 ps
 hold, FF, worst                             +2.9 ps (release +7.2)      +2.9 ps (release +7.2)
-power, IR drop                              54.48 mW; 0.53%, 0.65%      see below
+power, IR drop                              54.48 mW; 0.53%, 0.65%      56.49 mW; 0.58%, 0.71%
 ==========================================  ==========================  ==========================
 
 The worst hold at FF after the ECO is the trial's own new path
