@@ -436,7 +436,9 @@ stated otherwise.
        clock. 17,209 of 17,451 registers are behind a clock gate, and at the
        loop's nearest site that register is ring bank 0's write data, so a
        compositor state bit would load only on ring writes, with its clock
-       11.7 ps late and hold into it down from +48.0 to +13.8 ps at FF.
+       11.7 ps late and hold into it down from +48.0 to +13.8 ps at FF. On
+       ``clk_fab`` 1,040 of 1,054 flops sit behind 178 FIFO entry gates, so a
+       fix beside the ingress FIFO would land on an entry's write clock.
      - The ECO stage takes the clock from the changed netlist: the leaf net of
        the nearest register that shares the new flop's gated clock there.
      - Run 010's trial ECO: five new flops on the compositor's and the sample

@@ -595,7 +595,10 @@ no free spare of its kind within 40 um. A fix on the compositor loop costs
 about 28 ps for each gate put in series and about 1 ps for each micron of
 detour at 909 ps, so it may not keep the loop's release margin. The patched
 layout is signed off with its own configurations, ``[frozen]`` against the
-released layout included, before the changed masks are released.
+released layout included, before the changed masks are released. For the
+trial of run 010 (five flops and ten gates) the stage took about two minutes
+on eight threads, the bench run on the ECO netlist seconds, and each grade's
+sign-off of the ECO layout about an hour, most of it in DRC.
 
 What the top level supplies
 ===========================
