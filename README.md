@@ -224,7 +224,8 @@ configuration, synthesis through placement with its checks, the equivalence
 check of the placed netlist, the early sign-off of both grades on the placed
 DEF, the model's self-test, the floorplan check, the Vt share check, the scan
 shift simulation, the four-state reset check and the spare check on the
-placed design, each own check with its failing-input test (19 steps).
+placed design, each own check with its failing-input test. It took 10
+minutes on this machine (19 steps, clean clone of 7bebb1f, empty HOME).
 `make signoff` rebuilds the design from synthesis to GDS, builds the views and
 runs the whole sign-off of both grades in turn and the project's own checks
 on the one layout, the spare check included. The ECO trial is not part of the
