@@ -154,3 +154,25 @@ project's own checks, in 105 minutes on this machine. It ended with::
 The record check found every main figure within 2% of run 009's, the own
 checks passed (floorplan and scan, routed-netlist equivalence, views 70 of 70
 within 5 ps), and the final DEF equals run 009's (md5 ``1bd36517``).
+
+Release 1.5
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` from a clean
+clone of the release commit 9adfbfd rebuilt the block from synthesis and ran
+the whole sign-off of both configurations with the release bars and the
+project's own checks, in 106 minutes on this machine (a CI run shared the
+machine for its first 35 minutes). It ended with::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tarakihi_olc: 30 passed; not applicable: frozen, antenna, levels, faults
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tarakihi_olc_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check found every main figure within 2% of run 010's, the own
+checks passed (floorplan and scan, routed-netlist equivalence, views 70 of 70
+within 5 ps, the spare check and its planted fault), and the final DEF equals
+run 010's (md5 ``e62b82c3``). The ECO trial is not part of the release and was
+not in this run. CI (``.ci/run`` with an empty HOME) passed 19 of 19 steps on
+a clean clone of 7bebb1f, a later commit that changes the placement check and
+documents only, in 10 minutes.
