@@ -17,7 +17,10 @@ one that holds run 010's views and record; this section and the other
 documents of the release follow it in later commits, which change no input of
 the build, and its release run (``make signoff`` with
 ``SIGNOFF_FLAGS=--release`` from a clean clone) is recorded in
-``runs/README.rst`` (Release 1.5).
+``runs/README.rst`` (Release 1.5). CI on 9adfbfd failed its placement check,
+which counted the spare flops' clock pins as unclocked; cb9fc4c allows exactly
+those pins there, changes nothing that the build or sign-off reads, and CI
+passes from 7bebb1f on.
 
 What changed, and why
 ---------------------

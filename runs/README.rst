@@ -173,6 +173,8 @@ The record check found every main figure within 2% of run 010's, the own
 checks passed (floorplan and scan, routed-netlist equivalence, views 70 of 70
 within 5 ps, the spare check and its planted fault), and the final DEF equals
 run 010's (md5 ``e62b82c3``). The ECO trial is not part of the release and was
-not in this run. CI (``.ci/run`` with an empty HOME) passed 19 of 19 steps on
-a clean clone of 7bebb1f, a later commit that changes the placement check and
-documents only, in 10 minutes.
+not in this run. CI on a clean clone of 9adfbfd failed one step of 19: the
+placement check counted the spare flops' clock pins as unclocked. cb9fc4c
+allows exactly those pins in that check, which the build and sign-off do not
+read, and CI (``.ci/run`` with an empty HOME) passed 19 of 19 steps on a clean
+clone of 7bebb1f, which adds only that and documents, in 10 minutes.
