@@ -294,8 +294,11 @@ Resets
 Each domain has its own active-low reset pin, which is asynchronous to both
 clocks. Inside the block each pin passes a reset synchronizer (two flops and an
 output flop), and every other flop resets synchronously from its output, so the
-clocks must run while a reset is held. ``rst_fab_n`` has two synchronizers, one
-in each domain, because the FIFO read side and the parser run on ``clk_core``.
+clocks must run while a reset is held. ``strip_ready`` and ``s_axis_tready``
+clear one edge earlier, from the synchronizer's second stage, so that they are
+low at the first edge where the logic behind them is in reset. ``rst_fab_n``
+has two synchronizers, one in each domain, because the FIFO read side and the
+parser run on ``clk_core``.
 
 .. list-table::
    :header-rows: 1

@@ -306,17 +306,25 @@ Resets
    * - event
      - behaviour at the ports
    * - ``rst_core_n`` falls in mid-traffic
-     - ``strip_ready`` and ``pix_valid`` are low from the 4th ``clk_core``
-       edge (the synchronizer and its output flop take three edges, and the
-       port flops clear at the fourth). A strip in the middle of the pixel
-       stream is cut off without ``pix_last``, and every accepted strip not yet
-       sent is lost. ``s_axis`` goes on filling the FIFO, up to 9 beats. Poses
-       and requests are ignored until the reset has released inside the block.
+     - The synchronizer and its output flop take three ``clk_core`` edges, so
+       strip control and the pixel stream sample their reset from the 4th edge.
+       ``strip_ready`` clears at the 3rd edge, from the synchronizer's second
+       stage, so it is low at the 4th and no request is accepted from then on.
+       ``pix_valid`` clears at the 4th edge, and a word that the sink takes at
+       that edge is whole. A strip in the middle of the pixel stream is cut off
+       without ``pix_last``, and every accepted strip not yet sent is lost.
+       ``s_axis`` goes on filling the FIFO, up to 9 beats. Poses and requests
+       are ignored until the reset has released inside the block.
    * - ``rst_fab_n`` falls in mid-traffic
-     - ``s_axis_tready`` is low from the 4th ``clk_fab`` edge, and a beat
-       presented then is not taken. The FIFO contents are lost, a frame being
-       loaded is dropped and ``config_valid`` is cleared. Strips, the pixel
-       stream, the pose and complete frames are not affected.
+     - The FIFO's write side samples its reset from the 4th ``clk_fab`` edge.
+       ``s_axis_tready`` clears at the 3rd edge, from the synchronizer's second
+       stage, so it is low at the 4th and no beat is taken from then on. The
+       ``clk_core`` copy of the reset, coming back through its synchronizer,
+       also clears it, but never before the 3rd edge. The FIFO contents are
+       lost, a frame being loaded is dropped and ``config_valid`` is cleared.
+       Strips, the pixel stream, the pose and complete frames (WAITING or FRONT
+       when the reset reaches the parser) are not affected. A frame with beats
+       still in the FIFO is dropped.
    * - both fall together
      - both of the above
    * - ``rst_core_n`` rises
@@ -335,8 +343,10 @@ Resets
        one-beat flush packet first. A FRAME that arrives before a complete
        CONFIG is then discarded too.
 
-The block guarantees that the port flops clear within 4 cycles of the pin
-falling, and that ``strip_ready``, the parser and the first beat follow within
-8 cycles of its release. The resets can be asserted and released in any order
-and at any time relative to each other and to the traffic, as long as each
-lasts its minimum length (16 ``clk_core`` cycles, 8 ``clk_fab`` cycles).
+The block guarantees that ``strip_ready`` and ``s_axis_tready`` are low at the
+4th edge after the pin falls, the first at which the logic behind them samples
+its reset, that ``pix_valid`` is low after that edge, and that ``strip_ready``,
+the parser and the first beat follow within 8 cycles of its release. The resets
+can be asserted and released in any order and at any time relative to each
+other and to the traffic, as long as each lasts its minimum length (16
+``clk_core`` cycles, 8 ``clk_fab`` cycles).

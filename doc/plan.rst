@@ -66,7 +66,10 @@ two-flop synchronizer and an output flop in ``clk_core``. ``rst_fab_n`` passes
 the same kind of synchronizer in ``clk_fab`` (FIFO write side) and a second one
 in ``clk_core`` (FIFO read side and parser). Every other flop resets
 synchronously from these outputs, and datapath flops that are always written
-before they are read have no reset. ``s_axis_tready`` stays low while the fab
+before they are read have no reset. The port flops ``strip_ready`` and
+``s_axis_tready`` also clear from the synchronizer's second stage, one edge
+ahead of the logic behind them, so that neither port is ready at the first edge
+where that logic samples its reset. ``s_axis_tready`` stays low while the fab
 side is in reset and until the core copy of the fab reset has released and that
 release has come back into ``clk_fab`` through another two-flop synchronizer.
 

@@ -41,7 +41,9 @@ Bench runs
        the first cycle after release, the first packet after a reset dropped,
        a frame without a re-sent configuration dropped, two frames waiting
        after a core reset (the older in bank 0, and in bank 1 after a frame
-       dropped right before it, which ``reset_core`` queues in the FIFO)
+       dropped right before it, which ``reset_core`` queues in the FIFO).
+       In every run, ``strip_ready`` and ``s_axis_tready`` must be low at the
+       4th edge of their clock after their reset pin falls
    * - ``malformed``
      - early, late and missing ``tlast``, unknown types, N above 256, bad
        configuration fields and lengths, N of 0 and 256

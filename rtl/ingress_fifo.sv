@@ -2,10 +2,13 @@
 // clk_fab and read on clk_core into an output register, with Gray pointers crossing through
 // two-flop synchronizers. Both pointers belong to the fab reset. The read pointer takes it
 // through its clk_core copy (rst_read), and s_axis_tready stays low until that copy is seen
-// released, so no beat is taken while either side of the FIFO is in reset.
+// released, so no beat is taken while either side of the FIFO is in reset. rst_fab_early, the
+// fab synchronizer's last stage, clears s_axis_tready one edge before rst_fab, so that it is low
+// at the first edge where the write side samples its reset.
 module ingress_fifo (
   input  logic         clk_fab,
   input  logic         rst_fab,
+  input  logic         rst_fab_early,
   input  logic [127:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
   input  logic         s_axis_tlast,
@@ -81,7 +84,7 @@ module ingress_fifo (
         wr_bin_q <= wr_bin_q + 4'd1;
         wr_gray_q <= to_gray(wr_bin_q + 4'd1);
       end
-      s_axis_tready <= space_next && !read_reset_fab;
+      s_axis_tready <= space_next && !read_reset_fab && !rst_fab_early;
     end
   end
 

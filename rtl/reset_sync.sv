@@ -2,7 +2,8 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_pin,
-  output logic rst
+  output logic rst,
+  output logic rst_early
 );
 
   logic rst_n_sync;
@@ -13,7 +14,11 @@ module reset_sync (
     .q(rst_n_sync)
   );
 
-  // Output flop keeps the synchronizer's last stage free of other loads
+  // One edge ahead of rst, so that a port's ready flop can be low by the first edge at which
+  // the logic behind it samples rst
+  assign rst_early = !rst_n_sync;
+
+  // Output flop
   always_ff @(posedge clk) begin
     rst <= !rst_n_sync;
   end

@@ -8,6 +8,7 @@ module strip_control
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        rst_early,
   input  logic                        test_en,
 
   // Request pins
@@ -260,12 +261,13 @@ module strip_control
   end
 
   // Ready for the next request. A second strip still in the raster stage keeps us waiting,
-  // because the next setup would write its edge bank.
+  // because the next setup would write its edge bank. rst_early clears it one edge before rst,
+  // so it is low at the first edge where this logic is in reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       strip_ready <= 1'b0;
     end else begin
-      strip_ready <= !accept && !setup_busy_q && !pending_q && !raster_valid_q[1];
+      strip_ready <= !rst_early && !accept && !setup_busy_q && !pending_q && !raster_valid_q[1];
     end
   end
 

@@ -42,26 +42,33 @@ module tarakihi_olc (
 
   // Resets
   logic rst_core;
+  logic rst_core_early;
   logic rst_fab;
+  logic rst_fab_early;
   logic rst_read;
   logic rst_parser;
 
   reset_sync u_core_reset (
     .clk(clk_core),
     .rst_n_pin(rst_core_n),
-    .rst(rst_core)
+    .rst(rst_core),
+    .rst_early(rst_core_early)
   );
 
   reset_sync u_fab_reset (
     .clk(clk_fab),
     .rst_n_pin(rst_fab_n),
-    .rst(rst_fab)
+    .rst(rst_fab),
+    .rst_early(rst_fab_early)
   );
 
   reset_sync u_fab_reset_core (
     .clk(clk_core),
     .rst_n_pin(rst_fab_n),
-    .rst(rst_read)
+    .rst(rst_read),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rst_early()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // Either reset restarts the parser. The combined reset is registered to keep the OR off the
@@ -79,6 +86,7 @@ module tarakihi_olc (
   ingress_fifo u_fifo (
     .clk_fab(clk_fab),
     .rst_fab(rst_fab),
+    .rst_fab_early(rst_fab_early),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tlast(s_axis_tlast),
@@ -246,6 +254,7 @@ module tarakihi_olc (
   strip_control u_ctrl (
     .clk(clk_core),
     .rst(rst_core),
+    .rst_early(rst_core_early),
     .test_en(scan_en),
     .strip_req(strip_req),
     .strip_index(strip_index),

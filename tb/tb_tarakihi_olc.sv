@@ -10,6 +10,9 @@ module tb_tarakihi_olc;
   localparam int FAB_RESET_ENTRY = 4;
   localparam int CORE_RESET_EXIT = 8;
   localparam int FAB_RESET_EXIT = 8;
+  // The logic behind a port samples its reset from the 4th edge after the pin falls
+  localparam int CORE_RESET_LOGIC = 4;
+  localparam int FAB_RESET_LOGIC = 4;
 
   // Case memories
   localparam int CMD_DEPTH = 16384;
@@ -178,6 +181,15 @@ module tb_tarakihi_olc;
   bit core_ready_seen = 1'b1;
   bit fab_ready_seen = 1'b1;
 
+  // Rising edges that have sampled each reset pin low
+  int core_low_edges = 0;
+  int fab_low_edges = 0;
+  int core_port_checks = 0;
+  int fab_port_checks = 0;
+
+  always @(posedge clk_core) core_low_edges = (rst_core_n === 1'b0) ? core_low_edges + 1 : 0;
+  always @(posedge clk_fab) fab_low_edges = (rst_fab_n === 1'b0) ? fab_low_edges + 1 : 0;
+
   // Previous pixel cycle, for the hold rules
   bit pix_stalled = 1'b0;
   logic [255:0] held_data;
@@ -256,6 +268,13 @@ module tb_tarakihi_olc;
       if (core_reset_count == 0 && core_release_count > CORE_RESET_EXIT) begin
         if ($isunknown(pix_valid)) fail("pix_valid unknown");
         if ($isunknown(strip_ready)) fail("strip_ready unknown");
+      end
+
+      // No handshake at an edge where the logic behind the port is in reset
+      if (rst_core_n === 1'b0 && core_low_edges >= CORE_RESET_LOGIC - 1) begin
+        if (core_low_edges == CORE_RESET_LOGIC - 1) core_port_checks++;
+        if (strip_ready !== 1'b0)
+          fail($sformatf("strip_ready high at clk_core edge %0d after rst_core_n fell, where strip control is in reset", core_low_edges + 1));
       end
 
       // Quiet outputs while the core is in reset
@@ -354,6 +373,11 @@ module tb_tarakihi_olc;
         fail("s_axis_tready unknown");
       if (fab_reset_count > FAB_RESET_ENTRY && s_axis_tready !== 1'b0)
         fail("s_axis_tready not low while rst_fab_n is asserted");
+      if (rst_fab_n === 1'b0 && fab_low_edges >= FAB_RESET_LOGIC - 1) begin
+        if (fab_low_edges == FAB_RESET_LOGIC - 1) fab_port_checks++;
+        if (s_axis_tready !== 1'b0)
+          fail($sformatf("s_axis_tready high at clk_fab edge %0d after rst_fab_n fell, where the FIFO write side is in reset", fab_low_edges + 1));
+      end
       if (rst_fab_n === 1'b1) begin
         if (fab_release_count == 1 && s_axis_tready !== 1'b0)
           fail("s_axis_tready high in the first cycle after the fab reset release");
@@ -590,6 +614,7 @@ module tb_tarakihi_olc;
     if (checked_words == 0) fail("no pixel word was checked");
     $display("tb: %s: %0d words of %0d strips checked, %0d beats sent, %0d cycles",
              test_name, checked_words, accepted_strips, beats_sent, cycle);
+    $display("tb: ready checked at the reset entry edge: %0d core, %0d fab", core_port_checks, fab_port_checks);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
