@@ -379,6 +379,20 @@ flow-ci: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/checks.tcl
 	CHECK_STAGE=3_3_place $(RUN_LAYOUT) $(FLOW_DIR)/checks.tcl > $(LOG_DIR)/3_4_checks.log 2>&1 || (tail -40 $(LOG_DIR)/3_4_checks.log; false)
 	@grep -E "^Check" $(LOG_DIR)/3_4_checks.log
 
+# The same checks on a copy of the SDC without the pose inputs' delays must fail on them alone
+CHECKS_FAULT_SDC := $(BUILD_DIR)/checks_fault.sdc
+.PHONY: flow-ci-fault
+flow-ci-fault: $(BUILD_DIR)/3_3_place.odb $(FLOW_DIR)/checks.tcl
+	grep -v "get_ports pose_\*" $(SDC_FILE) > $(CHECKS_FAULT_SDC)
+	@test $$(($$(wc -l < $(SDC_FILE)) - $$(wc -l < $(CHECKS_FAULT_SDC)))) -eq 2
+	@if SDC_FILE=$(CHECKS_FAULT_SDC) CHECK_STAGE=3_3_place $(RUN_LAYOUT) $(FLOW_DIR)/checks.tcl \
+	  > $(LOG_DIR)/3_4_checks_fault.log 2>&1; then \
+	  echo "the checks passed an SDC without the pose input delays"; false; fi
+	@grep -q "input ports missing set_input_delay" $(LOG_DIR)/3_4_checks_fault.log
+	@test "$$(grep -E '^Check: ' $(LOG_DIR)/3_4_checks_fault.log | grep -v '^Check: [0-9]* macros$$')" \
+	  = "Check: check_setup found gaps in the constraints" || (grep -E "^Check: " $(LOG_DIR)/3_4_checks_fault.log; false)
+	@grep -E "^ *pose_" $(LOG_DIR)/3_4_checks_fault.log | wc -l | xargs printf "the checks fail without the pose input delays (%s ports listed)\n"
+
 # Equivalence with the RTL: the placed netlist in CI, the routed one at sign-off
 equivalence: $(BUILD_DIR)/$(EQUIV_STAGE).odb $(RTL_FILES) $(EQUIV_SCRIPTS)
 	$(RUN_EQUIV) $(BUILD_DIR)/$(EQUIV_STAGE).v equivalence > $(LOG_DIR)/equivalence.log 2>&1 || (tail -30 $(LOG_DIR)/equivalence.log; false)

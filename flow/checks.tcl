@@ -17,8 +17,10 @@ foreach line [split $sdc_log "\n"] {
 load_corner
 
 # Unconstrained endpoints, unclocked registers, missing port delays
+# check_setup runs only the checks that its flags name, so each one is listed.
 with_output_to_variable setup_log {
-  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+    -multiple_clock -generated_clocks -loops
 }
 # Spare flops are clocked from a tie until an ECO takes them, so their clock
 # pins are the one kind of unclocked pin allowed, and only these.

@@ -29,6 +29,8 @@ step lock-1100 signoff run signoff/tarakihi_olc_1100.toml --only lock --out buil
 
 step flow make flow-ci
 
+step flow-fault make flow-ci-fault
+
 step equivalence make equivalence
 
 step early signoff run signoff/tarakihi_olc.toml --early "$placed" --out build/ci/so_early
