@@ -177,8 +177,9 @@ stated otherwise.
        x = 2,048 px, the end of the signed 12.4 range.
      - The render fabric splits primitives so that each spans less than 512 px
        in x and y on screen at the expected poses. A partly visible primitive
-       then keeps every vertex within range on a 1,536 px display. The block
-       still culls and counts any primitive that breaks the rule.
+       then keeps every vertex within range on a 1,536 px display. A primitive
+       that breaks the rule is still drawn, unless a vertex leaves signed 12.4
+       or an edge reaches 2,048 px, which culls and counts it.
      - A vertex beyond 2,048 px, and one with w below 256, culled and counted
        in ``pix_culled`` (``+test=culling``).
    * - DR-17

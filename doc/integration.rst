@@ -638,7 +638,9 @@ the block in its designed range:
   screen at the poses to be expected during the frame. On a 1,536 px wide
   display a partly visible primitive then keeps every vertex within the signed
   12.4 range (up to 2,048 px) and every edge under 2,048 px. A primitive that
-  breaks the rule is culled whole and counted in ``pix_culled``.
+  breaks the rule is still drawn by the specification's rules. Only a vertex
+  outside signed 12.4 or an edge of 2,048 px or more culls it whole, counted in
+  ``pix_culled`` (the specification's rule 12).
 * Primitives are clipped against a near plane before they are sent, because a
   vertex at or behind the eye (w below 256) culls its whole primitive.
 * At most 64 primitives should touch any strip. Further ones are dropped in

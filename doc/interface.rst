@@ -173,8 +173,9 @@ while the core alone is in reset. The parser takes one beat per ``clk_core``
 cycle, which is faster than ``clk_fab`` can deliver, so ``tready`` stays high
 in a continuous stream unless the parser stalls or a reset holds it low. A
 frame is WAITING at most 64 ``clk_core`` cycles after its last beat was taken,
-when the parser is not stalled. As built, it is WAITING in the cycle after the
-parser takes that beat.
+when the parser is not stalled. When the parser stalled at its header, the 64
+cycles count from the later of its last beat and the ``rs_done`` that frees the
+bank. As built, it is WAITING in the cycle after the parser takes that beat.
 
 The parser stalls only at a FRAME header that needs a bank (``config_valid``
 set, N at most 256) when no bank is free. The header stays at the FIFO head, the
@@ -233,7 +234,9 @@ unmirrored view, therefore draws nothing. Every strip of it below
 
 While ``pix_ready`` stays low, strips queue. The rasterizer waits for a free
 ring slot, the next strip waits as pending, and ``strip_ready`` stays low. At
-most three accepted strips can be unsent at a time.
+most three accepted strips hold a bank or a ring slot. Older strips can still
+have words in the prefetch FIFO and the skid buffer (six words in all), so at
+``width_words`` 1 up to six strips can be unsent.
 
 Where requests meet
 ===================

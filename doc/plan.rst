@@ -591,7 +591,7 @@ result, and C fits signed 31 bits.
 The rasterizer may clamp an edge value E0 taken at a reference point to plus
 or minus L, as long as L exceeds the largest \|A dx + B dy\| from that point
 to the samples it serves. E0 itself fits 32 bits exactly (at most
-32,767 x 24,448 + 32,767 x 16 + 2\ :sup:`30` < 2\ :sup:`31`). Taken at the
+32,767 x 24,560 + 32,767 x 16 + 2\ :sup:`30` < 2\ :sup:`31`). Taken at the
 span origin, with dx up to 95 (six pixels) and dy up to 31, the offset is at
 most 32,767 x 126 = 4,128,642 < 2\ :sup:`23`, so E0 clamped to 25 bits (plus or
 minus (2\ :sup:`24` - 1)) keeps the sign of every sample by the argument above,
@@ -705,7 +705,8 @@ it. When a FRAME header finds no free bank, the parser stalls with the header at
 the FIFO head, the FIFO fills and ``s_axis_tready`` falls until a bank is
 freed. A complete waiting frame is never overwritten. A frame is WAITING at most
 64 ``clk_core`` cycles after its last beat was accepted, when the parser is not
-stalled.
+stalled. When the parser stalled at its header, the 64 cycles count from the
+later of its last beat and the ``rs_done`` that frees the bank.
 
 A strip is accepted in a cycle with ``strip_req`` and ``strip_ready`` high. If
 its index is 0 and a bank is WAITING, that bank becomes FRONT in the same
@@ -740,8 +741,10 @@ stage holds at most one strip (a strip stays in the raster stage until its last
 reads have returned, which can overlap the start of the next one). It is a
 registered output and falls in the cycle after an acceptance. At most two
 strips therefore hold frame banks and edge banks at a time, and one more,
-already rasterized, can wait in the other ring slot, so up to three accepted
-strips can be still unsent. A strip holds its frame bank until
+already rasterized, can wait in the other ring slot, so at most three accepted
+strips hold a bank or a ring slot. Older strips can still have words in the
+prefetch FIFO and the skid buffer (six words in all), so at ``width_words`` 1
+up to six strips can be unsent. A strip holds its frame bank until
 its raster stage ends, also when its index is at or beyond
 ``strips_per_frame`` and it draws nothing. Strips leave on the pixel stream in
 acceptance order.
