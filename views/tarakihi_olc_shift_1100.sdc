@@ -43,9 +43,9 @@ if {[info exists ::SIGNOFF_CORNER]} {
   set corner [string tolower $::SIGNOFF_CORNER]
 }
 set register_arrival [dict get {
-  ss {clk_core {231.334 277.095} clk_fab {109.103 136.090}}
-  tt {clk_core {175.622 207.252} clk_fab {82.417 101.343}}
-  ff {clk_core {144.534 168.670} clk_fab {67.757 82.319}}
+  ss {clk_core {224.236 267.728} clk_fab {109.959 137.184}}
+  tt {clk_core {168.863 200.038} clk_fab {83.295 101.672}}
+  ff {clk_core {137.599 163.202} clk_fab {68.363 82.897}}
 } $corner]
 create_clock -name clk_core_early -period 10000
 set_clock_uncertainty -setup 30 [get_clocks clk_core_early]
