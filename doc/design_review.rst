@@ -88,6 +88,9 @@ stated otherwise.
        minimum length, swept over every ``clk_fab`` cycle of a beat's FIFO
        crossing, with a request or beat in the first cycle after release
        (``+test=reset_core``, ``+test=reset_fab``, ``+test=reset_both``).
+       Every run checks that ``strip_ready`` and ``s_axis_tready`` are low at
+       the 4th edge after their reset pin falls, where the logic behind them
+       first samples the reset.
    * - DR-07
      - serious
      - With the scanout read winning ring conflicts, a transparent strip

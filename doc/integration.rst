@@ -12,10 +12,10 @@ behaviour in the Tarakihi-OLC interface.
 The block is released in two speed grades, with ``clk_core`` at 1.0 GHz or at
 1.1 GHz. The grades share one layout, which is signed off at each of them, and
 differ only in the ``clk_core`` period that the constraints and the top level
-use. The figures below come from run 010, the layout that version 1.5
-releases (layout from commit fec144f, signed off at both grades on that layout
+use. The figures below come from run 011, the layout that version 1.6
+releases (layout from commit ef1389c, signed off at both grades on that layout
 with its own views). Where a figure is compared, the earlier one is from
-run 009, the layout of version 1.4. The last section says which report each
+run 010, the layout of version 1.5. The last section says which report each
 figure comes from, so that the tables can be refreshed after the next layout.
 
 Hand-off views
@@ -91,8 +91,8 @@ with the routed DEF, with the edge rules and with the frozen pin locations
 Liberty views with the flat slack of the routed netlist in the same mode,
 port group by port group, setup and hold, at SS, TT and FF with ``clk_core``
 at 1000 ps, and once more in func at SS at 909 ps through the 1.1 GHz SDC,
-within 5 ps. In run 010 all 70 comparisons passed, the largest gap being
-2.90 ps (``strip`` setup in shift at SS), and a view with one setup arc 40 ps too long
+within 5 ps. In run 011 all 70 comparisons passed, the largest gap being
+2.61 ps (``s_axis`` hold at SS), and a view with one setup arc 40 ps too long
 failed in each mode (Tarakihi-OLC hand-off views, Checks).
 
 Outline and pins
@@ -126,7 +126,7 @@ arrival. Every output leaves from a flop, and every input reaches only flops
 through at most a gate or a mux select, so the block adds no combinational
 path between its ports. From version 1.4 on, an output whose flop lies more
 than 30 um from its pin leaves through a buffer near the pin, as such inputs
-enter through one (134 outputs and 75 inputs in run 010).
+enter through one (132 outputs and 75 inputs in run 011).
 
 .. list-table:: Port budgets by mode
    :header-rows: 1
@@ -217,14 +217,14 @@ The top level must balance its tree so that the neighbours' flops see the
 clock together with the block's port registers. In other words, the block's
 clock pin must be reached earlier by the block's insertion delay. The table
 gives the insertion delay from the clock pin to the register clock pins, from
-the flow's final clock report of run 010 (one OpenROAD session a corner on the
+the flow's final clock report of run 011 (one OpenROAD session a corner on the
 extracted layout, as sign-off times it), and the mean arrival at the port
 registers and their largest distance from that mean, which sign-off measured
 on the same layout and which is what the budgets count from. The two agree on
 the means to the 0.1 ps shown. Both grades use the one layout and so the same
 clock tree, and the figures hold for both.
 
-.. list-table:: Clock insertion delay and skew (ps), run 010
+.. list-table:: Clock insertion delay and skew (ps), run 011
    :header-rows: 1
 
    * - clock
@@ -237,55 +237,55 @@ clock tree, and the figures hold for both.
      - sign-off port skew
    * - ``clk_core``
      - SS
-     - 250.2
-     - 264.0
-     - 277.3
-     - 27.2
-     - 264.0
-     - 11.3
+     - 240.2
+     - 255.2
+     - 272.1
+     - 31.9
+     - 255.2
+     - 15.3
    * - ``clk_core``
      - TT
-     - 188.5
-     - 198.1
-     - 210.0
-     - 21.5
-     - 198.1
-     - 7.9
+     - 179.5
+     - 190.7
+     - 205.4
+     - 25.9
+     - 190.7
+     - 13.4
    * - ``clk_core``
      - FF
-     - 153.4
-     - 161.2
-     - 172.1
-     - 18.6
-     - 161.2
-     - 6.4
+     - 145.1
+     - 154.9
+     - 169.3
+     - 24.3
+     - 154.9
+     - 11.8
    * - ``clk_fab``
      - SS
-     - 136.5
-     - 139.6
-     - 144.8
-     - 8.3
-     - 139.6
-     - 5.2
+     - 135.7
+     - 139.9
+     - 143.9
+     - 8.2
+     - 139.9
+     - 4.0
    * - ``clk_fab``
      - TT
-     - 100.1
-     - 102.8
-     - 107.5
+     - 98.6
+     - 103.0
+     - 106.0
      - 7.4
-     - 102.8
-     - 4.8
+     - 103.0
+     - 3.0
    * - ``clk_fab``
      - FF
-     - 79.8
-     - 82.3
-     - 86.9
-     - 7.1
-     - 82.3
-     - 4.5
+     - 78.0
+     - 82.6
+     - 85.8
+     - 7.8
+     - 82.6
+     - 3.2
 
-The port registers are 420 flops on ``clk_core`` and 1,035 on ``clk_fab``.
-The worst register clock slew at TT is 32.3 ps by sign-off. The Liberty views
+The port registers are 418 flops on ``clk_core`` and 1,034 on ``clk_fab``.
+The worst register clock slew at TT is 34.1 ps by sign-off. The Liberty views
 carry the same insertion delay as their clock tree paths.
 
 Resets
@@ -351,7 +351,7 @@ The kit's scan flop (``SDFH``) has only an inverting output, so every stage of
 a chain inverts. A chain of odd length returns its input inverted, and one of
 even length returns it true.
 
-.. list-table:: Scan chains (flow scan chain report, run 010)
+.. list-table:: Scan chains (flow scan chain report, run 011)
    :header-rows: 1
    :widths: 45 15 12 28
 
@@ -375,7 +375,7 @@ even length returns it true.
 The chain lengths and the flop order can change with every layout, because the
 chains are stitched by placement and then ordered along the clock tree, so
 that consecutive flops share a leaf net where they can. The test program must
-take them from the scan chain report of the released layout. In run 010 the
+take them from the scan chain report of the released layout. In run 011 the
 chains have the same lengths as in version 1.1 (the spare flops are in no
 chain), and the scan shift
 simulation passed a pattern through all 32 chains of the routed netlist.
@@ -395,11 +395,11 @@ from a simulation without cell delays, so glitch power is left out.
 
    * - part
      - 1.0 GHz, run 008
-     - 1.0 GHz, run 009
      - 1.0 GHz, run 010
+     - 1.0 GHz, run 011
      - 1.1 GHz, run 008
-     - 1.1 GHz, run 009
      - 1.1 GHz, run 010
+     - 1.1 GHz, run 011
    * - SRAM clock pins, fakeram views
      - 3.45
      - 3.45
@@ -410,10 +410,10 @@ from a simulation without cell delays, so glitch power is left out.
    * - SRAM other pins and leakage, fakeram views
      - 1.30
      - 1.31
+     - 1.30
      - 1.31
-     - 1.31
-     - 1.32
      - 1.33
+     - 1.31
    * - SRAM estimates
      - 31.00
      - 31.00
@@ -423,39 +423,39 @@ from a simulation without cell delays, so glitch power is left out.
      - 31.00
    * - clock tree buffers, inverters and gates
      - 7.22
-     - 7.67
      - 7.72
+     - 7.22
      - 7.89
-     - 8.38
      - 8.44
+     - 7.90
    * - flip-flop clock pins
      - 3.01
-     - 3.00
      - 3.01
+     - 3.00
      - 3.28
      - 3.28
-     - 3.28
+     - 3.27
    * - register data and logic
      - 7.83
-     - 7.85
      - 7.86
+     - 7.81
      - 8.53
-     - 8.55
      - 8.57
+     - 8.51
    * - standard cell leakage
      - 0.12
-     - 0.11
      - 0.12
      - 0.12
-     - 0.11
+     - 0.12
+     - 0.12
      - 0.12
    * - total
      - 53.93
-     - 54.39
      - 54.47
+     - 53.91
      - 55.89
-     - 56.40
      - 56.49
+     - 55.87
 
 The rows are the groups of the flow's power breakdown (``make
 power-breakdown``), which sorts sign-off's own power of every instance so that
@@ -463,21 +463,20 @@ the macros' clock pins stand apart, and they add up to the sign-off total.
 Sign-off's report groups the same power by clock network, sequential cells,
 other logic and macros.
 
-Run 010 (version 1.5) takes 0.08 and 0.09 mW more than run 009, mostly in the
-clock tree; its spares add 1.2 uW of leakage and no dynamic power. Run 009
-(version 1.4) took 0.46 mW more at 1.0 GHz and 0.51 mW more at 1.1 GHz than
-run 008, nearly all of it in a clock tree with more buffers; its
-SRAM clock taps take 0.15 mW. Nearly all of the drop from run 007 to run 008
-is in the macros' clock pins. The fakeram
-view charges 1.345 pJ on every rising and falling edge of the clock pin,
-whether or not the macro is selected, which comes to 2.69 mW at 1.0 GHz. In
-run 007 every macro was clocked every cycle, and each view reported about
-2.8 mW at 1.0 GHz and 3.1 mW at 1.1 GHz. From version 1.3 on a macro is
-clocked only in the cycles with ``ce_in`` high (see SRAM views), and its clock
-pin takes 2.69 mW times the share of those cycles. On the bench workload that
-is 1.55 mW on attribute bank 0, 1.53 mW on edge bank 0, 0.09 mW on each ring
-bank and on vertex bank 0, and nothing on vertex bank 1, attribute bank 1 and
-edge bank 1 (1.69, 1.67 and 0.10 mW at 1.1 GHz).
+Run 011 (version 1.6) takes 0.56 and 0.62 mW less than run 010, nearly all of
+it in the clock tree, which is built again with each placement. Its buffers and
+inverters take 5.85 mW at 1.0 GHz, against 5.68 mW in run 008 and 6.26 mW in
+run 009, whose tree had 222 buffers more than run 008's. The spares add 1.2 uW
+of leakage and no dynamic power. Nearly all of the drop from run 007 to run 008
+is in the macros' clock pins. The fakeram view charges 1.345 pJ on every rising
+and falling edge of the clock pin, whether or not the macro is selected, which
+comes to 2.69 mW at 1.0 GHz. In run 007 every macro was clocked every cycle,
+and each view reported about 2.8 mW at 1.0 GHz and 3.1 mW at 1.1 GHz. From
+version 1.3 on a macro is clocked only in the cycles with ``ce_in`` high (see
+SRAM views), and its clock pin takes 2.69 mW times the share of those cycles.
+On the bench workload that is 1.55 mW on attribute bank 0, 1.53 mW on edge bank
+0, 0.09 mW on each ring bank and on vertex bank 0, and nothing on vertex bank
+1, attribute bank 1 and edge bank 1 (1.69, 1.67 and 0.10 mW at 1.1 GHz).
 
 This saving rests on the fakeram view, which charges a full clock edge to a
 macro that is not selected. A production SRAM whose idle edges cost less
@@ -501,10 +500,10 @@ shape of both nets, because the analysis feeds all of them.
 
 Static IR drop inside the block is held to the specification's 3% of the
 supply per rail, counted from the M9 pins. Sign-off analysed it at TT with an
-ideal supply at every M9 shape and the power of each grade above. In run 010
-the worst drops lay at the same place at both grades:
+ideal supply at every M9 shape and the power of each grade above. In run 011
+the worst drops lay at the same places at both grades:
 
-.. list-table:: Worst static IR drop (sign-off, run 010)
+.. list-table:: Worst static IR drop (sign-off, run 011)
    :header-rows: 1
 
    * - rail
@@ -513,18 +512,18 @@ the worst drops lay at the same place at both grades:
      - 1.0 GHz
      - 1.1 GHz
    * - VDD
-     - (198.5, 180.6)
-     - ``clk_core`` tree leaf buffer ``clkbuf_leaf_86_clk_core``
-     - 0.53% (3.68 mV)
-     - 0.58% (4.04 mV)
+     - (198.5, 149.9)
+     - ``clk_core`` tree buffer ``clkbuf_5_11__f_clk_core``
+     - 0.55% (3.86 mV)
+     - 0.61% (4.24 mV)
    * - VSS
-     - (198.5, 180.9)
-     - the same buffer
-     - 0.65% (4.55 mV)
-     - 0.71% (5.00 mV)
+     - (127.4, 163.1)
+     - ``clk_core`` tree leaf buffer ``clkbuf_leaf_19_clk_core``
+     - 0.68% (4.75 mV)
+     - 0.75% (5.21 mV)
 
-Run 009 had 0.63% on VDD and 0.50% on VSS at 1.0 GHz, and 0.69% and 0.54% at
-1.1 GHz, each at a buffer of the tree. The worst drop still lies at the
+Run 010 had 0.53% on VDD and 0.65% on VSS at 1.0 GHz, and 0.58% and 0.71% at
+1.1 GHz, both at one leaf buffer of the tree. The worst drop still lies at the
 clock tree's buffers, which switch every cycle, and not at the SRAM taps.
 Both rails stay far inside the 3%.
 
@@ -555,8 +554,8 @@ takes a request, and in every cycle while ``scan_en`` is high, as in scan
 shift. The gates take their clock from the ``clk_core`` tree through buffers whose
 cells are trimmed so that each macro pin switches 40 ps ahead of the register
 mean at SS, which lets the macros' input hold pass with few delay cells. On
-the routed layout of run 010 the nine macro pins switch 40.6 to 43.0 ps ahead
-of the register mean at SS and 30.7 to 43.5 ps ahead at FF (16 to 78 ps at SS
+the routed layout of run 011 the nine macro pins switch 37.2 to 41.9 ps ahead
+of the register mean at SS and 25.9 to 42.3 ps ahead at FF (16 to 78 ps at SS
 in run 008, before the trim). ``make sram-taps`` lists the lead of each pin on sign-off's
 parasitics, and fails where a pin lands more than 15 ps off 40 ps at SS. The
 macros are inside the block, so the top level sees only the block's clock
@@ -565,8 +564,8 @@ insertion below.
 Spare cells and metal-only ECOs
 ===============================
 
-From version 1.5 the block carries 1,100 spare cells in 50 clusters of 22
-(specification, Spare cells and ECOs). Each cluster holds two ``DFFHQNx1``,
+From version 1.5 the block carries spare cells in clusters of 22, in run 011
+1,078 cells in 49 clusters (specification, Spare cells and ECOs). Each cluster holds two ``DFFHQNx1``,
 four ``INVx1``, one each of ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
 ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``OA22x2``,
 ``AO32x1``, ``XOR2x1``, ``XNOR2x1`` and ``BUFx2``, all at LVT, and two
@@ -574,7 +573,7 @@ four ``INVx1``, one each of ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
 lattice and wherever a ``clk_core`` register would be farther than that, more
 closely in the compositor, transform, rasterizer and strip control, so every
 ``clk_core`` register has a spare of each kind within 40 um. They take
-121.7 um\ :sup:`2` and about 1.2 uW of leakage at TT, and they are named
+119.3 um\ :sup:`2` and about 1.2 uW of leakage at TT, and they are named
 ``spare_CLUSTER_INDEX_KIND`` in the netlist and DEF. The spares drive
 nothing, their flops are clocked from a tie and are in no scan chain, so the
 views, the port budgets and the scan chains are those of a block without them.
@@ -599,7 +598,7 @@ about 28 ps for each gate put in series and about 1 ps for each micron of
 detour at 909 ps, so it may not keep the loop's release margin. The patched
 layout is signed off with its own configurations, ``[frozen]`` against the
 released layout included, before the changed masks are released. For the
-trial of run 010 (five flops and ten gates) the stage took about two minutes
+trial on run 010's layout (five flops and ten gates) the stage took about two minutes
 on eight threads, the bench run on the ECO netlist seconds, and each grade's
 sign-off of the ECO layout about an hour, most of it in DRC.
 

@@ -2,6 +2,160 @@
 Tarakihi-OLC release notes
 ===========================
 
+Version 1.6
+===========
+
+Version 1.6 lets no request or beat handshake at the edge where the logic
+behind its port first samples a reset. The outline, floorplan, pins (the LEF
+equals 1.5's byte for byte), power grid, scan ports and flow settings are
+unchanged, and the layout is new. The layout, the views and every figure below
+come from run 011: ``make final gds`` on commit ef1389c and ``make signoff``
+with ``--record`` on the views of that layout. Versions 1.0 (57bd9e7), 1.1
+(7e4b926), 1.2 (8671421), 1.3 (c82dd6a), 1.4 (04c8852) and 1.5 (9adfbfd)
+stay buildable from their commits. The release commit of 1.6 is fd69a16, the
+one that holds run 011's views and record; this section and the other
+documents of the release follow it in later commits, which change no input of
+the build.
+
+What changed, and why
+---------------------
+
+* Ready flops at reset entry. ``strip_ready`` and ``s_axis_tready`` cleared
+  under the same synchronized reset as strip control and the FIFO write side,
+  so each was still high at the first edge where that logic sampled its reset
+  (the 4th after the pin fell), and a request or beat handshaked there was
+  dropped. Both now also clear from the reset synchronizer's second stage, so
+  they are low at that edge, and the locked testbench checks it in every run.
+  The release edges are unchanged, and ``pix_valid`` still clears at the 4th
+  edge. The interface's Resets table gives the edges as built.
+* CI constraint check. ``check_setup`` in the CI placement check now also
+  looks for ports without an input or output delay, and ``make
+  flow-ci-fault`` shows it failing on a flow SDC without the pose input
+  delays. The flow reads the same SDC as before.
+* Documents. The interface and the specification now say that up to six
+  accepted strips can be unsent at ``width_words`` 1, which frames a fab reset
+  keeps, how long a frame takes to become WAITING after a stalled header, that
+  the fabric's 512 px rule is not enforced by culling, and the right E0 bound.
+* The ECO trial of 1.5 ran on run 010's layout and is not part of this
+  release. Its patch and configurations stay in the tree, outside the build
+  and CI.
+
+Views of 1.6
+------------
+
+``make views`` writes the sums below to ``manifest.txt``; they are those of
+run 011's build. The text views are committed in ``views/``; the LEF equals
+version 1.5's byte for byte. The GDS and the SPEF files hold the date they
+were written in their headers, so a rebuild gives them other sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - file
+     - bytes
+     - SHA-256
+   * - ``tarakihi_olc.lef``
+     - 93,291
+     - ``98f10e777de55a16c76bc59dd62476dda0b22a64259140b809dce4f3244d76ec``
+   * - ``tarakihi_olc_func_ss.lib``
+     - 1,554,204
+     - ``691b7bdd5a8387528a55f523f7f25d645f8d3d2bbf148f6905c8b5b7b88a7678``
+   * - ``tarakihi_olc_func_tt.lib``
+     - 1,629,367
+     - ``9fd0595fc61119f1e5df900da612c08b5410da96501258a5404004b088612c8c``
+   * - ``tarakihi_olc_func_ff.lib``
+     - 1,609,042
+     - ``ac6eea51f0e2c8b1cd467414190526ebf8003aa4d21687182557e4257e8a70c0``
+   * - ``tarakihi_olc_shift_ss.lib``
+     - 1,554,210
+     - ``75c4e46f14f779e76dafbc41172afee30f181984189f3c9bf4a3b674efdbe565``
+   * - ``tarakihi_olc_shift_tt.lib``
+     - 1,629,373
+     - ``1a34ae50f256a1e2fa3e79c6aab74b6ce6f8c8dda18fc19f9138e05eac418db8``
+   * - ``tarakihi_olc_shift_ff.lib``
+     - 1,609,049
+     - ``3e13cf94a34cf8bd4e5557100c47a0d835c9e1a400fdf239ebcd932a88e1800f``
+   * - ``tarakihi_olc_func.sdc``
+     - 9,313
+     - ``626e790787b44e3dc594ca31d60554f82ae6ad3316e526b9843550c3ac1ee6b7``
+   * - ``tarakihi_olc_func_1100.sdc``
+     - 9,306
+     - ``cd41b9a6764fbc64e5b8af4010f57568069a67aff13869bd6af9aaa178f3adc8``
+   * - ``tarakihi_olc_shift.sdc``
+     - 8,605
+     - ``4c1f66dfce66af18ef9e0c27448b4b36b0fc68e6b1c22c22165b89b9f5578173``
+   * - ``tarakihi_olc_shift_1100.sdc``
+     - 8,601
+     - ``2c27e0b98b73978ea4ce3f02418df8851edad55bffb54fe75959b7bb1f487b7b``
+   * - ``tarakihi_olc.gds`` (built)
+     - 142,379,878
+     - ``5e11d830ce011cc39c9d7a7d100ca1adb7afba9d0aa32de44a56c43f3228e092``
+   * - ``tarakihi_olc.v`` (built)
+     - 17,345,356
+     - ``50353bfa21107e429b9f5a71b70efd6344223585306c80f8aba372ae436b9ffb``
+   * - ``tarakihi_olc_physical.v`` (built)
+     - 49,200,135
+     - ``6f5b28ab0eb31d5da9a560cf4fe539149192b616bebfb2d3b16cedee1b520164``
+   * - ``tarakihi_olc_ss.spef`` (built)
+     - 139,947,934
+     - ``61c45ed2c808c792fa51b7333e3b1f2d8a99ff2bd345e10a82c3408ee9f81140``
+   * - ``tarakihi_olc_tt.spef`` (built)
+     - 139,947,934
+     - ``b3f9836d21b36ac92794eada871d5169a52c580cebc72b0bb4d4dd15394416ab``
+   * - ``tarakihi_olc_ff.spef`` (built)
+     - 139,947,934
+     - ``012164f6b3baf21e00601395cdf0bcd07eac4c40d2e38cb76895c9147e87c811``
+
+Checks of the views, run 011 (``make views-check``): the LEF's pins agree with
+the routed DEF and with ``flow/pin_locations.tcl``, and both planted LEF
+faults fail. In func and in shift, at SS, TT and FF, and in func at SS at
+909 ps, every port group's setup and hold slack through the views is within
+5 ps of the flat layout's: 70 of 70 comparisons, largest gap 2.61 ps
+(``s_axis`` hold at SS). A func and a shift view with one ``pose_valid``
+setup arc 40 ps too long each fail.
+
+Figures of 1.6
+--------------
+
+.. list-table:: Sign-off of run 011
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - power at TT, bench workload (goal)
+     - 53.9 mW (68.0), 54.5 in 1.5
+     - 55.9 mW (72.0), 56.5 in 1.5
+   * - setup, func, SS
+     - +124.4 ps
+     - +33.4 ps
+   * - compositor loop, SS
+     - +220.6 ps
+     - +129.6 ps
+   * - setup, shift, SS
+     - +674.9 ps
+     - +583.9 ps
+   * - hold, worst corner (FF)
+     - +6.2 ps
+     - +6.2 ps
+   * - SRAM clock pin lead at SS (``make sram-taps``)
+     - 37.2 to 41.9 ps
+     - 37.2 to 41.9 ps
+   * - static IR drop, VDD and VSS
+     - 0.55%, 0.68%
+     - 0.61%, 0.75%
+   * - cells synthesized and placed (spares), SLVT share
+     - 65,396 and 72,915 (1,078), 8.22%
+     - same layout
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+
+Open after 1.6: the loop lost 24 ps against 1.5 with the new placement and
+keeps +129.6 ps at 909 ps, above its floor; the ECO trial was not run on this
+layout. The README lists the rest.
+
 Version 1.5
 ===========
 

@@ -65,12 +65,14 @@ until the power-on reset has acted.
 Results
 =======
 
-These figures come from the function checks of run 005's whole sign-off
-(``signoff run ... --record`` on commit ad4fb13). Run 008, on the RTL of
-version 1.3 with its SRAM clock gates, gave the same bench, coverage and
-mutant figures at both grades. ``make equivalence-rtl`` proves that RTL equal
-to version 1.2's apart from the nine SRAM clock pins, and every bench run
-reads its data back through the gated macros.
+These figures come from the function checks of run 011's whole sign-off
+(``make signoff`` with ``--record`` on the layout of ef1389c), on the RTL of
+version 1.6, at both grades. Runs 005 and 008 gave the same bench, coverage and
+mutant figures on earlier RTL. ``make equivalence-rtl`` proves the RTL of
+version 1.3 to 1.5 equal to version 1.2's apart from the nine SRAM clock pins,
+and every bench run reads its data back through the gated macros. Version 1.6
+differs from 1.5 only in the next states of ``strip_ready`` and
+``s_axis_tready``, which the reset runs check at the entry edge.
 
 .. list-table::
    :header-rows: 1

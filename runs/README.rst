@@ -9,7 +9,7 @@ detailed router's own count was 0 in run 003). Area is the standard-cell area
 at synthesis, before the scan swap and without the 15,704 um2 of macros. For
 run 003 the sign-off command, timing one corner at a time, read setup +14.9 ps
 and hold +7.0 ps where the flow read +40.6 ps and -16.3 ps. The slack of runs
-004 to 010 is the sign-off command's; from run 005 on, the flow's final
+004 to 011 is the sign-off command's; from run 005 on, the flow's final
 figures agree with it (run 005 gives the table). The record of each run that decided something is beside this file
 under its number.
 
@@ -54,6 +54,12 @@ Run    Commit    Stage reached   Setup WNS (ps)   TNS (ps)   Hold    Overflow  D
                                                                                               stage tried on a trial
                                                                                               change; 54.5 and 56.5 mW;
                                                                                               SIGNOFF PASS at both grades
+011    ef1389c   GDS, sign-off   +33.4 (909 ps)   0          +6.2    0         0    10,372    ready flops clear one edge
+                                 +124.4 (1000)                                                ahead of their logic's
+                                                                                              reset, new layout with run
+                                                                                              010's settings; 53.9 and
+                                                                                              55.9 mW; SIGNOFF PASS at
+                                                                                              both grades
 =====  ========  ==============  ===============  =========  ======  ========  ===  ========  ===========================
 
 Release 1.0
