@@ -47,6 +47,7 @@ before and after by path class, and report excerpts.
 | Compositor loop in one cycle | own path group, no multicycle; at least version 1.4's +198.9 / +107.9 ps | +220.6 ps at SS (`doc/compositor_loop.rpt`) | +129.6 ps at SS (`doc/compositor_loop_1100.rpt`) | sign-off `slack`, `make loop-report`, run 011 |
 | Bench strip, pose latch to last ring write | at most 8,000 cycles | 6,343 (to the first pixel word out) | 6,343 | bench `workload`, sign-off `goals`, run 011 |
 | One primitive per span per cycle | sustained, goal exactly 1.0 | 1.00 cycle per extra composite | 1.00 cycle per extra composite | bench `rate`, sign-off `goals`, run 011 |
+| Resets | no port accepts a transfer while the logic behind it is in reset | `strip_ready` and `s_axis_tready` low at the 4th edge after their reset pin falls, in every bench run | same RTL | bench `reset_core`, `reset_fab`, `reset_both`, sign-off `bench`, run 011 |
 | Power (TT, bench workload) | goal at most 68.0 mW (1.0 GHz) and 72.0 mW (1.1 GHz) | 53.9 mW at 1000 ps (54.5 in version 1.5), of it 35.7 mW the SRAMs (31.0 mW estimates) | 55.9 mW at 909 ps (56.5 in version 1.5), of it 36.1 mW the SRAMs (31.0 mW estimates) | sign-off `power` and `goals`, `make power-breakdown`, run 011 |
 | Static IR drop | 3% per rail | 0.55% VDD, 0.68% VSS | 0.61% VDD, 0.75% VSS | sign-off `ir`, run 011 |
 | Size | about 50,000 cells (100,000 ceiling) | 65,396 synthesized, 72,915 placed (1,078 of them spares) | same layout | sign-off `size`, `placement`, run 011 |
