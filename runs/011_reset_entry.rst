@@ -58,7 +58,9 @@ run. On the RTL of version 1.5 it failed ``reset_core``, ``reset_fab`` and
 
 and on ef1389c every run passes, with ``tb: ready checked at the reset entry
 edge: 14 core, 0 fab`` in ``reset_core``, 12 fab checks in ``reset_fab`` and
-11 of each in ``reset_both``. A probe copy of the bench (not committed) that
+11 of each in ``reset_both``. The twelve runs also pass in four-state
+simulation and from a random two-state start of the design (``make
+tb-four-state``, ``make tb-random-start``). A probe copy of the bench (not committed) that
 prints the edge after which each port flop is first low in a reset ran
 ``reset_core``, ``reset_fab`` and ``reset_both`` at eight clock ratios and
 phases. Where the flop was high when the pin fell, ``strip_ready`` and
