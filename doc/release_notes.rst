@@ -15,7 +15,10 @@ with ``--record`` on the views of that layout. Versions 1.0 (57bd9e7), 1.1
 stay buildable from their commits. The release commit of 1.6 is fd69a16, the
 one that holds run 011's views and record; this section and the other
 documents of the release follow it in later commits, which change no input of
-the build.
+the build, and its release run (``make signoff`` with
+``SIGNOFF_FLAGS=--release`` from a clean clone, SIGNOFF PASS at 30 checks for
+both grades, final DEF equal to run 011's) is recorded in ``runs/README.rst``
+(Release 1.6).
 
 What changed, and why
 ---------------------

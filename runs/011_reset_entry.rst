@@ -123,6 +123,9 @@ byte, so the pins have not moved. ``make scan-shift`` on the routed netlist
 passed a pattern through all 32 chains, whose lengths are those of run 010
 (546 or 547 on ``clk_core``, 527 on ``clk_fab``), and CI (``.ci/run`` with an
 empty HOME) passed 20 of 20 steps on a clean clone of fd69a16 in 9 minutes.
+The release run from a clean clone of fd69a16 (``runs/README.rst``, Release
+1.6) rebuilt a final DEF equal to this run's and passed at 30 checks for both
+grades, record 17 of 17.
 
 =============================================  ===================  ===================
 Sign-off figure                                run 010 (1.5)        run 011

@@ -184,3 +184,24 @@ placement check counted the spare flops' clock pins as unclocked. cb9fc4c
 allows exactly those pins in that check, which the build and sign-off do not
 read, and CI (``.ci/run`` with an empty HOME) passed 19 of 19 steps on a clean
 clone of 7bebb1f, which adds only that and documents, in 10 minutes.
+
+Release 1.6
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` from a clean
+clone of the release commit fd69a16 rebuilt the block from synthesis and ran
+the whole sign-off of both configurations with the release bars and the
+project's own checks, in 90 minutes on this machine (a CI run shared the
+machine for its first 5 minutes). It ended with::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tarakihi_olc: 30 passed; not applicable: frozen, antenna, levels, faults
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tarakihi_olc_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check found every main figure within 2% of run 011's, the own
+checks passed (floorplan and scan, routed-netlist equivalence, views 70 of 70
+within 5 ps, the spare check and its planted fault), and the final DEF equals
+run 011's (md5 ``3292eb7f``). The ECO trial is not part of the release and was
+not in this run. CI (``.ci/run`` with an empty HOME) passed 20 of 20 steps on
+a clean clone of fd69a16 in 9 minutes.

@@ -126,8 +126,8 @@ their commits: version 1.0 is commit 57bd9e7, version 1.1 is commit 7e4b926,
 version 1.2 is commit 8671421, version 1.3 is commit c82dd6a, version 1.4 is
 commit 04c8852, version 1.5 is commit 9adfbfd and version 1.6 is commit
 fd69a16. Each one's `make signoff` with the release bars from a clean clone
-ended with SIGNOFF PASS (for 1.2 and 1.3 at both grades, 30 checks each; for
-1.3 in 95 minutes) and reproduced its run's figures (`runs/README.rst`);
+ended with SIGNOFF PASS (from 1.2 on at both grades, 30 checks each; for
+1.6 in 90 minutes) and reproduced its run's figures (`runs/README.rst`);
 `doc/release_notes.rst` describes every release.
 
 Version 1.6 (run 011) lets no request or beat handshake at the edge where
